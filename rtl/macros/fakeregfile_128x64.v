@@ -1,0 +1,39 @@
+// -----------------------------------------------------------------------------
+// fakeregfile_128x64.v  Simulation model of the two-port order SRAM
+// -----------------------------------------------------------------------------
+
+module fakeregfile_128x64 (
+  input             rclk,
+  input             wclk,
+  input             ren_in,
+  input             wen_in,
+  input      [6:0]  raddr_in,
+  input      [6:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  output reg [63:0] rdata_out
+);
+
+  reg [63:0] memory [0:127];
+
+  // Write port
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read port. With both clocks on one net, a read of the word written in the
+  // same cycle returns X to make the collision visible, because the macro
+  // gives no defined value for it.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in)) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
