@@ -1,0 +1,116 @@
+..
+   ---------------------------------------------------------------------------
+   budgets.rst  Partition outline, port budgets and clock contexts
+   ---------------------------------------------------------------------------
+
+Leyburn-GCV partition budgets
+=============================
+
+1 Partition outline
+-------------------
+
+Each gcv_bank instance fills one slot of 140 by 124 um beside the spine
+(Leyburn-GCV architecture, section 7). The core is inset by 1.08 um on every
+side, which leaves 137.84 by 121.84 um of rows. The four map SRAMs
+(fakeram_256x128, 16.72 by 84 um) stand on the south edge of the core, far
+from the spine, in two facing pairs. The west SRAM of each pair is mirrored
+(MY), so that the pins of both face the channel between them, which holds the
+lane datapath. The tag array, the pending table and the port registers are
+placed along the north edge, under the pins.
+
+The sizes below follow from the first synthesis of the partition at full
+size.
+
+SIZES_TABLE
+
+2 Port budgets
+--------------
+
+Every partition input is registered at the pin and every output comes from a
+register. A port path therefore holds one register and a short wire inside
+the partition, and the rest of the cycle belongs to the spine: the tap
+register or result FIFO at the top level and the wire between them. Each
+budget is written as an external delay against the mean clock arrival at the
+partition's registers (``at_mean_arrival``), and the partition must meet it
+with its clock arriving anywhere in the window of section 3.
+
+The budgets of the partition ports are given in the following table. The
+maximum is the external delay that setup is checked with, the minimum the one
+that hold is checked with.
+
+=========================================  =========  ========  ========
+Ports                                      Clock      Max (ps)  Min (ps)
+=========================================  =========  ========  ========
+dsp\_, res_credit, fch_ready, fil\_, upd\_  clk        570       0
+rst_n, bank_id, scan_in                    clk        570       0
+dsp_credit, res\_, fch\_, scan_out         clk        570       0
+ring_in\_, ring_rst_n, ring_scan_in        ring_clk   2250      0
+ring_out\_, ring_scan_out                  ring_clk   2250      0
+=========================================  =========  ========  ========
+
+The clk budget is derived as follows, at the slow corner for setup and the
+fast corner for hold.
+
+=========================================================  ===========
+Share of the 740.7 ps period                               Time (ps)
+=========================================================  ===========
+Setup uncertainty                                          20
+Partition: port buffer, wire to the pin register, setup,   150
+and the register's clock up to 20 ps before the mean
+Outside: clock context (section 3)                         40
+Outside: tap register clock to output                      60
+Outside: spine wire and repeaters                          470
+=========================================================  ===========
+
+The outside share ends at the partition pin, so the external delay is
+740.7 - 20 - 150, rounded to 570 ps. An output is budgeted alike: its
+register, clock to output and wire to the pin take the partition's 150 ps,
+and the spine wire to the capturing register at the top, the context and that
+register's setup share the remaining 570 ps. The longest of these paths is
+the result return (res\_) from the partition to its result FIFO in the head,
+which crosses the spine in one cycle (Leyburn-GCV architecture, section 3,
+stage 13).
+
+For hold, the top level guarantees that an input changes no earlier than the
+partition's mean clock arrival (minimum 0 ps). Its tap register's clock to
+output at the fast corner and the spine wire cover the clock context of
+section 3 on every port, with delay added at the top where a tap stands close
+to its pin. An output is likewise held until the partition's mean arrival
+plus the hold uncertainty, and hold buffers inside the partition cover the
+registers that are clocked early.
+
+The ring ports take the ring budget of the top level (2.25 ns against the
+5 ns ring_clk period), since a ring hop runs between neighbouring nodes.
+
+In shift mode both clocks run at 10 ns on the same ports, and every port
+takes 3 ns (30% of the period) outside the partition. scan_en and test_mode
+are held by case analysis in both sign-off modes. The layout flow leaves
+scan_en free, with no external delay, so that the shift paths get hold repair
+and the scan enable gets a buffer tree.
+
+3 Clock arrival contexts
+------------------------
+
+The eight partition instances receive clk at different times. The plan
+(Leyburn-GCV architecture, section 8) allows 120 ps of skew across the
+hierarchy, of which 30 ps is the spread between partition clock pins and
+40 ps the spread inside a partition. The remaining 50 ps is the spread of the
+top-level registers, which are balanced to the partition registers' arrival
+(DR-10). Relative to the mean arrival inside one instance, a top-level
+register that talks to it is therefore clocked at most 40 ps early or late:
+25 ps (half of the top spread) plus 15 ps (half of the spread between
+partition pins).
+
+The context share of 40 ps in the table of section 2 covers that offset in
+every one of the eight instances, so one partition master meets its budgets
+wherever in the window its clock arrives. The spread inside the partition is
+timed directly, since the partition's own tree is propagated.
+
+4 Crossings
+-----------
+
+The ring node crosses between ring_clk and clk with toggle flags through
+two-flop synchronizers, and the reset copies cross through synchronizers as
+well. Every path between the two clocks is bounded by one clk period
+(740.7 ps) without clock latency, and has no hold check. In shift mode the
+bound is the shift period.

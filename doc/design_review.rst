@@ -1,0 +1,245 @@
+.. ============================================================================
+.. design_review.rst  Findings of the plan reviews and their cover
+.. ============================================================================
+
+=========================
+Leyburn-GCV design review
+=========================
+
+1  Findings
+===========
+
+Before design work the plan was reviewed by reviewers who had no part in
+it and saw only the requirements and the plan. They worked concrete cases
+through it and recomputed its budgets, and every finding came with a
+failing case. The plan was then changed as listed. A second review of the
+changed plan found four more cases, listed as DR-14 to DR-17.
+
+A row is marked open while the test or run that covers it does not exist
+yet. The bench runs are named as in the Leyburn-GCV specification,
+section 14.
+
+The findings of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 18 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - serious
+     - Resident segments and uniformly random LBAs. A beat was held until
+       every bank had taken its entries at L a cycle, so a beat cost the
+       worst bank load divided by two, rounded up: 1.51 cycles a beat, or
+       663 beats per kcycle (385 with one lane).
+     - Each bank has an input queue that takes up to four entries a cycle
+       and drains L a cycle, with credits per bank. A beat splits only when
+       a bank gets more than four entries or lacks credits.
+     - random, at LANES 2 and 1, which prints its beats per kcycle
+     - open
+   * - DR-2
+     - serious
+     - One LBA on pages 3 and 5 of a beat puts both entries in one bank on
+       the same word of SRAM 1, and both lanes read it in the same cycle.
+       Two entries of one bank need the same SRAM a quarter of the time,
+       and a fill beat takes two SRAMs.
+     - A per-bank arbiter gives the SRAM ports to the fill first, then to
+       the older lookup. The loser holds at the tag stage.
+     - misses (duplicate LBAs in a beat, hits during fills), pipeline model
+     - open
+   * - DR-3
+     - serious
+     - The same beat with the segment not resident. Both lanes miss against
+       the same tag state and each allocates a way, giving two fetches and
+       two valid ways for one segment. An allocation written one cycle late
+       does the same across consecutive beats.
+     - One allocation per bank a cycle, written in the compare cycle. A
+       second lane that misses on the same segment joins the first one's
+       slot.
+     - misses (both lanes missing one segment in one cycle and in
+       consecutive cycles), pipeline model
+     - open
+   * - DR-4
+     - serious
+     - Victim A's last beat waits on a miss at entry 5 while victim B's
+       first beat is all hits. When the fill returns, the next eight results
+       are A[5..7] and B[0..4], and one relocation beat would carry both
+       victims, so tlast is wrong or lost, and no null tlast beat is formed
+       when A[5..7] are dead.
+     - The order-buffer word carries a last-entry flag, and the merge
+       advance stops after it.
+     - victim_ends (every end offset, with and without live entries at the
+       end)
+     - open
+   * - DR-5
+     - minor
+     - With the four spare cycles spent on the crossings the credit loop is
+       10 cycles against 8 credits, so one lane sustains 0.8 beats a cycle
+       on sequential victims.
+     - The queue depth follows the final loop. The 32-entry queue and 32
+       credits cover it (Leyburn-GCV specification, section 5.3).
+     - workload, at LANES 1 and 2, printing beats_per_kcycle
+     - open
+   * - DR-6
+     - serious
+     - Map latency of 200 cycles and a notice to the filling segment every
+       150 cycles. Each notice discarded the fill and refetched, so its
+       lookups waited for ever, the bank's credits ran out and s_sum_tready
+       stayed low.
+     - A stale fill still serves the lookups accepted before the notice.
+       Later lookups wait for one refetch, issued after the stale burst's
+       RLAST, so a lookup waits for at most two fetches.
+     - notices (notice storm on a filling segment), progress property of
+       the message model
+     - open
+   * - DR-7
+     - serious
+     - AR {2, 5} for segment n is owed when rst_n alone is asserted. After
+       the reset slot 5 is given to segment m with the same ARID, the beats
+       of n arrive first and are written as m, and a live page reads dead.
+     - rst_n is also the map port's reset, and the interconnect drops owed
+       reads, as the integration notes state. A slot stays in flight until
+       RLAST, also after an RRESP error.
+     - reset_core (reads outstanding, the bench's map slave drops owed
+       reads), errors (RRESP error in mid-burst)
+     - open
+   * - DR-8
+     - serious
+     - After an odd number of ring accesses the request toggle is 1.
+       ring_rst_n alone returns it to 0, the clk side sees a toggle and
+       performs an extra write. In the mirror case rst_n alone clears the
+       seen phase, and the next access is never answered. No reset length
+       prevents either.
+     - Each half of a crossing also takes the other domain's reset through
+       a synchronizer, the minimum reset lengths include it, and an access
+       caught by a reset completes once or is dropped.
+     - reset_core, reset_ring and reset_both (at the minimum length, in
+       each cycle of a transfer each way, with an access in the first cycle
+       after the reset), ring
+     - open
+   * - DR-9
+     - minor
+     - The ring chain was to pass through all nine nodes, but the partition
+       had only its two core chains, so its ring_clk flops would join a clk
+       chain or stay unscanned.
+     - The partition has ring_scan_in and ring_scan_out.
+     - scan shift simulation through every chain, the ring chain included
+     - open
+   * - DR-10
+     - serious
+     - Only the head was padded, so the taps' registers beside the partition
+       pins were clocked near 430 ps against about 600 ps at the partition
+       flops, about 190 ps of skew against the 120 ps limit. The head to far
+       tap stage then needs 739 of 740.7 ps.
+     - Every top register, in the head and in the spine, is balanced to the
+       arrival at the partition flops.
+     - insertion and skew script on the routed top, flat timing over all
+       eight instances
+     - open
+   * - DR-11
+     - serious
+     - 755 um of trunk and H-tree from the southwest pin to the farthest
+       partition pin. With centred spreads of 350 and 250 ps the latest flop
+       is at 635 ps, and the kit update's 10% capacitance adds about 25 ps,
+       giving about 660 ps against the 650 ps cap.
+     - At most 330 ps to a partition pin and 230 ps inside, spreads
+       included, which leaves 90 ps for the late derate and the kit update.
+     - insertion and skew script at the slow corner, on the signed-off and
+       the ECO databases
+     - open
+   * - DR-12
+     - serious
+     - Results always accepted from 16 lanes into a 1,024 by 3 flop table
+       need 16 decoders and a 16-way write select per entry, about 50,000
+       cells against 34,000 for the whole top, which would push LANES to 1.
+     - Each bank returns its results in dispatch order through a 64-entry
+       reorder buffer, and the head keeps eight small result FIFOs whose
+       write counts the one-cycle merge advance compares.
+     - cell counts of each unit at the first synthesis, the merge advance
+       in the placed and flat timing
+     - open
+   * - DR-13
+     - minor
+     - Of the 39 xp33 and xp67 masters of a threshold flavour, 26 (A2O1A1I,
+       the AOI and OAI 31 to 333 family, HB1 to HB4) have no legal master of
+       the same function, and hold repair used HB cells. The plan left no
+       area or slack for a remap, and the reading of fractional drive was
+       open (xp5, x2p67, x5p33).
+     - The specification states the reading: names that hold xp33 or xp67,
+       and SLVT sequential cells. The ECO remaps cones and repairs hold
+       again with legal cells, and the signed-off layouts keep 30 ps of
+       setup slack and 5% free area.
+     - the ECO's banned-instance count at every level, sign-off of the ECO
+       databases
+     - open
+
+The findings of the second review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 18 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-14
+     - serious
+     - A fill completes and its waiters become ready. Before they re-enter
+       at SRAM arbitration, a miss in the same set chooses the now valid
+       way and its fill overwrites the words, so the waiters are answered
+       from another segment.
+     - No way is allocated while a pending entry refers to it. Ready
+       waiters re-enter at SRAM arbitration without a second tag compare.
+     - misses (evictions in a full set while waiters are pending), pipeline
+       model
+     - open
+   * - DR-15
+     - serious
+     - Ranks computed when a window is read ahead count earlier entries of
+       the bank inside that window. After the head advances over part of
+       the window the remaining ranks are stale, so an entry is judged ready
+       too early, which takes a wrong result, or never, which hangs the
+       merge.
+     - Each dispatched entry gets a per-bank running sequence number at
+       read-ahead, which never changes. An entry is ready when its bank's
+       result FIFO write count minus the number, modulo 256, lies in 1 to
+       128.
+     - backpressure and victim_ends (partial advances), random
+     - open
+   * - DR-16
+     - serious
+     - LBA 0xFFFF_FFFF hashes to bank 3, so a stretch of unwritten pages
+       puts all eight entries of a beat in one bank. That costs two
+       dispatch cycles and four lane cycles a beat, about 250 beats per
+       kcycle.
+     - Unwritten entries are not dispatched. They are flagged in the order
+       buffer, and the merge takes them as ready and dead.
+     - workload (victims with stretches of unwritten pages), errors
+     - open
+   * - DR-17
+     - minor
+     - Random victims with four dispatch slots and 16 credits could not
+       reach the rate, because bursts of four entries to one bank exhaust
+       the credits within one loop.
+     - The queue and both credit counts are raised to 32. The four-slot
+       split remains, and about 1% of random beats give one bank five or
+       more entries, so the ceiling is about 990 beats per kcycle. This is
+       an open limitation.
+     - random, which prints its beats per kcycle
+     - open
+
+2  Open limitation
+==================
+
+DR-17 leaves the random-LBA rate below the 995 beats per kcycle of the
+workload target. Removing the limit would need a fifth dispatch slot per
+bank, which adds 63 pins and a wider tap to every partition. The sustained
+workload is sequential, and it is not affected.

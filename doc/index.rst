@@ -1,0 +1,24 @@
+.. ============================================================================
+.. index.rst  Leyburn-GCV documentation index
+.. ============================================================================
+
+=========================
+Leyburn-GCV documentation
+=========================
+
+Leyburn-GCV is the garbage-collection validity scanner of the SSD
+controller, built in ASAP7 for 1.35 GHz. The specification describes the
+design, its budgets and its physical plan. The interface document gives
+every port, protocol and register, and the outcome wherever requests meet.
+The budgets and the protocol models are derived from the specification,
+and the integration notes are written for the chip team.
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   budgets
+   protocol_models
+   integration
+   design_review

@@ -1,0 +1,760 @@
+.. ============================================================================
+.. spec.rst  Leyburn-GCV specification
+.. ============================================================================
+
+=========================
+Leyburn-GCV specification
+=========================
+
+1  Function
+===========
+
+Leyburn-GCV is the garbage-collection validity scanner of the SSD
+controller. For each page of a victim superblock it decides whether the
+page still holds live data. A page is live when the forward map still
+points the page's LBA at that page's PPA. Live pages leave the block as
+LBA/PPA pairs for relocation, and dead pages are dropped.
+
+Summary pages arrive on a 256-bit AXI4-Stream, eight LBAs a beat in page
+order. The first beat of a victim carries the victim's base PPA, and the
+expected PPA of page *p* is the base plus *p*. The block hashes each LBA to
+one of eight map banks, looks the LBA up in that bank's slice of the
+forward-map cache and compares the cached PPA with the expected one. Misses
+fetch their 256-byte map segment over a 256-bit AXI4 read master. Map-update
+notices invalidate cached segments. Results are put back in page order,
+live pages are packed, and the pairs leave on a 512-bit AXI4-Stream. A
+register ring on a separate clock reaches each bank.
+
+The ports, protocols, register maps and the outcome of each meeting of
+requests on one address are given in the Leyburn-GCV interface document.
+
+The block is implemented in ASAP7 for 1.35 GHz at the slow corner (SS,
+0.63 V, 100 C), with hold also met at the fast corner.
+
+2  Structure
+============
+
+2.1  Levels
+-----------
+
+The block has two levels. The top level, ``gcv_top``, contains the front
+end, the order buffer, the merge, the map fetch unit, the notice intake and
+the first node of the register ring. It instantiates eight copies of one
+hardened partition, ``gcv_bank`` (``u_bank0`` to ``u_bank7``, written out
+without a generate loop). Each partition contains one slice of the map
+cache and its lookup lanes.
+
+The data flow runs from west to east. A summary beat enters the front end
+in the head at the west end of the die. The front end writes the beat into
+the order buffer and broadcasts its entries along the spine, where each
+bank's tap picks up to four entries for its partition. The partition's
+lanes look the entries up and return results in dispatch order
+to a result FIFO at the head. The merge reads the order buffer in page
+order, waits until the results of the next entries are present, and packs
+the live pairs into relocation beats. Fetch requests travel west along the
+spine to the fetch unit, and fill data travels east on a shared broadcast.
+
+2.2  Parameters
+---------------
+
+The sizes shared by both levels are parameters of the package ``gcv_pkg``,
+listed in the following table.
+
+=================  =====  ===================================================
+Parameter          Value  Meaning
+=================  =====  ===================================================
+LANES_PER_BANK     2      lookup lanes per bank (L), 1 or 2 legal
+BANKS              8      map banks and partitions
+DSP_SLOTS          4      dispatch slots per bank per cycle
+QUEUE_DEPTH        32     bank input queue entries, equal to dispatch credits
+RESULT_DEPTH       32     result FIFO entries per bank, equal to result credits
+ROB_DEPTH          64     reorder buffer entries per bank
+PENDING_DEPTH      16     pending table entries per bank
+SETS, WAYS         16, 4  tag array, slot = 4 x set + way, 64 slots
+OB_BEATS           128    order buffer depth in beats
+SEQ_BITS           8      per-bank sequence numbers, modulo 256
+=================  =====  ===================================================
+
+LANES_PER_BANK is set from the first synthesis to come nearest 37,000 cells
+per partition and 34,000 at the top. With one lane, only sequentially
+written victims keep the full rate (section 12).
+
+2.3  Units
+----------
+
+The units of the top level are listed in the following table.
+
+================  ====================  ==============================================
+Unit              Place                 Function
+================  ====================  ==============================================
+gcv_front         head                  input register, hash, expected PPA, order-buffer write, credits, dispatch launch
+gcv_tap           spine, one per bank   picks up to four entries of its bank from the broadcast
+gcv_order         head                  order buffer, eight gcv_sram_order macros
+gcv_merge         head                  eight result FIFOs, read-ahead, head advance, compaction, relocation output
+gcv_fetch         head                  round-robin fetch arbiter, AXI4 read master, fill broadcast
+gcv_notice        head                  notice register, hash, notice to one bank
+gcv_top_regs      head                  ring node 0 and the head's registers
+gcv_reset_pipe    head                  reset synchronizers, reset copies, port enable
+================  ====================  ==============================================
+
+The units of the partition are listed in the following table.
+
+================  ====================================================================
+Unit              Function
+================  ====================================================================
+gcv_queue         32-entry input queue, up to four writes and L pops a cycle
+gcv_lane          one per lane: tag stage, SRAM read, ECC, entry select and compare
+gcv_tags          tag array in flops, slot states, allocation, notices
+gcv_pending       16-entry pending table of lookups that wait for a fill
+gcv_fill          fill beat counting, ECC encoding and SRAM writes, fetch request FIFO
+gcv_sram_arb      SRAM port arbitration between the fill, replays and the lanes
+gcv_rob           64-entry reorder buffer and the in-order result port
+gcv_ecc_enc       SEC-DED encoder
+gcv_ecc_dec       syndrome and parity
+gcv_ecc_fix       single-bit correction and error flags
+gcv_bank_regs     ring node of the bank and its registers
+================  ====================================================================
+
+``gcv_ring_node`` serves both levels. The wrappers ``gcv_sram_map``,
+``gcv_sram_order``, ``gcv_clock_gate``, ``gcv_sync`` and ``gcv_reset_sync``
+hide the macros, clock gates and synchronizers from the rest of the RTL.
+Each lane's registers sit behind a separate clock gate.
+
+3  Clocks, resets and modes
+===========================
+
+3.1  Clocks
+-----------
+
+The block has two clocks, which are asynchronous to each other. They are
+listed in the following table.
+
+==========  ========  ===================  ========================================
+Clock       Port      Period               Registers
+==========  ========  ===================  ========================================
+clk         clk       740.7 ps (1.35 GHz)  all datapath registers at both levels
+ring_clk    ring_clk  5.0 ns (200 MHz)     the ring nodes and their side of each crossing
+==========  ========  ===================  ========================================
+
+Every crossing between the clocks is inside ``gcv_ring_node``. It is a
+toggle handshake through two-flop ``gcv_sync`` synchronizers, and the read
+data is held stable until the ring side has taken it.
+
+3.2  Modes
+----------
+
+The constraints have two modes, given in the following table. Each clock
+has 20 ps of setup and 8 ps of hold uncertainty in both modes, and 5% OCV
+is applied at sign-off.
+
+=======  =========  =======  ===========  ===========
+Mode     test_mode  scan_en  clk          ring_clk
+=======  =========  =======  ===========  ===========
+func     0          0        740.7 ps     5.0 ns
+shift    1          1        10 ns        10 ns
+=======  =========  =======  ===========  ===========
+
+In shift mode both clocks run at 100 MHz on the same ports. Capture cycles
+of full scan are not a separate timing mode.
+
+3.3  Resets
+-----------
+
+``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain, each
+alone. Both are asserted asynchronously at the top's ports and deasserted
+through two-flop synchronizers in the head. The head drives each partition's
+``rst_n`` and ``ring_rst_n`` ports from a pipeline of registers after the
+synchronizers, and the logic inside both levels uses these copies as
+synchronous resets. In shift mode ``test_mode`` bypasses the synchronizers.
+
+Each half of a crossing between the clocks also takes the other domain's
+reset through a ``gcv_sync`` and clears its toggle flags while either
+reset is asserted. An access that a reset catches therefore completes once
+or is dropped. It is not repeated and does not leave the node waiting.
+
+The effect of each reset alone is given in the following table.
+
+==========================  ===============================================================
+Reset                       Effect
+==========================  ===============================================================
+rst_n alone                 Clears the clk-domain registers: order buffer pointers, credits,
+                            tags (all ways invalid), pending tables, reorder buffers, result
+                            FIFOs, MAP_BASE, ECC_INJECT and the counters of all nodes. Beats
+                            accepted before the reset produce no output, and the first beat
+                            after it starts a new victim. Map reads still owed are dropped by
+                            the interconnect. The ring keeps running, and an access to any
+                            node is dropped while that node's core side is in reset.
+ring_rst_n alone            Clears the ring nodes' frame registers and toggle flags. Core state,
+                            traffic and register contents are kept. A ring access in flight
+                            completes once or is dropped.
+both                        Both of the above.
+==========================  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The
+head's logic takes the synchronized reset one register after the
+synchronizer, so it is in reset from the second clk edge at which
+``rst_n`` is low. From then until the block leaves reset
+``s_sum_tready``, ``s_upd_ready`` and ``m_map_rready`` are 0, and
+``m_rel_tvalid`` and ``m_map_arvalid`` are 0. A beat or notice taken at
+the first such edge is discarded with the rest of the traffic in flight.
+After the reset the ports open a few cycles after the head, once every
+partition has left reset.
+While a node's ring side is in reset, ring frames arriving at it are
+dropped. Inside the block the same rule holds at each partition boundary
+(Leyburn-GCV interface, section 9).
+
+Each reset's minimum length is given in the following table. It covers
+the two-flop synchronizer in the head, the reset pipeline to the farthest
+partition and the other domain's two-flop synchronizer in each ring node,
+so that both halves of each crossing have been cleared before either
+leaves reset. Both conditions of a row must hold. The figures are to be
+confirmed against the RTL.
+
+==========  ================  ==================  ===========================
+Reset       clk cycles        ring_clk cycles     At the nominal clocks
+==========  ================  ==================  ===========================
+rst_n       at least 32       at least 6          30 ns
+ring_rst_n  at least 32       at least 6          30 ns
+==========  ================  ==================  ===========================
+
+4  Hit pipeline
+===============
+
+4.1  Stages
+-----------
+
+The hit path is given cycle by cycle in the following table. Cycle 0 is the
+cycle of the summary handshake, a value is in cycle *n* when a register
+loaded at the end of cycle *n* - 1 holds it, and an entry counts as out in
+the cycle in which ``m_rel_tvalid`` first presents it. Partition inputs are
+registered at the pin and partition outputs come from registers.
+
+=======  ==========  ============================================================
+Cycle    Unit        Work
+=======  ==========  ============================================================
+0        gcv_front   handshake, bank hash and unwritten test of each LBA, base
+                     PPA, working beat register loaded
+1        gcv_front   per-bank counts, credit check, rank of each entry in its bank,
+                     order-buffer write, launch register loaded
+2        spine       broadcast along the spine into the tap registers
+3        gcv_tap     slot *k* takes the bank's entry of rank *k*, expected PPA,
+                     partition input registers loaded
+4 to 12  gcv_bank    partition input registers, queue, tag compare, SRAM read, ECC,
+                     compare, reorder buffer
+13       gcv_bank    result port register, tap result register loaded
+14       gcv_merge   return along the spine, result FIFO write, write count and the
+                     entry's ready bit
+15       gcv_merge   head advance, group register loaded
+16       gcv_merge   compaction, relocation output register loaded
+17       port        ``m_rel_tvalid``
+=======  ==========  ============================================================
+
+The partition is allowed nine cycles from its ``dsp_`` input registers to
+its ``res_`` output register. Inside it an entry passes through the queue
+write or the queue bypass, the tag compare with way allocation and SRAM
+arbitration, the SRAM read, the SRAM output register, the ECC syndrome,
+the correction with entry select and compare, and the reorder-buffer
+write, from which it retires at once when it is at the head. A hit
+therefore takes at most 17 cycles against the limit of 20, measured
+without bank contention and with ``m_rel_tready`` held high. The remaining
+three cycles are kept for repeater stages that the layout proves necessary
+on the spine. The return into the head has no separate capture register,
+and adding one would cost a cycle.
+
+The order-buffer words of a beat are read ahead and are not on this path.
+A beat written at the end of cycle 1 is read in cycle 2 at the earliest,
+gets its sequence numbers in cycle 4, and can be used by the advance from
+cycle 6.
+
+A notice is registered with its bank decoded in cycle 1, reaches the tap in
+cycle 2 and the partition's ``upd_`` input register in cycle 3, one cycle
+ahead of a summary entry accepted in the same cycle.
+
+4.2  Merge head advance
+-----------------------
+
+The advance is one cycle and is not pipelined. Each bank returns its results
+in dispatch order, which is page order. When the read-ahead reads
+an order-buffer word it gives each dispatched entry a sequence number, the
+running count of earlier dispatched entries of the same bank modulo 256.
+The number is not changed afterwards. An entry is ready when it is unwritten
+or when the write count of its bank's result FIFO minus its sequence number,
+modulo 256, lies in 1 to 128.
+
+The window is the next eight entries from the head pointer and may span two
+beats. The advance takes the leading ready entries of the window, stops
+after an entry that carries the last-entry flag, and happens only when the
+output stage has room. The loop holds only the compare, a leading-ones
+count and the pointer. The test is unambiguous because all results before
+the window have been consumed, so for a window entry the difference lies
+between -7 and +32.
+
+The merge cannot wait on a full result FIFO. The oldest unconsumed result
+of a bank belongs to the earliest window entry of that bank, so a full
+FIFO always holds a ready entry at the head of its bank's order.
+
+5  Flow control and credits
+===========================
+
+5.1  Dispatch
+-------------
+
+The head keeps one dispatch credit counter per bank, reset to 32. A launch
+spends one credit per entry, and the bank returns credits on ``dsp_credit``
+as entries leave its queue for a lane. A beat is split over cycles only
+when a bank gets more than four of its entries or lacks credits. The
+entries of each bank are launched in page order. Unwritten entries
+(LBA 0xFFFF_FFFF) are not dispatched.
+
+5.2  Results
+------------
+
+Each bank keeps a result credit counter, reset to 32, and spends one credit
+per result it sends. The head returns credits on ``res_credit`` as the
+merge consumes results from the bank's 32-entry result FIFO. Fills and
+notices are always accepted by the bank and have no ready signal across the
+spine. Fetch requests use valid and ready between the bank and the fetch
+unit.
+
+5.3  Credit loops
+-----------------
+
+A credit loop must hold at least as many credits as the bank can use during
+one trip around the loop, that is, the loop length in cycles times the L
+entries that a bank drains or retires a cycle. The two loops are given in
+the following table, in the cycles of section 4.1 for an entry that meets
+an empty queue.
+
+=========  =============================================================  ======
+Loop       Path                                                           Cycles
+=========  =============================================================  ======
+dispatch   credit spent at launch selection (1), partition input and      7
+           queue pop (4), ``dsp_credit`` register (5), tap register (6),
+           head register and counter update (7), next selection (8)
+result     credit spent at retire (12), tap register (13), result FIFO    7
+           write (14), merge advance (15), ``res_credit`` register (16),
+           tap register (17), partition input and counter update (18),
+           next retire (19)
+=========  =============================================================  ======
+
+Each repeater stage added on the spine lengthens a loop by one cycle. With
+three added on each leg a loop is 10 cycles, and with two lanes it then
+needs 2 x 10 = 20 of its 32 credits. The remaining 12 dispatch credits
+absorb beats that bring four entries to one bank, and the remaining result
+credits let a bank run ahead of the merge head. With one lane a loop needs
+at most 10 credits. The 8 credits of the first plan sustained only 0.8
+beats a cycle with one lane (DR-5).
+
+6  Ordering
+===========
+
+Results of one bank return in that bank's dispatch order, the merge
+consumes entries in page order, and relocation pairs leave in page order.
+A relocation beat holds pages of one victim only. An entry accepted after
+a notice sees the map after that notice, because the notice reaches the
+tag array in no more cycles than a summary entry accepted in the same
+cycle needs to reach its tag compare. The block assumes that a notice is
+sent only after its map write is visible on the map port.
+
+The exact outcome wherever requests meet on one address or resource is
+given in the Leyburn-GCV interface, section 10.
+
+7  Map cache
+============
+
+7.1  Segments and slots
+-----------------------
+
+A segment is the 64 entries of one bank that share LBA[31:9], indexed by
+LBA[8:3]. The tag array of a bank has 16 sets of 4 ways (64 slots), with
+set LBA[12:9] and tag LBA[31:13]. The hash, the word layout and the map in
+memory are given in the Leyburn-GCV interface, section 5.
+
+Each slot is in one of the states of the following table.
+
+==========  ==================================================================
+State       Meaning
+==========  ==================================================================
+INVALID     holds nothing
+FILLING     fetch queued or issued, burst not complete
+VALID       filled, serves lookups
+DRAINING    fill complete but stale or failed, serves only its current waiters
+==========  ==================================================================
+
+Each slot also holds its tag, a stale flag, an error flag, a generation bit
+and a beat counter. A lookup that hits a VALID slot goes on to SRAM
+arbitration. A lookup that matches a FILLING slot that is not stale joins
+the pending table with the slot's current generation. A lookup that matches
+a stale FILLING slot or a DRAINING slot joins with the next generation and
+waits for the refetch. A lookup without a match allocates a way, queues a
+fetch request and joins with the new generation.
+
+At most one way per bank is allocated a cycle, written in the compare
+cycle. A way may be allocated only when it is INVALID or VALID, no lookup
+of any lane is between its tag compare and its reorder-buffer write on it,
+and no pending entry refers to it.
+An INVALID way is taken first, otherwise a round-robin pointer of the set
+chooses. When two lanes miss on one segment in one cycle, the older
+allocates and the younger joins its slot. When they miss on different
+segments, the younger holds. A lane that cannot allocate holds at the tag
+stage and compares again in the next cycle.
+
+On the RLAST of a burst the slot becomes VALID, or DRAINING when it is
+stale or any beat had an RRESP error. A DRAINING slot whose current waiters
+are all served is refetched under the next generation when that generation
+has waiters, and otherwise becomes INVALID. A slot stays FILLING until the
+RLAST of its burst, also after an RRESP error, so its ARID is not reused
+while data for it can still arrive.
+
+7.2  Pending table and SRAM arbitration
+---------------------------------------
+
+The pending table holds 16 entries of reorder-buffer index, slot, word,
+entry in word, expected PPA and generation. An entry becomes ready when its
+slot's fill for its generation has written RLAST. Ready entries re-enter
+at SRAM arbitration, oldest first, without repeating the tag compare.
+
+The four SRAMs of a bank have one port each. In each cycle the arbiter gives
+the fill write its two SRAMs first, then serves a ready pending entry, and
+then the lane lookups, older first. A bank reads at most L words a cycle,
+one per lane back end, and a replayed pending entry takes a lane's back
+end. A lookup that loses holds at the tag stage. Fills complete whatever the
+lanes do, so the pending table cannot deadlock the bank.
+
+7.3  Memories
+-------------
+
+The block has 40 SRAM macros, each behind a wrapper. They are listed in the
+following table.
+
+============  ==========================  =====  =================================================
+Memory        Macro                       Count  Word
+============  ==========================  =====  =================================================
+map cache     fakeram_256x128, one port   32     four 30-bit PPAs and 8 SEC-DED check bits
+order buffer  fakeregfile_128x64, 1R 1W   8      one entry slot of a beat: LBA, expected PPA, 2 flags
+============  ==========================  =====  =================================================
+
+Each bank's four map SRAMs hold 64 slots of 16 words. Word *w* of slot *s*
+lies in SRAM *w* mod 4 at address 4 *s* + *w*/4, so the eight bank slices
+together hold 512 segments or 32,768 map entries. Macro *i* of the order
+buffer holds entry slot *i* of each of the 128 beats. Results, tags and
+pending entries are held in flops.
+
+Both macro kinds have only a typical timing view, so all timing figures
+that involve them are estimates. The kit's model of the two-port macro
+has the wrong ports and its SRAM model ORs writes, so the project writes
+behavioural models of both.
+
+7.4  SEC-DED code
+-----------------
+
+Each map word is protected by a (128,120) SEC-DED code. The word is
+{check[7:0], ppa3, ppa2, ppa1, ppa0}, with PPA *j* in data bits
+30 *j* + 29 to 30 *j*. Data bit *i* has the code *c(i)*, the (*i* + 1)-th
+integer in 1 to 127 that is not a power of two. Check bit *j*, for *j*
+from 0 to 6, is the XOR of the data bits whose code has bit *j* set.
+Check bit 7 is the XOR of the 120 data bits and check[6:0], so a clean
+word has even parity over all 128 bits.
+
+The decoder computes the syndrome *s* (the recomputed check[6:0] XOR the
+stored one) and the parity *p* of all 128 stored bits. The outcomes are
+given in the following table.
+
+=====  ========  ================================================================
+*p*    *s*       Outcome
+=====  ========  ================================================================
+0      0         clean
+1      any       single error, counted as corrected. Data bit *i* is flipped when
+                 *s* = *c(i)*, and otherwise a check bit was hit and the data is good.
+0      nonzero   uncorrectable, verdict live with the error flag, slot invalidated
+=====  ========  ================================================================
+
+8  Floorplan
+============
+
+8.1  Outline
+------------
+
+The die is a rectangle of about 2 to 1. The head holds the top's logic and
+the order buffer at the west end, a spine runs east from it through the
+middle of the die, and the partitions stand in two rows of four along the
+spine. The regions are given in the following table, with coordinates in
+micrometres from the southwest corner.
+
+==========  ==================  ==========  ==========================================
+Region      x                   y           Contents
+==========  ==================  ==========  ==========================================
+die         0 to 640            0 to 312    2.05 to 1
+head        0 to 60             0 to 312    front end, order buffer, result FIFOs, merge,
+                                            fetch, notices, ring node 0, reset synchronizers
+spine       60 to 640           126 to 186  broadcast pipeline, taps, returns, fill
+                                            broadcast, fetch requests
+south row   62, 208, 354, 500   2 to 126    u_bank0 to u_bank3, orientation R0
+north row   500, 354, 208, 62   186 to 310  u_bank4 to u_bank7, orientation MX
+==========  ==================  ==========  ==========================================
+
+Each partition is 140 by 124 um. The channels between partitions are 6 um
+wide and hold no cells. The ring runs from the head through ``u_bank0`` to
+``u_bank7`` and back, so each hop is between neighbours. Partitions route
+on M1 to M6. The top routes signals on M1 to M7 and uses M8 and M9 for
+power only.
+
+8.2  Partition area
+-------------------
+
+The partition's size is derived from its macros and its estimated cells
+at 63% utilization. The mean cell area of 0.17 um\ :sup:`2` is an
+assumption (about a third of the cells scan flops of 0.36 um\ :sup:`2`,
+the rest near 0.08 um\ :sup:`2`) and is replaced by the first synthesis'
+figure. The estimate is given in the following table, with areas in square
+micrometres.
+
+===============================  ========================  ========
+Item                             Figure                    Area
+===============================  ========================  ========
+fakeram_256x128                  16.72 x 84.0 um           1,404
+four macros with 2 um keep-out   4 x 20.72 x 88.0 um       7,293
+cells                            37,000 x 0.17             6,290
+cell rows at 63% utilization     6,290 / 0.63              9,984
+total                                                      17,277
+partition                        140 x 124 um              17,360
+===============================  ========================  ========
+
+The estimate fills the partition with less than 1% to spare, so the first
+synthesis decides whether the rows must grow. Inside the partition the four
+SRAMs stand upright in two facing pairs along the far edge, with the lane
+datapath between the pins of each pair. They take 84 um of the 124 um
+height, which leaves a 40 um strip along the spine edge for the tag array,
+the pending table and the port registers.
+
+8.3  Spine height
+-----------------
+
+About 1,200 wires run along the west end of the spine: the dispatch
+broadcast (8 entries of 63 bits and their bank numbers, about 530), the
+fill broadcast (about 270), fetch requests (8 x 31), returns and credits
+(about 100) and notices (about 30). They run on the horizontal layers M2,
+M4 and M6. The track counts in the 60 um spine, at the pitches of the
+technology LEF, are given in the following table. The usable share is
+taken low on M2 because of the cell rails and the pins of the spine's
+registers, and on M4 and M6 for the vias of the crossings into the
+partitions and the power connections.
+
+=====  ========  ==========  ============  ==============
+Layer  Pitch     Tracks      Usable share  Usable tracks
+=====  ========  ==========  ============  ==============
+M2     0.036 um  1,666       20%           333
+M4     0.048 um  1,250       60%           750
+M6     0.064 um  937         60%           562
+total            3,853                     1,645
+=====  ========  ==========  ============  ==============
+
+The 1,200 wires fill 73% of the usable tracks. A spine of 45 um would give
+1,234 usable tracks, which the wires fill to 97%, too full to route. The
+spine is therefore 60 um high.
+
+8.4  Pins
+---------
+
+Each partition has its signal pins on the edge that faces the spine and its
+clock pin at the middle of that edge. With two lanes it has 689 pins. The
+140 um edge offers 3,888 M3 tracks and 2,916 M5 tracks, so the pins take
+about one track in ten. The top's pins stand on the edges given in the
+following table.
+
+=======  ===========================================================  =====
+Edge     Interfaces                                                   Pins
+=======  ===========================================================  =====
+west     summary in (s_sum\_), relocation out (m_rel\_)               878
+north    map read master (m_map\_)                                    334
+south    notices (s_upd\_), ring, ring_clk, resets, scan, test_mode   163
+corner   clk, at the southwest corner beside the clock generator      1
+=======  ===========================================================  =====
+
+9  Clocking
+===========
+
+9.1  Structure
+--------------
+
+The clk pin is at the southwest corner. The top's tree is a trunk on M6 and
+M7 with double width and spacing from the pin to the middle of the spine at
+(351, 156), followed by a balanced H-tree to the eight partition clock pins.
+The trunk is 507 um long. The H-tree branches 146 um east and west, then
+73 um, then 30 um north or south to the pins at x = 132, 278, 424 and 570
+and y = 126 or 186, so each partition pin is 756 um of wire from the
+clock pin. All top registers, in the head and in the spine, are balanced to
+the arrival at the partitions' registers. The ring_clk pin is on the south
+edge beside the ring ports, and its tree keeps the same insertion cap.
+
+9.2  Insertion and skew
+-----------------------
+
+The insertion delay to any flop is capped at 650 ps to balance with the
+buffer manager, and the skew across the hierarchy at 120 ps. Both are
+shared out as given in the following table.
+
+=========================================  ========
+Insertion delay share                      Budget
+=========================================  ========
+clock pin to partition pin, spread incl.   330 ps
+partition pin to flop, spread incl.        230 ps
+reserve                                    90 ps
+total                                      650 ps
+=========================================  ========
+
+The reserve covers the late derate (5% of 560 ps, 28 ps) and the kit
+update's 10% more wire capacitance (about 25 ps), with the rest as margin.
+
+The skew is shared as given in the following table.
+
+=================================================  ========
+Skew share                                         Budget
+=================================================  ========
+spread between the eight partition pins            30 ps
+spread inside a partition                          40 ps
+top registers against partition registers          50 ps
+total                                              120 ps
+=================================================  ========
+
+The partition master is timed with its clock arriving anywhere in the
+30 ps window of the partition pins, so one master holds in all eight
+clock-arrival contexts. Insertion delay, skew across the hierarchy and
+flat timing over all eight instances are measured by the project's
+scripts on the routed top.
+
+10  Power
+=========
+
+Each partition has M1 and M2 rails, M5 and M6 straps and its supply pins
+on M6. The top adds M7 straps over the whole die and M8 and M9 straps fed
+at the bump sites. The drops of the two levels add, so the 3% static IR
+budget per rail is shared as given in the following table. Each SRAM macro
+is taken at 9 mW.
+
+==========  ======  =========  ===========================================
+Level       Share   At 0.63 V  Path
+==========  ======  =========  ===========================================
+top         2%      12.6 mV    bumps to the partitions' M6 supply pins
+partition   1%      6.3 mV     M6 supply pins to cells and macros
+total       3%      18.9 mV
+==========  ======  =========  ===========================================
+
+At 9 mW and 0.63 V each macro draws 14.3 mA, a partition's four macros
+57 mA and the top's eight 114 mA. The cells' share is taken from the
+activity of the sustained workload run.
+
+11  Test
+========
+
+All registers are scanned. Clock gates are opened by ``scan_en``, and the
+reset synchronizers are bypassed by ``test_mode``. The chains are given in
+the following table.
+
+=============  ======  ====================  ===================================================
+Chain          Count   Ports                 Path
+=============  ======  ====================  ===================================================
+core           16      scan_in, scan_out     a segment of top registers, then one of the two core
+                                             chains of one partition (chain 2b + c ends in
+                                             u_bank<b> chain c)
+ring           1       ring_scan_in,         the ring nodes in ring order: head, u_bank0 to
+                       ring_scan_out         u_bank7
+=============  ======  ====================  ===================================================
+
+No chain mixes clocks. Chains are stitched by location after the first
+global placement, and no chain ends on the first stage of a
+synchronizer. The SRAM arrays are not tested by scan.
+
+12  Performance
+===============
+
+With resident segments the block accepts one summary beat a cycle. The
+figures that the sustained workload run must reach are given in section 14.
+
+Sequentially written victims keep the rate with one or two lanes, because
+any eight consecutive LBAs inside one 512-LBA region fall in eight
+different banks. With uniformly random LBAs the four-slot dispatch split
+sets a ceiling. A given bank receives five or more of a beat's eight
+entries with probability 20,637 / 8\ :sup:`8` = 0.123%, and such a beat
+takes two cycles. For eight banks that is 0.98% of beats, which gives a
+ceiling of 1000 / 1.0098 = 990 beats per thousand cycles. This is below the
+target and is an open limitation. With one lane, random victims fall well
+below it because each bank then drains one entry a cycle against a mean
+arrival of one.
+
+A miss holds its bank's results in the reorder buffer. Other banks run up
+to 32 results ahead, and the missing bank accepts up to 96 more entries
+into its queue and reorder buffer, so a single miss stops the summary input
+only when its fill takes longer than about 96 cycles.
+
+13  Kit update
+==============
+
+After sign-off the kit owner bans all fractional-drive cells and all SLVT
+sequential cells, and raises the per-unit wire capacitance of M1 to M7
+by 10%. The update is applied by script to the installed kit's cell lists
+and extraction rules, and taken as an ECO on the signed-off routed
+databases of both levels.
+
+The ban is read as follows. A master is banned when its name holds xp33 or
+xp67, in any threshold flavour, or when it is an SLVT flip-flop, latch
+or clock gate. Names such as xp5, x2p67 or x5p33 are not banned. The
+installed libraries have 39 banned names in each threshold flavour, 33
+sequential masters in the SLVT sequential library and 9 more SLVT
+flip-flops in the additional flip-flop libraries.
+
+A banned instance is resized to a legal master of the same function where
+one exists. Where none exists, as for A2O1A1I, the AOI and OAI 31 to 333
+family and the hold buffers HB1 to HB4, its cone is remapped to legal
+cells, and hold is repaired again with legal cells. To leave room for this,
+the signed-off layouts keep 30 ps of setup slack and 5% free area. The ECO
+keeps the outline, the macro placement and the partition pins, and is met
+when no level holds a banned instance and each level meets the same
+targets at the new capacitance.
+
+14  Verification
+================
+
+The self-checking top-level testbench is written from this specification
+and the interface document by an engineer other than the RTL's author. It
+compares each relocation pair, tlast and error flag with a reference
+model. Its runs are listed in the following table.
+
+=============  ================================================================
+Run            Content
+=============  ================================================================
+workload       sustained sequential victims with resident segments, LANES 1 and 2
+random         random LBAs with resident segments
+misses         cold segments, duplicate LBAs in a beat, misses of both lanes on one
+               segment in one cycle and in consecutive cycles, hits during fills,
+               evictions with waiters
+victim_ends    victims that end at every entry offset while the head waits on a
+               miss, with and without live entries at the end
+notices        notices before, during and after lookups and fills, and a notice
+               storm on a filling segment
+errors         RRESP errors in mid-burst, injected correctable and uncorrectable
+               ECC errors, unwritten pages
+backpressure   random stalls of m_rel_tready and of the map read channel
+ring           reads and writes of all registers of all nodes
+reset_core     rst_n alone in mid-traffic, with reads outstanding
+reset_ring     ring_rst_n alone during ring accesses
+reset_both     both resets together from a random start state
+=============  ================================================================
+
+Each reset run asserts its reset at the minimum length of section 3.3, in
+every cycle of a ring-to-core and a core-to-ring transfer, and makes an
+access in the first cycle after the reset ends. The workload run prints
+the two figures of the following table, and its activity gives the power.
+
+==========================  ====================================================  ========
+Figure                      Definition                                            Target
+==========================  ====================================================  ========
+beats_per_kcycle            accepted summary beats per 1,000 cycles over the      >= 995
+                            sustained run with resident segments
+hit_latency_cycles          the largest hit latency of that run                   <= 20
+==========================  ====================================================  ========
+
+The protocol between bank, fetch unit, map memory and notices, and the bank
+pipeline cycle by cycle, are model-checked before the bank's tag, pending
+and fill units are written. What the models cover and leave out is
+described in the Leyburn-GCV protocol models document.
