@@ -1,0 +1,59 @@
+# -----------------------------------------------------------------------------
+# gcv_top.toml  Sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+
+include = "signoff/gcv_top.limits.toml"
+design  = "designs/gcv_top.json"
+patience = 3
+
+[files]
+synth = "build/flow/gcv_top/synth/synth.v"
+def   = "build/flow/gcv_top/final.def"
+gds   = "build/flow/gcv_top/results/asap7/gcv_top/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gcv_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gcv_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "gcv_bank"
+lef  = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank.lef"
+gds  = "build/flow/gcv_bank/results/asap7/gcv_bank/base/6_final.gds"
+lib  = { slow = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_slow.lib", fast = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
