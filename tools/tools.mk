@@ -1,0 +1,44 @@
+# -----------------------------------------------------------------------------
+# tools.mk  Synthesis, layout, simulation and equivalence programs
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Programs
+# -----------------------------------------------------------------------------
+
+SYNTHESIS_EXE   ?= gatesyn
+LAYOUT_EXE      ?= /usr/local/bin/laypnr
+SIMULATOR_EXE   ?= poppy
+EQUIVALENCE_EXE ?= eqcheck
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# $(SYNTHESIZE) TOP OUT_DIR, with the SYNTH_* variables exported
+SYNTHESIZE      = $(SYNTHESIS_EXE) tools/synth.tcl
+
+# The synthesis script reads signoff's arrival helper from here
+SYNTH_SDC_DIR   = /opt/signoff
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# The stock flow runs on this router as its OpenROAD
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# A session of the router on a script, for the abstract views and the DEF
+# written for the early sign-off run
+LAYOUT_SCRIPT   = $(LAYOUT_EXE) -exit -no_init
+
+# -----------------------------------------------------------------------------
+# Versions
+# -----------------------------------------------------------------------------
+
+.PHONY: tool-versions
+tool-versions:
+	@$(SYNTHESIS_EXE) --version
+	@$(LAYOUT_EXE) -version
+	@$(SIMULATOR_EXE) --version
+	@$(EQUIVALENCE_EXE) --version
