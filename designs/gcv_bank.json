@@ -99,8 +99,7 @@
  "flow": {
   "config": "flow/gcv_bank/config.mk",
   "sdc": [
-   "constraints/gcv_bank_func.sdc",
-   "constraints/gcv_bank_shift.sdc"
+   "constraints/gcv_bank_func.sdc"
   ]
  },
  "goal": {

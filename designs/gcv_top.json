@@ -100,8 +100,7 @@
  "flow": {
   "config": "flow/gcv_top/config.mk",
   "sdc": [
-   "constraints/gcv_top_func.sdc",
-   "constraints/gcv_top_shift.sdc"
+   "constraints/gcv_top_func.sdc"
   ]
  },
  "goal": {

@@ -9,19 +9,54 @@ Leyburn-GCV partition budgets
 1 Partition outline
 -------------------
 
-Each gcv_bank instance fills one slot of 140 by 124 um beside the spine
-(Leyburn-GCV architecture, section 7). The core is inset by 1.08 um on every
-side, which leaves 137.84 by 121.84 um of rows. The four map SRAMs
-(fakeram_256x128, 16.72 by 84 um) stand on the south edge of the core, far
-from the spine, in two facing pairs. The west SRAM of each pair is mirrored
-(MY), so that the pins of both face the channel between them, which holds the
-lane datapath. The tag array, the pending table and the port registers are
-placed along the north edge, under the pins.
+Each gcv_bank instance fills one slot of 150 by 138 um beside the spine. The
+core is inset by 1.08 um (four rows) on every side, which leaves 147.84 by
+135.84 um of rows. The four map SRAMs (fakeram_256x128, 16.72 by 84 um) stand
+on the south edge of the core, far from the spine, in two facing pairs. The
+west SRAM of each pair is mirrored (MY), so that the pins of both face the
+24 um channel between them, which holds the lane datapath. The tag array, the
+pending table and the port registers are placed in the 50 um band along the
+north edge, under the pins. Rows stop 1.5 um short of every SRAM edge.
 
-The sizes below follow from the first synthesis of the partition at full
-size.
+The outline follows from a synthesis of the partition at full size (43,841
+cells, 8,735 registers, with LANES_PER_BANK at 2). The area at the floorplan, after every flop
+has been swapped for its scan twin, is set against the core in the following
+table.
 
-SIZES_TABLE
+=================================================  ===========
+Item                                               Area (um2)
+=================================================  ===========
+Map SRAMs (4 x 16.72 x 84 um)                      5,618
+Standard cells after synthesis                     6,143
+Floorplan repair                                   114
+Scan swap (8,735 flops, DFFHQN to SDFH)            637
+Taps                                               85
+Total at the floorplan                             12,597
+Core (147.84 x 135.84 um)                          20,083
+Utilization                                        62.7%
+=================================================  ===========
+
+Placement, the clock tree, timing repair and hold repair brought the routed
+partition to 13,222 um2 (65.8%).
+
+The plan's slot of 140 by 124 um would have started at 75%, and placement,
+the clock tree and repair add several points to the start, so it left no
+room for the 5% of free area that the kit update needs (DR-13). The height and
+width were both raised, to keep the top level near 2:1 with the plan's head,
+spine and channels. The die then measures 62 + 4 x 150 + 3 x 6 + 2 = 682 um
+by 2 + 2 x 138 + 60 + 2 = 340 um (2.01 to 1).
+
+The SRAMs of one partition are placed as listed in the following table, in
+the master orientation (spine to the north).
+
+========  ===========  ===========  ===========
+SRAM      x (um)       y (um)       Orientation
+========  ===========  ===========  ===========
+0         1.08         1.08         MY
+1         41.80        1.08         R0
+2         91.48        1.08         MY
+3         132.20       1.08         R0
+========  ===========  ===========  ===========
 
 2 Port budgets
 --------------
@@ -41,8 +76,8 @@ that hold is checked with.
 =========================================  =========  ========  ========
 Ports                                      Clock      Max (ps)  Min (ps)
 =========================================  =========  ========  ========
-dsp\_, res_credit, fch_ready, fil\_, upd\_  clk        570       0
-rst_n, bank_id, scan_in                    clk        570       0
+dsp\_, res_credit, fch_ready, fil\_, upd\_  clk        570       40
+rst_n, bank_id, scan_in                    clk        570       40
 dsp_credit, res\_, fch\_, scan_out         clk        570       0
 ring_in\_, ring_rst_n, ring_scan_in        ring_clk   2250      0
 ring_out\_, ring_scan_out                  ring_clk   2250      0
@@ -71,13 +106,16 @@ the result return (res\_) from the partition to its result FIFO in the head,
 which crosses the spine in one cycle (Leyburn-GCV architecture, section 3,
 stage 13).
 
-For hold, the top level guarantees that an input changes no earlier than the
-partition's mean clock arrival (minimum 0 ps). Its tap register's clock to
-output at the fast corner and the spine wire cover the clock context of
-section 3 on every port, with delay added at the top where a tap stands close
-to its pin. An output is likewise held until the partition's mean arrival
-plus the hold uncertainty, and hold buffers inside the partition cover the
-registers that are clocked early.
+For hold, the top level guarantees that an input changes no earlier than
+40 ps after the partition's mean clock arrival. The pin register's own hold
+requirement at the fast corner (its clock up to 20 ps after the mean, its
+hold time and the 8 ps hold uncertainty) is covered there, where the spine
+share has hundreds of picoseconds to spare, and not by hold buffers in the
+partition's 150 ps. The spine meets the minimum with its tap register's clock
+to output, its wire and the clock context of section 3, adding delay where a
+tap stands close to its pin. An output is held until the partition's mean
+arrival plus the hold uncertainty, and hold buffers inside the partition
+cover the few output registers that are clocked early.
 
 The ring ports take the ring budget of the top level (2.25 ns against the
 5 ns ring_clk period), since a ring hop runs between neighbouring nodes.
@@ -114,3 +152,13 @@ two-flop synchronizers, and the reset copies cross through synchronizers as
 well. Every path between the two clocks is bounded by one clk period
 (740.7 ps) without clock latency, and has no hold check. In shift mode the
 bound is the shift period.
+
+5 Power grid
+------------
+
+The partition's grid has M1 and M2 rails under every row, M5 straps every
+2.7 um and M6 straps every 5.4 um. The M6 straps are the partition's supply
+pins, and the top level's M7 straps land on them. The M5 straps also cross
+the SRAMs and drop onto their M4 supply rails. The M5 pitch is half that of
+the platform's grid, because the partition may take only 1% of static drop
+(2% is the top level's), with each SRAM taken at 9 mW.

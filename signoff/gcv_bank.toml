@@ -37,7 +37,7 @@ model = ["rtl/macros/fakeram_256x128.v"]
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.570]
+input_ns  = [0.040, 0.570]
 output_ns = [0.0, 0.570]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0

@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout settings of the scanner top level
+# -----------------------------------------------------------------------------
+
+PROJECT_ROOT           := $(realpath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW               := $(PROJECT_ROOT)/flow/gcv_top
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME      = gcv_top
+export DESIGN_NICKNAME  = gcv_top
+export PLATFORM         = asap7
+
+# The netlist is placed in the results folder by the project's Makefile
+export VERILOG_FILES    = $(WORK_HOME)/results/asap7/gcv_top/base/1_2_yosys.v
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/gcv_top_func.sdc
+
+# Leave scan_en and test_mode free, so that shift paths get hold repair too
+export SCAN_FREE        = 1
+
+# Partition views, written from the placed or routed gcv_bank
+export BANK_VIEW_DIR   ?= $(PROJECT_ROOT)/build/flow/gcv_bank/results/asap7/gcv_bank/base
+
+# -----------------------------------------------------------------------------
+# Libraries and corners
+# -----------------------------------------------------------------------------
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(BANK_VIEW_DIR)/gcv_bank.lef
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEW_DIR)/gcv_bank_slow.lib
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(BANK_VIEW_DIR)/gcv_bank_fast.lib
+export GDS_ALLOW_EMPTY  = fake.*
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The head takes the west 60 um. The partitions stand in two rows around the
+# spine (y 126 to 186), 2 um from the die edge. The core ends on the first row
+# beyond the partitions' south and north edges, which keeps the straps clear
+# of the pins on those die edges.
+export DIE_AREA            = 0 0 642 312
+export CORE_AREA           = 0 1.89 642 310.23
+export HEAD_WIDTH          = 60
+export SPINE_BOTTOM        = 126
+export SPINE_TOP           = 186
+export CHANNEL_WIDTH       = 6
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+
+# A row halo of 3 um removes the rows of the 6 um channels altogether
+export MACRO_ROWS_HALO_X   = 3
+export MACRO_ROWS_HALO_Y   = 2
+
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PLACE_DENSITY        = 0.60
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# M8 and M9 carry power only
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7

@@ -1,0 +1,25 @@
+# -----------------------------------------------------------------------------
+# save_image.tcl  Picture of a top level DEF
+# -----------------------------------------------------------------------------
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Placement view, supply straps hidden
+gui::fit
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Detailed view" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# A whole-die picture at the default resolution is too large to write, so
+# the area and width are given.
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+save_image -area $area -width 1600 $::env(IMAGE_FILE)

@@ -1,0 +1,23 @@
+# -----------------------------------------------------------------------------
+# gcv_bank_outline.lef  Partition outline for the floorplan check case
+# -----------------------------------------------------------------------------
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+MACRO gcv_bank
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 140.000 BY 124.000 ;
+  SYMMETRY X Y ;
+  PIN clk
+    DIRECTION INPUT ;
+    USE CLOCK ;
+    PORT
+      LAYER M5 ;
+        RECT 69.996 123.700 70.020 124.000 ;
+    END
+  END clk
+END gcv_bank
+
+END LIBRARY
