@@ -22,7 +22,7 @@ RTL_SOURCES   = rtl/gcv_pkg.sv $(filter-out rtl/gcv_pkg.sv,$(sort $(wildcard rtl
 
 # Units of the partition, so that a change at the top level leaves it alone
 BANK_UNITS    = gcv_bank gcv_queue gcv_lane gcv_tags gcv_pending gcv_fill \
-                gcv_sram_arb gcv_rob gcv_ecc_enc gcv_ecc_dec gcv_ecc_fix \
+                gcv_sram_arb gcv_rob gcv_ecc_enc gcv_ecc_dec \
                 gcv_bank_regs gcv_ring_node gcv_sram_map gcv_clock_gate gcv_sync
 BANK_SOURCES  = rtl/gcv_pkg.sv $(addprefix rtl/,$(addsuffix .sv,$(BANK_UNITS)))
 

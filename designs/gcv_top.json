@@ -23,7 +23,6 @@
   "rtl/gcv_rob.sv",
   "rtl/gcv_ecc_enc.sv",
   "rtl/gcv_ecc_dec.sv",
-  "rtl/gcv_ecc_fix.sv",
   "rtl/gcv_bank_regs.sv",
   "rtl/gcv_ring_node.sv",
   "rtl/gcv_sram_map.sv",

@@ -70,11 +70,15 @@ module gcv_bank
   logic                                upd_valid_q;
   logic [SEGMENT_BITS-1:0]             upd_seg_q;
 
-  // Valids take the pin's reset directly, so a transfer in the first cycle
-  // after reset is kept and nothing is taken while rst_n is low.
+  // rst_n is registered like every other input, and the pin registers take
+  // the registered copy as their reset. A transfer is taken from the second
+  // cycle that rst_n is high at the pins, and never while it is low.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
-    if (!rst_n) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       dsp_valid_q  <= '0;
       res_credit_q <= '0;
       fch_ready_q  <= 1'b0;
@@ -109,7 +113,10 @@ module gcv_bank
 
   always_ff @(posedge ring_clk) begin
     ring_reset_n <= ring_rst_n;
-    if (!ring_rst_n) begin
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
       ring_in_valid_q <= 1'b0;
     end else begin
       ring_in_valid_q <= ring_in_valid;

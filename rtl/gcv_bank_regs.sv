@@ -92,7 +92,14 @@ module gcv_bank_regs
   // Event counters, in register order from HITS
   // ---------------------------------------------------------------------------
 
+  // Each counter is kept as two halves with the carry between them
+  // registered, which keeps a 32-bit carry chain out of one cycle. The value
+  // is the high half plus the pending carry, joined to the low half, and is
+  // formed only on the read path.
   logic [COUNTERS-1:0][1:0]  increment;
+  logic [COUNTERS-1:0][15:0] count_low;
+  logic [COUNTERS-1:0][15:0] count_high;
+  logic [COUNTERS-1:0]       carry;
   logic [COUNTERS-1:0][31:0] count;
 
   assign increment = {{1'b0, notice_inc},
@@ -107,11 +114,16 @@ module gcv_bank_regs
   for (genvar index = 0; index < COUNTERS; index++) begin : g_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        count[index] <= '0;
+        count_low[index]  <= '0;
+        count_high[index] <= '0;
+        carry[index]      <= 1'b0;
       end else begin
-        count[index] <= count[index] + 32'(increment[index]);
+        {carry[index], count_low[index]} <= 17'(count_low[index]) + 17'(increment[index]);
+        count_high[index]                <= count_high[index] + 16'(carry[index]);
       end
     end
+
+    assign count[index] = {count_high[index] + 16'(carry[index]), count_low[index]};
   end
 
   // ---------------------------------------------------------------------------

@@ -102,9 +102,8 @@ module gcv_lane
   logic                     stage10_error;
   logic [5:0]               stage10_slot;
   logic [1:0]               stage10_entry;
-  logic [PPA_BITS-1:0]      stage10_ppa;
   logic [5:0]               stage10_rob;
-  logic [ECC_DATA_BITS-1:0] stage10_data;
+  logic [PPA_BITS-1:0]      stage10_difference;
   logic [6:0]               stage10_syndrome;
   logic                     stage10_parity;
 
@@ -322,35 +321,42 @@ module gcv_lane
   end
 
   always_ff @(posedge lane_clk) begin
-    stage10_error    <= stage9_error;
-    stage10_slot     <= stage9_slot;
-    stage10_entry    <= stage9_entry;
-    stage10_ppa      <= stage9_ppa;
-    stage10_rob      <= stage9_rob;
-    stage10_data     <= stage9_word[ECC_DATA_BITS-1:0];
-    stage10_syndrome <= syndrome;
-    stage10_parity   <= parity;
+    stage10_error      <= stage9_error;
+    stage10_slot       <= stage9_slot;
+    stage10_entry      <= stage9_entry;
+    stage10_rob        <= stage9_rob;
+    stage10_difference <= stage9_word[PPA_BITS*stage9_entry +: PPA_BITS] ^ stage9_ppa;
+    stage10_syndrome   <= syndrome;
+    stage10_parity     <= parity;
   end
 
   // ---------------------------------------------------------------------------
   // Stage 10: correction, entry select and compare
   // ---------------------------------------------------------------------------
 
-  logic [ECC_DATA_BITS-1:0] data_fixed;
-  logic                     corrected;
-  logic                     uncorrectable;
-  logic [PPA_BITS-1:0]      map_ppa;
+  // The entry is selected and compared with the expected PPA in stage 9.
+  // The word then matches exactly when the difference equals the single
+  // bit that the correction would flip in that entry.
+  logic [PPA_BITS-1:0] flip;
+  logic                corrected;
+  logic                uncorrectable;
+  logic                same;
 
-  gcv_ecc_fix u_ecc_fix (
-    .data          (stage10_data),
-    .syndrome      (stage10_syndrome),
-    .parity        (stage10_parity),
-    .data_fixed    (data_fixed),
-    .corrected     (corrected),
-    .uncorrectable (uncorrectable)
-  );
+  for (genvar index = 0; index < PPA_BITS; index++) begin : g_flip
+    localparam logic [6:0] CODE0 = ecc_code(index);
+    localparam logic [6:0] CODE1 = ecc_code(PPA_BITS + index);
+    localparam logic [6:0] CODE2 = ecc_code(2 * PPA_BITS + index);
+    localparam logic [6:0] CODE3 = ecc_code(3 * PPA_BITS + index);
 
-  assign map_ppa = data_fixed[PPA_BITS*stage10_entry +: PPA_BITS];
+    logic [3:0][6:0] code;
+
+    assign code        = {CODE3, CODE2, CODE1, CODE0};
+    assign flip[index] = stage10_parity && (stage10_syndrome == code[stage10_entry]);
+  end
+
+  assign corrected     = stage10_parity;
+  assign uncorrectable = !stage10_parity && (stage10_syndrome != 7'd0);
+  assign same          = (stage10_difference == flip);
 
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
@@ -369,7 +375,7 @@ module gcv_lane
     result_corrected     <= !stage10_error && corrected;
     result_uncorrectable <= !stage10_error && uncorrectable;
     result_err           <= stage10_error || uncorrectable;
-    result_live          <= stage10_error || uncorrectable || (map_ppa == stage10_ppa);
+    result_live          <= stage10_error || uncorrectable || same;
   end
 
   // ---------------------------------------------------------------------------

@@ -60,7 +60,7 @@ module gcv_pending
   // older[i][j] is set when entry i was written before entry j
   logic [ENTRIES-1:0][ENTRIES-1:0]   older;
 
-  logic [3:0]                        candidate;
+  logic [ENTRIES-1:0]                candidate;
 
   // ---------------------------------------------------------------------------
   // Join register
@@ -196,7 +196,7 @@ module gcv_pending
       ready <= '0;
     end else begin
       for (int index = 0; index < ENTRIES; index++) begin
-        if (replay_grant && (candidate == 4'(index))) begin
+        if (replay_grant && candidate[index]) begin
           valid[index] <= 1'b0;
           ready[index] <= 1'b0;
         end else if (insert[index]) begin
@@ -279,17 +279,16 @@ module gcv_pending
 
   // The oldest ready entry other than the one presented now is registered
   // for the next cycle, so a granted candidate is followed without a gap.
+  // Entries are totally ordered by age, so the pick is one-hot and selects
+  // its fields with an AND-OR instead of an encoder and a multiplexer.
   logic [ENTRIES-1:0] eligible;
   logic [ENTRIES-1:0] oldest;
   logic               pick_valid;
-  logic [3:0]         pick_index;
 
   always_comb begin
     for (int index = 0; index < ENTRIES; index++) begin
-      eligible[index] = valid[index] && ready[index] && !(replay_valid && (candidate == 4'(index)));
+      eligible[index] = valid[index] && ready[index] && !(replay_valid && candidate[index]);
     end
-    pick_valid = 1'b0;
-    pick_index = '0;
     for (int index = 0; index < ENTRIES; index++) begin
       oldest[index] = eligible[index];
       for (int other = 0; other < ENTRIES; other++) begin
@@ -297,30 +296,52 @@ module gcv_pending
           oldest[index] = 1'b0;
         end
       end
-      if (oldest[index]) begin
-        pick_valid = 1'b1;
-        pick_index = 4'(index);
-      end
+    end
+    pick_valid = |oldest;
+  end
+
+  logic [5:0]          pick_rob;
+  logic [5:0]          pick_slot;
+  logic [3:0]          pick_word;
+  logic [1:0]          pick_entry;
+  logic [PPA_BITS-1:0] pick_ppa;
+  logic                pick_error;
+
+  always_comb begin
+    pick_rob   = '0;
+    pick_slot  = '0;
+    pick_word  = '0;
+    pick_entry = '0;
+    pick_ppa   = '0;
+    pick_error = 1'b0;
+    for (int index = 0; index < ENTRIES; index++) begin
+      pick_rob   = pick_rob   | ({6{oldest[index]}} & rob[index]);
+      pick_slot  = pick_slot  | ({6{oldest[index]}} & slot[index]);
+      pick_word  = pick_word  | ({4{oldest[index]}} & word[index]);
+      pick_entry = pick_entry | ({2{oldest[index]}} & entry[index]);
+      pick_ppa   = pick_ppa   | ({PPA_BITS{oldest[index]}} & ppa[index]);
+      pick_error = pick_error | (oldest[index] & error[index]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       replay_valid <= 1'b0;
+      candidate    <= '0;
     end else if (!replay_valid || replay_grant) begin
       replay_valid <= pick_valid;
+      candidate    <= oldest;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!replay_valid || replay_grant) begin
-      candidate    <= pick_index;
-      replay_rob   <= rob[pick_index];
-      replay_slot  <= slot[pick_index];
-      replay_word  <= word[pick_index];
-      replay_entry <= entry[pick_index];
-      replay_ppa   <= ppa[pick_index];
-      replay_error <= error[pick_index];
+      replay_rob   <= pick_rob;
+      replay_slot  <= pick_slot;
+      replay_word  <= pick_word;
+      replay_entry <= pick_entry;
+      replay_ppa   <= pick_ppa;
+      replay_error <= pick_error;
     end
   end
 

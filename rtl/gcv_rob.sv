@@ -35,6 +35,7 @@ module gcv_rob
   logic [ROB_DEPTH-1:0] err;
   logic [5:0]           head_next;
   logic [6:0]           count;
+  logic [1:0]           retired;
   logic [5:0]           credits;
 
   // ---------------------------------------------------------------------------
@@ -113,18 +114,22 @@ module gcv_rob
   // Pointers and credits
   // ---------------------------------------------------------------------------
 
+  // The occupancy takes the retires one cycle late, so it can only
+  // overstate the buffer's use and the space offered to the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head      <= 6'd0;
       head_next <= 6'd1;
       tail      <= '0;
       count     <= '0;
+      retired   <= '0;
       credits   <= 6'(RESULT_DEPTH);
     end else begin
       head      <= head + 6'(retire_count);
       head_next <= head_next + 6'(retire_count);
       tail      <= tail + 6'(allocate_count);
-      count     <= count + 7'(allocate_count) - 7'(retire_count);
+      count     <= count + 7'(allocate_count) - 7'(retired);
+      retired   <= retire_count;
       credits   <= credits + 6'(result_credit) - 6'(retire_count);
     end
   end

@@ -99,18 +99,13 @@ module gcv_tags
     logic [3:0]           choice;
   } view_t;
 
+  // The set's four tags are selected before the compare, so each segment
+  // bit drives four comparators instead of sixty-four.
   function automatic logic [WAYS-1:0] tag_equal(input logic [SEGMENT_BITS-1:0] segment,
                                                 input logic [SLOTS-1:0][TAG_BITS-1:0] tags);
-    logic [SLOTS-1:0] equal;
-    logic [WAYS-1:0]  result;
-    for (int index = 0; index < SLOTS; index++) begin
-      equal[index] = (tags[index] == segment[SEGMENT_BITS-1:4]);
-    end
-    result = '0;
-    for (int set = 0; set < SETS; set++) begin
-      if (segment[3:0] == 4'(set)) begin
-        result = equal[WAYS*set +: WAYS];
-      end
+    logic [WAYS-1:0] result;
+    for (int way = 0; way < WAYS; way++) begin
+      result[way] = (tags[{segment[3:0], 2'(way)}] == segment[SEGMENT_BITS-1:4]);
     end
     return result;
   endfunction
@@ -150,6 +145,16 @@ module gcv_tags
     return {|usable, evicts, way};
   endfunction
 
+  // Choices of all sets are formed ahead of the set select, which keeps the
+  // waiter and pipeline vectors off the copy's multiplexers.
+  logic [SETS-1:0][3:0] set_choice;
+
+  always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      set_choice[set] = choose(4'(set));
+    end
+  end
+
   function automatic view_t read_view(input logic [3:0] set, input logic [WAYS-1:0] equal);
     view_t view;
     logic [5:0] slot;
@@ -160,7 +165,7 @@ module gcv_tags
       view.way_stale[way]      = stale[slot];
       view.way_generation[way] = generation[slot];
     end
-    view.choice = choose(set);
+    view.choice = set_choice[set];
     return view;
   endfunction
 
@@ -250,43 +255,56 @@ module gcv_tags
   // Refetch and release of draining slots
   // ---------------------------------------------------------------------------
 
-  // Waiters are taken from the registered table, so a slot is released or
-  // refetched one cycle after its last waiter leaves. A lookup that matches a
-  // draining slot keeps it from release, because its join is not yet visible.
-  // The refetch is chosen a cycle ahead. That is safe because a draining
-  // slot gains no waiter of its completed generation and keeps those of the
-  // next, and the chosen slot is left out of the next choice.
+  // Waiters are taken from the registered table, so a slot is released one
+  // cycle after its last waiter leaves. A lookup that matches a draining slot
+  // keeps it from release, because its join is not yet visible.
+  //
+  // A refetch takes three cycles: the slots ready for one are registered,
+  // the lowest of them is picked, and the pick is applied. This is safe
+  // because a draining slot gains no waiter of its completed generation and
+  // keeps those of the next, so it stays ready until refetched. A slot that
+  // is picked or being applied is left out of the ready register.
   logic [SLOTS-1:0] waiting_current;
   logic [SLOTS-1:0] waiting_next;
   logic [SLOTS-1:0] drained;
   logic [SLOTS-1:0] release_slot;
+  logic [SLOTS-1:0] refetch_ready;
   logic             refetch_pick;
   logic [5:0]       refetch_pick_slot;
+  logic [SLOTS-1:0] refetch_picked;
   logic             refetch;
   logic [5:0]       refetch_slot;
+  logic [SLOTS-1:0] refetch_applied;
 
   always_comb begin
-    refetch_pick      = 1'b0;
-    refetch_pick_slot = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       waiting_current[slot] = generation[slot] ? waiting_generation1[slot] : waiting_generation0[slot];
       waiting_next[slot]    = generation[slot] ? waiting_generation0[slot] : waiting_generation1[slot];
       drained[slot]         = (state[slot] == DRAINING) && !waiting_current[slot];
       release_slot[slot]    = drained[slot] && !waiting_next[slot] && !matched_slots[slot];
     end
+  end
+
+  always_comb begin
+    refetch_pick_slot = '0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (drained[slot] && waiting_next[slot] && !(refetch && (refetch_slot == 6'(slot)))) begin
-        refetch_pick      = fetch_room_two;
+      if (refetch_ready[slot]) begin
         refetch_pick_slot = 6'(slot);
       end
     end
+    refetch_pick   = fetch_room_two && (|refetch_ready);
+    refetch_picked = refetch_pick ? (SLOTS'(1) << refetch_pick_slot) : '0;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      refetch <= 1'b0;
+      refetch_ready   <= '0;
+      refetch         <= 1'b0;
+      refetch_applied <= '0;
     end else begin
-      refetch <= refetch_pick;
+      refetch_ready   <= drained & waiting_next & ~refetch_picked & ~refetch_applied;
+      refetch         <= refetch_pick;
+      refetch_applied <= refetch_picked;
     end
   end
 
