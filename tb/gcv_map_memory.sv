@@ -30,6 +30,7 @@ module gcv_map_memory (
     int          beat;
     int          error_beat;
     bit          errored;
+    bit          early;
   } burst_t;
 
   burst_t     bursts[$];
@@ -40,6 +41,9 @@ module gcv_map_memory (
   bit         ar_waiting;
   int         closed;
   int         opened;
+
+  // Words read at AR time, by ARID, for bursts that return the map as it was then
+  logic [31:0] early_words[bit [8:0]][64];
 
   initial begin
     bursts.delete();
@@ -61,7 +65,8 @@ module gcv_map_memory (
   function automatic logic [255:0] beat_data(input burst_t burst);
     logic [255:0] data;
     for (int index = 0; index < 8; index++) begin
-      data[32 * index +: 32] = map_word(lba_of(burst.seg, burst.bank, 6'(8 * burst.beat + index)));
+      if (burst.early) data[32 * index +: 32] = early_words[burst.id][8 * burst.beat + index];
+      else data[32 * index +: 32] = map_word(lba_of(burst.seg, burst.bank, 6'(8 * burst.beat + index)));
     end
     return data;
   endfunction
@@ -95,6 +100,15 @@ module gcv_map_memory (
     burst.beat = 0;
     burst.errored = 0;
     burst.error_beat = ($urandom_range(99, 0) < rresp_error_percent) ? $urandom_range(7, 0) : -1;
+
+    // Half the bursts read the map when the address is taken, so a map write
+    // between AR and R is missed as it may be in the interconnect
+    burst.early = ($urandom_range(1, 0) == 1);
+    if (burst.early) begin
+      for (int entry = 0; entry < 64; entry++) begin
+        early_words[burst.id][entry] = map_word(lba_of(burst.seg, burst.bank, 6'(entry)));
+      end
+    end
     bursts.push_back(burst);
     bursts_requested++;
     map_outstanding = bursts.size();

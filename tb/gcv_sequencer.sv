@@ -356,6 +356,7 @@ package gcv_sequencer;
       logic [22:0] first;
       int          beats;
       int          rate;
+      int          fetches;
       if (!$value$plusargs("beats=%d", beats)) beats = 1024;
       first = take_regions(16);
       latency_min = 20;
@@ -368,8 +369,10 @@ package gcv_sequencer;
       end
       warm(first, 16);
       drain(20000);
+      fetches = bursts_requested;
       for (int victim = 0; victim < plan_base.size(); victim++) push_plan(victim, 1, 0, 0);
       drain(20000);
+      expect_no_fetch(fetches, "the sequential workload");
       rate = (measure_beats * 1000) / int'(measure_last_cycle - measure_first_cycle + 1);
       $display("FIGURE beats_per_kcycle %0d", rate);
       $display("FIGURE hit_latency_cycles %0d", measure_latency_max);
@@ -378,22 +381,49 @@ package gcv_sequencer;
       check_head_counters();
     endtask
 
-    // Random LBAs over resident segments (DR-1)
+    // Lookups of segments that the block holds never fetch, since only an
+    // allocation, a notice or an uncorrectable word can remove a segment
+    function automatic void expect_no_fetch(input int fetches, input string phase);
+      if (bursts_requested != fetches) begin
+        fail($sformatf("%0d fetches during %s over resident segments", bursts_requested - fetches, phase));
+      end
+    endfunction
+
+    // Random LBAs over resident segments (DR-1). Each phase fills all four
+    // ways of every set in every bank, and the second phase complements the
+    // upper tag bits and reverses the way order, so every tag bit of every
+    // way holds both values while lookups are checked.
     task automatic run_random();
+      logic [22:0] block;
       logic [22:0] first;
       int          beats;
       int          rate;
+      int          fetches;
+      int          phase_beats;
       if (!$value$plusargs("beats=%d", beats)) beats = 1024;
-      first = take_regions(16);
-      for (int region = 0; region < 16; region++) regions.push_back(first + 23'(region));
-      for (int victim = 0; victim < (beats + 31) / 32; victim++) begin
-        random_lbas(256, 0, 0);
-        void'(plan(75));
+      block = {17'($urandom_range(32'h1_FFFE, 1)), 6'd0};
+      for (int phase = 0; phase < 2; phase++) begin
+        first = (phase == 0) ? block : {~block[22:6], 6'd0};
+        regions.delete();
+        for (int region = 0; region < 64; region++) begin
+          regions.push_back(first + 23'((phase == 0) ? region : 63 - region));
+        end
+        phase_beats = (phase == 0) ? beats - beats / 4 : beats / 4;
+        for (int victim = 0; victim < (phase_beats + 31) / 32; victim++) begin
+          random_lbas(256, 0, 0);
+          void'(plan(75));
+        end
+        foreach (regions[index]) warm(regions[index], 1);
+        drain(20000);
+        fetches = bursts_requested;
+        for (int victim = 0; victim < plan_base.size(); victim++) push_plan(victim, phase == 0, 0, 0);
+        drain(20000);
+        expect_no_fetch(fetches, $sformatf("random phase %0d", phase));
+        plan_lbas.delete();
+        plan_first.delete();
+        plan_size.delete();
+        plan_base.delete();
       end
-      warm(first, 16);
-      drain(20000);
-      for (int victim = 0; victim < plan_base.size(); victim++) push_plan(victim, 1, 0, 0);
-      drain(20000);
       rate = (measure_beats * 1000) / int'(measure_last_cycle - measure_first_cycle + 1);
       $display("FIGURE random_beats_per_kcycle %0d", rate);
       $display("FIGURE random_hit_latency_cycles %0d", measure_latency_max);
@@ -438,6 +468,24 @@ package gcv_sequencer;
         push_victim(base, 0, 0, 1);
       end
       drain(20000);
+
+      // every entry of a beat in one bank and in its own cold segment: the
+      // pending table fills, both lanes hold on misses and allocate in turn,
+      // and the bank's input queue fills to its credit limit
+      latency_min = 150;
+      latency_max = 300;
+      first = take_regions(64);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int page = 0; page < 64; page++) begin
+          victim_lbas.push_back(lba_of(first + 23'(page), 3'(bank), 6'($urandom_range(63, 0))));
+        end
+        base = take_base(64);
+        make_live(base, 60);
+        push_victim(base, 0, 0, 1);
+      end
+      drain(40000);
+      latency_min = 30;
+      latency_max = 120;
 
       // hits during fills and duplicate LBAs on resident segments
       resident = take_regions(2);
@@ -561,11 +609,12 @@ package gcv_sequencer;
       end
       drain(20000);
 
-      // notices every 20 cycles to a segment whose fill takes 200 (DR-6).
-      // The other pages hit a region that no notice touches, and a storm
-      // lookup arrives every 40 cycles, so the pending table never fills and
-      // each lookup joins within a few cycles of its acceptance. It must then
-      // leave after at most two fetches of its segment.
+      // notices every 40 cycles to one segment in each bank, whose fill
+      // takes 200 (DR-6). The other pages hit a region that no notice
+      // touches, and each bank gets a storm lookup every 160 cycles, so the
+      // pending table never fills and each lookup joins within a few cycles
+      // of its acceptance. It must then leave after at most two fetches of
+      // its segment.
       quiet = take_regions(1);
       warm(quiet, 1);
       drain(20000);
@@ -573,30 +622,68 @@ package gcv_sequencer;
       latency_max = 200;
       if (progress_limit < 3000) progress_limit = 3000;
       storm = take_regions(1);
-      storm_bank = $urandom_range(7, 0);
       latency_max_all = 0;
       fetch_bound_check = 1;
       for (int step = 0; step < 40; step++) begin
+        storm_bank = step % 8;
         for (int page = 0; page < 8; page++) begin
           if (page == 1) victim_lbas.push_back(lba_of(storm, 3'(storm_bank), 6'($urandom_range(63, 0))));
+          else if (page == 5) victim_lbas.push_back(lba_of(storm, 3'(storm_bank + 4), 6'($urandom_range(63, 0))));
           else victim_lbas.push_back(region_lba(quiet, $urandom_range(511, 0)));
         end
         base = take_base(8);
-        lba = victim_lbas[1];
-        version = map_write(lba, (step % 2 == 0) ? {2'b00, base + 30'd1} : $urandom, 0);
-        push_notice(lba, version, 0);
+        for (int page = 1; page < 8; page += 4) begin
+          lba = victim_lbas[page];
+          version = map_write(lba, (step % 2 == 0) ? {2'b00, base + 30'(page)} : $urandom, 0);
+          push_notice(lba, version, 0);
+        end
         push_victim(base, 0, 0, step % 2 == 1);
         wait_cycles(20);
-        lba = lba_of(storm, 3'(storm_bank), 6'($urandom_range(63, 0)));
-        push_notice(lba, map_write(lba, $urandom, 0), 0);
+        for (int bank = 0; bank < 8; bank++) begin
+          lba = lba_of(storm, 3'(bank), 6'($urandom_range(63, 0)));
+          push_notice(lba, map_write(lba, $urandom, 0), 0);
+        end
         wait_cycles(20);
       end
       drain(20000);
       fetch_bound_check = 0;
       $display("FIGURE storm_max_latency_cycles %0d", latency_max_all);
       $display("FIGURE storm_max_fetches %0d", fetches_waited_max);
+      latency_min = 20;
+      latency_max = 40;
+      notice_every_bit();
       check_head_counters();
       check_bank_counters(1);
+    endtask
+
+    // A segment and its complement in each bank, so that every bit of the
+    // notice path carries both values. Each notice is followed by a lookup
+    // that must see the new mapping.
+    task automatic notice_every_bit();
+      logic [22:0] segments[16];
+      logic [31:0] lba;
+      logic [29:0] base;
+      int          version;
+      segments[0] = 23'($urandom_range(32'h7F_FFFE, 1));
+      for (int index = 0; index < 16; index++) begin
+        if (index > 0) segments[index] = (index % 2 == 1) ? ~segments[index - 1] : segments[index - 2] ^ 23'h55_5555;
+        for (int page = 0; page < 8; page++) victim_lbas.push_back(lba_of(segments[index], 3'(index / 2), 6'(page)));
+        push_victim(take_base(8), 0, 0, 0);
+      end
+      drain(10000);
+      for (int round = 0; round < 2; round++) begin
+        for (int index = 0; index < 16; index++) begin
+          for (int page = 0; page < 8; page++) victim_lbas.push_back(lba_of(segments[index], 3'(index / 2), 6'($urandom_range(7, 0))));
+          base = take_base(8);
+          lba = victim_lbas[round * 7];
+          for (int page = 0; page < 8; page++) begin
+            if (victim_lbas[page] == lba) version = map_write(lba, {2'b00, base + 30'(page)}, 0);
+          end
+          push_notice(lba, version, 0);
+          push_victim(base, 0, 0, 1);
+        end
+        drain(10000);
+      end
     endtask
 
     // RRESP errors in mid-burst, then ECC errors injected in every bank
@@ -606,8 +693,10 @@ package gcv_sequencer;
       logic [29:0] base;
       logic [31:0] data;
       int          error_pairs[8];
+      int          corrected[8];
       int          position;
       int          total;
+      int          index;
       latency_min = 20;
       latency_max = 100;
       rresp_error_percent = 40;
@@ -628,32 +717,40 @@ package gcv_sequencer;
       check_head_counters();
       check_bank_counters(1);
       for (int bank = 0; bank < 8; bank++) error_pairs[bank] = error_pairs_by_bank[bank];
+      foreach (corrected[bank]) corrected[bank] = 0;
 
-      // one corrected bit in the first fill word of each bank
-      lookups_by_word.delete();
-      for (int bank = 0; bank < 8; bank++) begin
-        position = $urandom_range(127, 0);
-        ring_write(bank + 1, REG_ECC_INJECT, 32'h8001_0000 | 32'(position));
-        ecc_watch[bank] = 1;
-        ecc_watch_double[bank] = 0;
-        ecc_target_valid[bank] = 0;
-      end
-      region = take_regions(2);
-      for (int pass = 0; pass < 2; pass++) begin
-        for (int offset = 0; offset < 64; offset++) victim_lbas.push_back(region_lba(region, offset));
-        base = take_base(64);
-        if (pass == 0) make_live(base, 60);
-        push_victim(base, 0, 0, 0);
-        drain(10000);
-      end
-      for (int bank = 0; bank < 8; bank++) begin
-        if (!ecc_target_valid[bank]) begin
-          fail($sformatf("bank %0d received no fill after ECC_INJECT was armed", bank));
-        end else begin
-          expect_register(bank + 1, REG_CORRECTED, lookups_by_word[ecc_target[bank]], "ECC_CORRECTED");
-          expect_register(bank + 1, REG_UNCORRECTED, 0, "ECC_UNCORRECTABLE");
-          ring_read(bank + 1, REG_ECC_INJECT, data);
-          if (data[31]) fail($sformatf("bank %0d ECC_INJECT still armed after a fill", bank));
+      // One corrected bit in the first fill word of each bank, one round for
+      // each PPA of the word and one for the check bits. Every entry of the
+      // word is live and is read twice, missing and then hitting, from beats
+      // that give each bank four entries so that both lanes read it.
+      region = take_regions(8);
+      for (int round = 0; round < 5; round++) begin
+        lookups_by_word.delete();
+        for (int bank = 0; bank < 8; bank++) begin
+          position = (round < 4) ? 30 * round + $urandom_range(29, 0) : 120 + $urandom_range(7, 0);
+          ring_write(bank + 1, REG_ECC_INJECT, 32'h8001_0000 | 32'(position));
+          ecc_watch[bank] = 1;
+          ecc_watch_double[bank] = 0;
+          ecc_target_valid[bank] = 0;
+        end
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int entry = 0; entry < 4; entry++) victim_lbas.push_back(lba_of(region + 23'(round), 3'(bank), 6'(entry)));
+        end
+        index = plan(100);
+        for (int pass = 0; pass < 2; pass++) begin
+          push_plan(index, 0, 0, 0);
+          drain(10000);
+        end
+        for (int bank = 0; bank < 8; bank++) begin
+          if (!ecc_target_valid[bank]) begin
+            fail($sformatf("bank %0d received no fill after ECC_INJECT was armed", bank));
+          end else begin
+            corrected[bank] += lookups_by_word[ecc_target[bank]];
+            expect_register(bank + 1, REG_CORRECTED, corrected[bank], "ECC_CORRECTED");
+            expect_register(bank + 1, REG_UNCORRECTED, 0, "ECC_UNCORRECTABLE");
+            ring_read(bank + 1, REG_ECC_INJECT, data);
+            if (data[31]) fail($sformatf("bank %0d ECC_INJECT still armed after a fill", bank));
+          end
         end
       end
 
@@ -666,7 +763,7 @@ package gcv_sequencer;
         ecc_watch_double[bank] = 1;
         ecc_target_valid[bank] = 0;
       end
-      region = region + 23'd1;
+      region = region + 23'd5;
       for (int offset = 0; offset < 64; offset++) victim_lbas.push_back(region_lba(region, offset));
       base = take_base(64);
       make_live(base, 60);
@@ -698,6 +795,7 @@ package gcv_sequencer;
     // Random ready on every port and random map latency
     task automatic run_backpressure();
       logic [22:0] first;
+      logic [22:0] crowd;
       logic [29:0] base;
       logic [31:0] lba;
       rel_ready_percent = 40;
@@ -719,9 +817,27 @@ package gcv_sequencer;
         end
       end
       drain(60000);
-      rel_ready_percent = 100;
+
+      // Five entries of one bank in every beat while the sink is slow, so
+      // the merge consumes four or more results of a bank in one advance
+      // and returns their credits at once. Lost credits would stall the bank.
+      crowd = take_regions(1);
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int page = 0; page < 128; page++) begin
+          if (page % 8 < 5) victim_lbas.push_back(lba_of(crowd, 3'(bank), 6'($urandom_range(63, 0))));
+          else if (page % 8 == 7) victim_lbas.push_back(lba_of(crowd, 3'(bank + 1 + page / 8 % 7), 6'($urandom_range(63, 0))));
+          else victim_lbas.push_back(UNWRITTEN);
+        end
+        void'(plan(60));
+      end
       ar_ready_percent = 100;
       r_valid_percent = 100;
+      warm(crowd, 1);
+      drain(20000);
+      rel_ready_percent = 10;
+      for (int victim = 0; victim < plan_base.size(); victim++) push_plan(victim, 0, 0, 0);
+      drain(60000);
+      rel_ready_percent = 100;
       check_head_counters();
       check_bank_counters(1);
     endtask

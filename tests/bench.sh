@@ -57,7 +57,7 @@ fi
 # File list
 # ============================================================================
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 files=$build/files.f
 if [ -n "$rtl_list" ]; then
