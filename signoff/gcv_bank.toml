@@ -7,7 +7,7 @@ design  = "designs/gcv_bank.json"
 
 [files]
 synth = "build/flow/gcv_bank/synth/synth.v"
-def   = "build/flow/gcv_bank/final.def"
+def   = "build/flow/gcv_bank/results/asap7/gcv_bank/base/6_final.def"
 gds   = "build/flow/gcv_bank/results/asap7/gcv_bank/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
@@ -29,6 +29,12 @@ sdc  = ["constraints/gcv_bank_shift.sdc"]
 [[macro]]
 name  = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.v"]
+
+# The order buffer's macro is built with the rest of the top, in whose
+# testbench the partition is tested
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
 
 # -----------------------------------------------------------------------------
 # Port budgets of the partition (specification, partition budgets)
