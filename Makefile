@@ -211,3 +211,16 @@ timing-gcv_bank:
 	$(BANK_REPORT) REPORT_CORNER=fast REPORT_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" \
 	  $(LAYOUT_SCRIPT) flow/common/report_timing.tcl > $(BANK_WORK)/timing_$(STAGE)_fast.txt 2>&1
 	grep -h -A4 '^corner' $(BANK_WORK)/timing_$(STAGE)_slow.txt $(BANK_WORK)/timing_$(STAGE)_fast.txt
+
+# -----------------------------------------------------------------------------
+# Testbench and continuous integration
+# -----------------------------------------------------------------------------
+
+# Every testbench run in both simulators
+.PHONY: bench ci
+bench:
+	tests/bench.sh
+
+# The landing checks that .ci/run starts
+ci:
+	scripts/ci.sh

@@ -50,9 +50,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # -----------------------------------------------------------------------------
 
 # Shift paths between the partition and the top take 30% of the period at
-# the ports.
+# the ports. Inputs keep the functional mode's 40 ps minimum, since the same
+# spine registers drive them in both modes.
 set port_max          3000
-set port_min          0
+set input_min         40
+set output_min        0
 
 set clk_inputs  [get_ports {rst_n bank_id[*] dsp_valid[*] dsp_lba[*] dsp_ppa[*]
                             res_credit[*] fch_ready fil_* upd_* scan_in[*]}]
@@ -61,9 +63,9 @@ set clk_outputs [get_ports {dsp_credit[*] res_valid[*] res_live[*] res_err[*]
 
 set clk_outside [at_mean_arrival clk]
 set_input_delay  {*}$clk_outside -max $port_max $clk_inputs
-set_input_delay  {*}$clk_outside -min $port_min $clk_inputs
+set_input_delay  {*}$clk_outside -min $input_min $clk_inputs
 set_output_delay {*}$clk_outside -max $port_max $clk_outputs
-set_output_delay {*}$clk_outside -min $port_min $clk_outputs
+set_output_delay {*}$clk_outside -min $output_min $clk_outputs
 
 set_input_delay  {*}$clk_outside 0 [get_ports {scan_en test_mode}]
 

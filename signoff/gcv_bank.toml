@@ -51,7 +51,7 @@ load_ff   = 4.0
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 3.0]
+input_ns  = [0.040, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0

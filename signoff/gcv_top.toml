@@ -8,7 +8,7 @@ patience = 3
 
 [files]
 synth = "build/flow/gcv_top/synth/synth.v"
-def   = "build/flow/gcv_top/final.def"
+def   = "build/flow/gcv_top/results/asap7/gcv_top/base/6_final.def"
 gds   = "build/flow/gcv_top/results/asap7/gcv_top/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
