@@ -85,16 +85,34 @@ set_input_delay  {*}$clk_outside -min 0           [get_ports {s_upd_valid s_upd_
 set_output_delay {*}$clk_outside -max $notice_max [get_ports s_upd_ready]
 set_output_delay {*}$clk_outside -min 0           [get_ports s_upd_ready]
 
-# Scan, south edge
-set scan_max         300
+# Scan data, south edge. The tester moves scan data only in shift, once per
+# shift period (10 ns), and takes 30% of that period outside the block. A
+# capture in this mode launches the scan outputs for the tester's next shift
+# strobe, and no flop takes its scan input while scan_en is 0. Each scan data
+# path is therefore bounded by the shift period with the shift budget outside.
+set shift_period     10000.0
+set scan_max         3000
 set_input_delay  {*}$clk_outside -max $scan_max [get_ports scan_in[*]]
 set_input_delay  {*}$clk_outside -min 0         [get_ports scan_in[*]]
 set_output_delay {*}$clk_outside -max $scan_max [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0         [get_ports scan_out[*]]
 
-# scan_en and test_mode change only with the clocks stopped. They are given
-# the whole cycle for the layout flow, which times them.
+# Scan inputs: the next strobe is a shift edge, one shift period on.
+set_max_delay $shift_period -from [get_ports scan_in[*]]
+
+# Scan outputs: the tester strobes them one shift period after the capture.
+set_max_delay $shift_period -to [get_ports scan_out[*]]
+
+# scan_en and test_mode are held by case analysis in both modes, and change
+# only between shift and capture, with the clocks stopped.
 set_input_delay  {*}$clk_outside 0 [get_ports {scan_en test_mode}]
+
+if {[info exists ::env(SCAN_FREE)]} {
+  # Layout flow only: scan_en and test_mode must settle before the first
+  # shift edge, one shift period after they change, and not within a clk
+  # cycle. Both ports are constant in every sign-off mode.
+  set_max_delay $shift_period -from [get_ports {scan_en test_mode}]
+}
 
 # -----------------------------------------------------------------------------
 # ring_clk interfaces
@@ -104,10 +122,22 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # Register ring, south edge
 set ring_max         2250
-set_input_delay  {*}$ring_outside -max $ring_max [get_ports {ring_in_valid ring_in_frame[*] ring_scan_in}]
-set_input_delay  {*}$ring_outside -min 0         [get_ports {ring_in_valid ring_in_frame[*] ring_scan_in}]
-set_output_delay {*}$ring_outside -max $ring_max [get_ports {ring_out_valid ring_out_frame[*] ring_scan_out}]
-set_output_delay {*}$ring_outside -min 0         [get_ports {ring_out_valid ring_out_frame[*] ring_scan_out}]
+set_input_delay  {*}$ring_outside -max $ring_max [get_ports {ring_in_valid ring_in_frame[*]}]
+set_input_delay  {*}$ring_outside -min 0         [get_ports {ring_in_valid ring_in_frame[*]}]
+set_output_delay {*}$ring_outside -max $ring_max [get_ports {ring_out_valid ring_out_frame[*]}]
+set_output_delay {*}$ring_outside -min 0         [get_ports {ring_out_valid ring_out_frame[*]}]
+
+# Ring scan chain, south edge, with the same shift budget as the core chains
+set_input_delay  {*}$ring_outside -max $scan_max [get_ports ring_scan_in]
+set_input_delay  {*}$ring_outside -min 0         [get_ports ring_scan_in]
+set_output_delay {*}$ring_outside -max $scan_max [get_ports ring_scan_out]
+set_output_delay {*}$ring_outside -min 0         [get_ports ring_scan_out]
+
+# Ring scan input: the next strobe is a shift edge, one shift period on.
+set_max_delay $shift_period -from [get_ports ring_scan_in]
+
+# Ring scan output: the tester strobes it one shift period after the capture.
+set_max_delay $shift_period -to [get_ports ring_scan_out]
 
 # -----------------------------------------------------------------------------
 # Resets

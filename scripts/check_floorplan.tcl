@@ -28,16 +28,19 @@ proc um {value} {
 # Targets
 # -----------------------------------------------------------------------------
 
-# Lower left corner and orientation of each partition, by bank number
+# Lower left corner and orientation of each partition, by bank number. The
+# columns start 2 um east of the head and step by the partition width
+# (150 um) and one channel (6 um). The south row stands 2 um above the die
+# edge and the north row on the spine's top edge, mirrored to face it.
 set bank_places {
   0 {62  2   R0}
-  1 {208 2   R0}
-  2 {354 2   R0}
-  3 {500 2   R0}
-  4 {500 186 MX}
-  5 {354 186 MX}
-  6 {208 186 MX}
-  7 {62  186 MX}
+  1 {218 2   R0}
+  2 {374 2   R0}
+  3 {530 2   R0}
+  4 {530 200 MX}
+  5 {374 200 MX}
+  6 {218 200 MX}
+  7 {62  200 MX}
 }
 
 # Die edge of each top level interface, by port name pattern
@@ -55,9 +58,9 @@ set top_pin_sides {
 
 # Placement puts partition pins on the routing tracks, which moves a
 # partition by up to about 0.1 um from its planned corner.
-set die_size          {642 312}
+set die_size          {682 340}
 set head_width        60
-set spine             {126 186}
+set spine             {140 200}
 set place_tolerance   0.15
 set channel_width     6
 set channel_limit     12
@@ -511,7 +514,8 @@ if {$high_pins == 0 && $high_wires == 0} {
 # A chain is followed from its scan input through scan data pins (SI) and
 # through each partition's own chain. Repair may put buffers on the chain, and
 # a flop's output also feeds its logic, so the search looks through buffers
-# and inverters for the next chain pin.
+# and inverters for the next chain pin. A wire from a far partition to the
+# scan pins in the head can hold several dozen repeaters.
 proc chain_successor {net depth end} {
   foreach bterm [$net getBTerms] {
     if {[$bterm getName] eq $end} {
@@ -563,7 +567,7 @@ proc follow_chain {start_net end} {
   set net   $start_net
   set flops 0
   while {$flops < 1000000} {
-    lassign [chain_successor $net 8 $end] kind object
+    lassign [chain_successor $net 64 $end] kind object
     switch -- $kind {
       port {
         return [list [$object getName] $flops]
@@ -591,12 +595,17 @@ proc follow_chain {start_net end} {
   return [list "" $flops]
 }
 
+# The reset synchronizers keep their flops with asynchronous clear, which
+# test_mode bypasses in shift, so they alone may stay off the chains.
 set scan_flops 0
 set plain_flops 0
+set reset_flops 0
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[string match SDF* $name]} {
     incr scan_flops
+  } elseif {[string match DFFASRHQN* $name] && [regexp {reset_pipe\.u_[a-z]+_sync\.stage} [$inst getName]]} {
+    incr reset_flops
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $name]} {
     incr plain_flops
   }
@@ -632,6 +641,9 @@ if {$scan_flops == 0} {
   }
   if {$plain_flops > 0} {
     fail "$plain_flops flops are not scan flops"
+  }
+  if {$reset_flops > 0} {
+    pass "$reset_flops reset synchronizer flops off the chains"
   }
 }
 

@@ -41,15 +41,16 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The head takes the west 60 um. The partitions stand in two rows around the
-# spine (y 126 to 186), 2 um from the die edge. The core ends on the first row
-# beyond the partitions' south and north edges, which keeps the straps clear
-# of the pins on those die edges.
-export DIE_AREA            = 0 0 642 312
-export CORE_AREA           = 0 1.89 642 310.23
+# The head takes the west 60 um. The partitions (150 x 138 um) stand in two
+# rows around the 60 um spine (y 140 to 200), 2 um from the die edge, which
+# gives a die of 682 x 340 um. The core ends on the first row beyond the
+# partitions' south and north edges, which keeps the straps clear of the
+# pins on those die edges.
+export DIE_AREA            = 0 0 682 340
+export CORE_AREA           = 0 1.89 682 338.04
 export HEAD_WIDTH          = 60
-export SPINE_BOTTOM        = 126
-export SPINE_TOP           = 186
+export SPINE_BOTTOM        = 140
+export SPINE_TOP           = 200
 export CHANNEL_WIDTH       = 6
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 
@@ -58,6 +59,9 @@ export MACRO_ROWS_HALO_X   = 3
 export MACRO_ROWS_HALO_Y   = 2
 
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# Scan flops replace the plain ones before placement
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -68,10 +72,19 @@ export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.60
 
+# Timing-driven placement keeps no buffers of its own. Kept, they pile up
+# as chains of rebuffers on the north and west port paths, a new set in
+# each of its rounds.
+export GPL_TIMING_DRIVEN    = 1
+export GPL_KEEP_OVERFLOW    = 0
+
+# Chains are stitched by location after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
 # -----------------------------------------------------------------------------
-# Routing
+# Later stages
 # -----------------------------------------------------------------------------
 
-# M8 and M9 carry power only
-export MIN_ROUTING_LAYER    = M2
-export MAX_ROUTING_LAYER    = M7
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk
+include $(TOP_FLOW)/final.mk

@@ -50,6 +50,11 @@ foreach inst $banks {
   set x [expr {$head_width + $margin + $column * ($width + $channel)}]
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+
+  # The die is sized for two margins, two partition heights and the spine
+  if {$index >= 4 && abs($y + $height + $margin - $die_top) > 0.01} {
+    error "[$inst getName] ends at [expr {$y + $height}] um, the die top is $die_top um"
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -24,12 +24,15 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage besides the stage before it
 TOP_BANK_FILES       = $(addprefix $(TOP_BANK_VIEWS)/,gcv_bank.lef gcv_bank_slow.lib gcv_bank_fast.lib)
-TOP_FLOORPLAN_INPUTS = flow/gcv_top/config.mk flow/gcv_top/floorplan.tcl \
-                       flow/gcv_top/pdn.tcl $(TOP_SDC) $(TOP_BANK_FILES)
-TOP_PLACE_INPUTS     = flow/gcv_top/pins.tcl
+TOP_FLOORPLAN_INPUTS = flow/gcv_top/config.mk flow/gcv_top/floorplan.tcl flow/gcv_top/pdn.tcl \
+                       flow/gcv_top/fastroute.tcl flow/common/scan_swap.tcl $(TOP_SDC) $(TOP_BANK_FILES)
+TOP_PLACE_INPUTS     = flow/gcv_top/pins.tcl flow/gcv_top/scan_stitch.tcl
+TOP_CTS_INPUTS       = flow/gcv_top/cts.mk flow/gcv_top/cts_setup.tcl flow/gcv_top/cts.tcl
+TOP_ROUTE_INPUTS     = flow/gcv_top/route.mk
+TOP_FINAL_INPUTS     = flow/gcv_top/final.mk
 
 $(TOP_WORK)/%.stamp: FORCE
-	$(call content_stamp,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS),$(DONT_USE) $(THREADS))
+	$(call content_stamp,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS),$(DONT_USE) $(THREADS) $(TOP_BANK_VIEWS))
 
 $(TOP_WORK)/floorplan.done: $(TOP_NETLIST) $(TOP_BANK_FILES) $(TOP_WORK)/floorplan.stamp
 	mkdir -p $(TOP_RESULTS)
@@ -42,9 +45,33 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.stamp
 	$(TOP_FLOW) do-place
 	touch $@
 
-.PHONY: floorplan-gcv_top place-gcv_top
+$(TOP_WORK)/cts.done: $(TOP_WORK)/place.done $(TOP_WORK)/cts.stamp
+	$(TOP_FLOW) do-cts
+	touch $@
+
+# Detailed routing starts only from a global route without overflow
+$(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.stamp
+	$(TOP_FLOW) do-5_1_grt
+	touch $@
+
+$(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The final stage merges the partition's own layout into the top's GDS
+TOP_BANK_GDS   = build/flow/gcv_bank/results/asap7/gcv_bank/base/6_final.gds
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.stamp $(TOP_BANK_GDS)
+	$(TOP_FLOW) BANK_GDS=$(CURDIR)/$(TOP_BANK_GDS) do-finish do-gds
+	touch $@
+
+.PHONY: floorplan-gcv_top place-gcv_top cts-gcv_top grt-gcv_top route-gcv_top final-gcv_top
 floorplan-gcv_top: $(TOP_WORK)/floorplan.done
 place-gcv_top: $(TOP_WORK)/place.done
+cts-gcv_top: $(TOP_WORK)/cts.done
+grt-gcv_top: $(TOP_WORK)/grt.done
+route-gcv_top: $(TOP_WORK)/route.done
+final-gcv_top: $(TOP_WORK)/final.done
 
 # Checks, pictures and the early sign-off run read the placed layout as DEF
 $(TOP_WORK)/placed.def: $(TOP_WORK)/place.done
@@ -58,16 +85,29 @@ TOP_LEFS       = $(FLOW_HOME)/platforms/asap7/lef
 TOP_IMAGE_LEFS = $(TOP_LEFS)/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_LEFS)/asap7sc7p5t_28_L_1x_220121a.lef \
                  $(TOP_LEFS)/asap7sc7p5t_28_SL_1x_220121a.lef
 
+TOP_IMAGE      = TECH_LEF=$(TOP_LEFS)/asap7_tech_1x_201209.lef SC_LEF="$(TOP_IMAGE_LEFS)" \
+                 ADDITIONAL_LEFS="$(TOP_LEFS)/fakeregfile_128x64.lef $(TOP_BANK_VIEWS)/gcv_bank.lef" \
+                 QT_QPA_PLATFORM=offscreen
+
 $(TOP_REPORTS)/placed.png: $(TOP_WORK)/placed.def flow/gcv_top/save_image.tcl
 	mkdir -p $(@D)
-	TECH_LEF=$(TOP_LEFS)/asap7_tech_1x_201209.lef SC_LEF="$(TOP_IMAGE_LEFS)" \
-	ADDITIONAL_LEFS="$(TOP_LEFS)/fakeregfile_128x64.lef $(TOP_BANK_VIEWS)/gcv_bank.lef" \
-	IMAGE_DEF=$(TOP_WORK)/placed.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	$(TOP_IMAGE) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	  openroad -exit -no_splash -gui flow/gcv_top/save_image.tcl > $(TOP_WORK)/image.log 2>&1
 	test -s $@
 
-.PHONY: picture-gcv_top early-gcv_top
+# The routed picture shows the signal wires as well
+$(TOP_WORK)/routed.def: $(TOP_WORK)/route.done
+	DB=$(TOP_RESULTS)/5_route.odb OUT=$@ $(LAYOUT_SCRIPT) flow/common/write_def.tcl
+
+$(TOP_REPORTS)/routed.png: $(TOP_WORK)/routed.def flow/gcv_top/save_image.tcl
+	mkdir -p $(@D)
+	$(TOP_IMAGE) IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=1 \
+	  openroad -exit -no_splash -gui flow/gcv_top/save_image.tcl > $(TOP_WORK)/image_routed.log 2>&1
+	test -s $@
+
+.PHONY: picture-gcv_top picture-routed-gcv_top early-gcv_top
 picture-gcv_top: $(TOP_REPORTS)/placed.png
+picture-routed-gcv_top: $(TOP_REPORTS)/routed.png
 
 early-gcv_top: $(TOP_WORK)/placed.def
 	signoff run signoff/gcv_top.toml --early $<
@@ -95,3 +135,25 @@ check-floorplan-case:
 	status=$$?; cat $(TOP_WORK)/check_case.log; \
 	test $$status -eq 1 && grep -q "FAIL  u_bank1 at" $(TOP_WORK)/check_case.log \
 	  && grep -q "FAIL  port m_map_rdata\[0\] is on the west edge" $(TOP_WORK)/check_case.log
+
+# -----------------------------------------------------------------------------
+# Timing reports
+# -----------------------------------------------------------------------------
+
+# Slack of a saved stage of the top at one corner a session, with the
+# partition timed by its view: make timing-gcv_top TOP_STAGE=3_place
+TOP_STAGE     ?= 3_place
+TOP_REPORT     = REPORT_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb REPORT_SPEF=$(TOP_RESULTS)/$(TOP_STAGE).spef \
+                 REPORT_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+                 REPORT_TREE=$(if $(filter 1_% 2_% 3_%,$(TOP_STAGE)),0,1)
+TOP_LIB_DIR    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: timing-gcv_top
+timing-gcv_top:
+	$(TOP_REPORT) REPORT_CORNER=slow \
+	REPORT_LIBS="$(SLOW_CELLS) $(TOP_LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_VIEWS)/gcv_bank_slow.lib" \
+	  $(LAYOUT_SCRIPT) flow/common/report_timing.tcl > $(TOP_WORK)/timing_$(TOP_STAGE)_slow.txt 2>&1
+	$(TOP_REPORT) REPORT_CORNER=fast \
+	REPORT_LIBS="$(FAST_CELLS) $(TOP_LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_VIEWS)/gcv_bank_fast.lib" \
+	  $(LAYOUT_SCRIPT) flow/common/report_timing.tcl > $(TOP_WORK)/timing_$(TOP_STAGE)_fast.txt 2>&1
+	grep -h -A4 '^corner' $(TOP_WORK)/timing_$(TOP_STAGE)_slow.txt $(TOP_WORK)/timing_$(TOP_STAGE)_fast.txt

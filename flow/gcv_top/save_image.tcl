@@ -17,6 +17,13 @@ gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Routed view: signal and clock wires over the cells
+if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
+
 # A whole-die picture at the default resolution is too large to write, so
 # the area and width are given.
 set die [[ord::get_db_block] getDieArea]

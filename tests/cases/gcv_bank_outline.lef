@@ -8,14 +8,14 @@ DIVIDERCHAR "/" ;
 MACRO gcv_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 140.000 BY 124.000 ;
+  SIZE 150.000 BY 138.000 ;
   SYMMETRY X Y ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 69.996 123.700 70.020 124.000 ;
+        RECT 74.988 137.700 75.012 138.000 ;
     END
   END clk
 END gcv_bank

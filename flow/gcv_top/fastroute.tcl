@@ -1,0 +1,15 @@
+# -----------------------------------------------------------------------------
+# fastroute.tcl  Global routing layers and their reserves
+# -----------------------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# A quarter of every layer is held back for detailed routing, except on M2,
+# M4 and M6, which carry the crossbar wires along the spine. At the spine's
+# west end those three overflowed by 560 tracks with the quarter held back,
+# and by 37 with 15% held back.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M6 0.10
