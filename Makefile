@@ -149,7 +149,7 @@ $(BANK_WORK)/route.done: $(BANK_WORK)/cts.done $(BANK_WORK)/route.stamp
 	touch $@
 
 $(BANK_WORK)/final.done: $(BANK_WORK)/route.done $(BANK_WORK)/final.stamp
-	$(BANK_FLOW) do-finish
+	$(BANK_FLOW) do-finish do-gds
 	touch $@
 
 .PHONY: all floorplan-gcv_bank place-gcv_bank cts-gcv_bank route-gcv_bank final-gcv_bank
@@ -175,6 +175,7 @@ early-gcv_bank: $(BANK_WORK)/placed.def
 # Each corner's timing view is written in a session of its own, from the
 # constraints without set_driving_cell
 FAST_CELLS    = $(subst _SS_,_FF_,$(SLOW_CELLS))
+TYPICAL_CELLS = $(subst _SS_,_TT_,$(SLOW_CELLS))
 BANK_VIEW_SDC = $(BANK_WORK)/abstract.sdc
 BANK_VIEW     = VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
                 VIEW_SDC=$(BANK_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
@@ -190,8 +191,17 @@ $(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow
 	$(BANK_VIEW) VIEW_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/gcv_bank/abstract.tcl
 
+# The LEF is written in the slow view's session
+$(BANK_RESULTS)/gcv_bank.lef: $(BANK_RESULTS)/gcv_bank_slow.lib
+	test -s $@
+
+$(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/gcv_bank/abstract.tcl
+	$(BANK_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
+	  $(LAYOUT_SCRIPT) flow/gcv_bank/abstract.tcl
+
 .PHONY: abstract-gcv_bank
-abstract-gcv_bank: $(BANK_RESULTS)/gcv_bank_slow.lib $(BANK_RESULTS)/gcv_bank_fast.lib
+abstract-gcv_bank: $(BANK_RESULTS)/gcv_bank_slow.lib $(BANK_RESULTS)/gcv_bank_fast.lib \
+                   $(BANK_RESULTS)/gcv_bank_typical.lib
 
 # -----------------------------------------------------------------------------
 # Timing reports
@@ -224,3 +234,12 @@ bench:
 # The landing checks that .ci/run starts
 ci:
 	scripts/ci.sh
+
+# The top level's slack at its last stage, held to the pending list until it
+# routes
+TOP_GATE_STAGE ?= 4_cts
+.PHONY: timing-gate-gcv_top
+timing-gate-gcv_top:
+	$(MAKE) --no-print-directory timing-gcv_top TOP_STAGE=$(TOP_GATE_STAGE)
+	scripts/slack_gate.sh gcv_top $(TOP_GATE_STAGE) \
+	  build/flow/gcv_top/timing_$(TOP_GATE_STAGE)_slow.txt build/flow/gcv_top/timing_$(TOP_GATE_STAGE)_fast.txt

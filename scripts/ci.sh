@@ -65,7 +65,7 @@ step layout_gcv_bank signoff run signoff/gcv_bank.toml -j 6 \
 # Top level: flow as far as it goes, with the partition's views
 # -----------------------------------------------------------------------------
 
-step flow_gcv_top make THREADS="$threads" place-gcv_top build/flow/gcv_top/placed.def
+step flow_gcv_top make THREADS="$threads" abstract-gcv_bank cts-gcv_top build/flow/gcv_top/placed.def
 step early_gcv_top signoff run signoff/gcv_top.toml -j 6 \
   --early build/flow/gcv_top/placed.def --out "$out/signoff_early_gcv_top"
 step slack_gcv_top make timing-gate-gcv_top

@@ -39,7 +39,27 @@ model = ["rtl/macros/fakeram_256x128.v"]
 name = "gcv_bank"
 lef  = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank.lef"
 gds  = "build/flow/gcv_bank/results/asap7/gcv_bank/base/6_final.gds"
-lib  = { slow = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_slow.lib", fast = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_fast.lib" }
+lib  = { slow = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_slow.lib", typical = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_typical.lib", fast = "build/flow/gcv_bank/results/asap7/gcv_bank/base/gcv_bank_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Drivers and loads of the ports that the specification gives no budget
+# -----------------------------------------------------------------------------
+
+# Every port faces a buffer of the chip's own logic
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift data takes 30% of the 10 ns shift period outside the block
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
 
 # -----------------------------------------------------------------------------
 # Scan
