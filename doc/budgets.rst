@@ -73,15 +73,15 @@ The budgets of the partition ports are given in the following table. The
 maximum is the external delay that setup is checked with, the minimum the one
 that hold is checked with.
 
-=========================================  =========  ========  ========
-Ports                                      Clock      Max (ps)  Min (ps)
-=========================================  =========  ========  ========
-dsp\_, res_credit, fch_ready, fil\_, upd\_  clk        570       40
-rst_n, bank_id, scan_in                    clk        570       40
-dsp_credit, res\_, fch\_, scan_out         clk        570       0
-ring_in\_, ring_rst_n, ring_scan_in        ring_clk   2250      0
-ring_out\_, ring_scan_out                  ring_clk   2250      0
-=========================================  =========  ========  ========
+================================================  ==========  =========  =========
+Ports                                             Clock       Max (ps)   Min (ps)
+================================================  ==========  =========  =========
+dsp\_, res_credit, fch_ready, fil\_, upd\_        clk         570        40
+rst_n, bank_id, scan_in                           clk         570        40
+dsp_credit, res\_, fch\_, scan_out                clk         570        0
+ring_in\_, ring_rst_n, ring_scan_in               ring_clk    2250       0
+ring_out\_, ring_scan_out                         ring_clk    2250       0
+================================================  ==========  =========  =========
 
 The clk budget is derived as follows, at the slow corner for setup and the
 fast corner for hold.
@@ -103,7 +103,7 @@ register, clock to output and wire to the pin take the partition's 150 ps,
 and the spine wire to the capturing register at the top, the context and that
 register's setup share the remaining 570 ps. The longest of these paths is
 the result return (res\_) from the partition to its result FIFO in the head,
-which crosses the spine in one cycle (Leyburn-GCV architecture, section 3,
+which crosses the spine in one cycle (Leyburn-GCV specification, section 4.1,
 stage 13).
 
 For hold, the top level guarantees that an input changes no earlier than
@@ -130,7 +130,7 @@ and the scan enable gets a buffer tree.
 ------------------------
 
 The eight partition instances receive clk at different times. The plan
-(Leyburn-GCV architecture, section 8) allows 120 ps of skew across the
+(Leyburn-GCV specification, section 9.2) allows 120 ps of skew across the
 hierarchy, of which 30 ps is the spread between partition clock pins and
 40 ps the spread inside a partition. The remaining 50 ps is the spread of the
 top-level registers, which are balanced to the partition registers' arrival
@@ -148,7 +148,7 @@ timed directly, since the partition's own tree is propagated.
 -----------
 
 The ring node crosses between ring_clk and clk with toggle flags through
-two-flop synchronizers, and the reset copies cross through synchronizers as
+three-flop synchronizers, and the reset copies cross through synchronizers as
 well. Every path between the two clocks is bounded by one clk period
 (740.7 ps) without clock latency, and has no hold check. In shift mode the
 bound is the shift period.

@@ -15,9 +15,13 @@ through it and recomputed its budgets, and every finding came with a
 failing case. The plan was then changed as listed. A second review of the
 changed plan found four more cases, listed as DR-14 to DR-17.
 
-A row is marked open while the test or run that covers it does not exist
-yet. The bench runs are named as in the Leyburn-GCV specification,
-section 14.
+The last column gives the state of each cover. A row is marked pass when
+the named runs exist and pass, partial when part of the cover passes and
+the rest is not run, and open when the test, script or run does not exist
+yet. The testbench runs are named as in the Leyburn-GCV specification,
+section 14, and all eleven pass (Leyburn-GCV run record, partition paths
+cut in the RTL). Both protocol models pass (Leyburn-GCV bank protocol
+models, section 1.3).
 
 The findings of the first review are given in the following table.
 
@@ -40,8 +44,10 @@ The findings of the first review are given in the following table.
      - Each bank has an input queue that takes up to four entries a cycle
        and drains L a cycle, with credits per bank. A beat splits only when
        a bank gets more than four entries or lacks credits.
-     - random, at LANES 2 and 1, which prints its beats per kcycle
-     - open
+     - random, which measured 993 beats per kcycle with two lanes. One
+       lane measured 942 on a copy of the RTL, which is not part of the
+       testbench script.
+     - pass (two lanes)
    * - DR-2
      - serious
      - One LBA on pages 3 and 5 of a beat puts both entries in one bank on
@@ -50,8 +56,9 @@ The findings of the first review are given in the following table.
        and a fill beat takes two SRAMs.
      - A per-bank arbiter gives the SRAM ports to the fill first, then to
        the older lookup. The loser holds at the tag stage.
-     - misses (duplicate LBAs in a beat, hits during fills), pipeline model
-     - open
+     - misses (duplicate LBAs in a beat, hits during fills), pipeline
+       model
+     - pass
    * - DR-3
      - serious
      - The same beat with the segment not resident. Both lanes miss against
@@ -63,7 +70,7 @@ The findings of the first review are given in the following table.
        slot.
      - misses (both lanes missing one segment in one cycle and in
        consecutive cycles), pipeline model
-     - open
+     - pass
    * - DR-4
      - serious
      - Victim A's last beat waits on a miss at entry 5 while victim B's
@@ -73,9 +80,9 @@ The findings of the first review are given in the following table.
        when A[5..7] are dead.
      - The order-buffer word carries a last-entry flag, and the merge
        advance stops after it.
-     - victim_ends (every end offset, with and without live entries at the
-       end)
-     - open
+     - victim_ends (every end offset, with and without live entries at
+       the end)
+     - pass
    * - DR-5
      - minor
      - With the four spare cycles spent on the crossings the credit loop is
@@ -83,8 +90,9 @@ The findings of the first review are given in the following table.
        on sequential victims.
      - The queue depth follows the final loop. The 32-entry queue and 32
        credits cover it (Leyburn-GCV specification, section 5.3).
-     - workload, at LANES 1 and 2, printing beats_per_kcycle
-     - open
+     - workload, which checks at least 995 beats per kcycle. It runs at
+       two lanes only, and no run covers one lane.
+     - partial
    * - DR-6
      - serious
      - Map latency of 200 cycles and a notice to the filling segment every
@@ -94,9 +102,9 @@ The findings of the first review are given in the following table.
      - A stale fill still serves the lookups accepted before the notice.
        Later lookups wait for one refetch, issued after the stale burst's
        RLAST, so a lookup waits for at most two fetches.
-     - notices (notice storm on a filling segment), progress property of
-       the message model
-     - open
+     - notices (notice storm on a filling segment), progress property
+       of the message model
+     - pass
    * - DR-7
      - serious
      - AR {2, 5} for segment n is owed when rst_n alone is asserted. After
@@ -105,9 +113,10 @@ The findings of the first review are given in the following table.
      - rst_n is also the map port's reset, and the interconnect drops owed
        reads, as the integration notes state. A slot stays in flight until
        RLAST, also after an RRESP error.
-     - reset_core (reads outstanding, the bench's map slave drops owed
-       reads), errors (RRESP error in mid-burst)
-     - open
+     - reset_core (reads outstanding, the map slave of the testbench
+       drops owed reads), errors (RRESP error in mid-burst), message
+       model
+     - pass
    * - DR-8
      - serious
      - After an odd number of ring accesses the request toggle is 1.
@@ -118,17 +127,18 @@ The findings of the first review are given in the following table.
      - Each half of a crossing also takes the other domain's reset through
        a synchronizer, the minimum reset lengths include it, and an access
        caught by a reset completes once or is dropped.
-     - reset_core, reset_ring and reset_both (at the minimum length, in
-       each cycle of a transfer each way, with an access in the first cycle
-       after the reset), ring
-     - open
+     - reset_core and reset_ring (at the stated minimum length, across
+       ring accesses each way, with an access in the first cycle after
+       the reset), reset_both, ring
+     - pass
    * - DR-9
      - minor
      - The ring chain was to pass through all nine nodes, but the partition
        had only its two core chains, so its ring_clk flops would join a clk
        chain or stay unscanned.
      - The partition has ring_scan_in and ring_scan_out.
-     - scan shift simulation through every chain, the ring chain included
+     - scan shift simulation through every chain, the ring chain
+       included, which is not written yet
      - open
    * - DR-10
      - serious
@@ -138,8 +148,8 @@ The findings of the first review are given in the following table.
        tap stage then needs 739 of 740.7 ps.
      - Every top register, in the head and in the spine, is balanced to the
        arrival at the partition flops.
-     - insertion and skew script on the routed top, flat timing over all
-       eight instances
+     - insertion and skew script on the routed top, flat timing over
+       all eight instances. Neither script is written yet.
      - open
    * - DR-11
      - serious
@@ -149,8 +159,10 @@ The findings of the first review are given in the following table.
        giving about 660 ps against the 650 ps cap.
      - At most 330 ps to a partition pin and 230 ps inside, spreads
        included, which leaves 90 ps for the late derate and the kit update.
-     - insertion and skew script at the slow corner, on the signed-off and
-       the ECO databases
+     - insertion and skew script at the slow corner, on the signed-off
+       and the ECO databases, which is not written yet. The grown
+       partitions put the farthest partition pin about 805 um from the
+       clock pin (Leyburn-GCV specification, section 9.1).
      - open
    * - DR-12
      - serious
@@ -160,8 +172,11 @@ The findings of the first review are given in the following table.
      - Each bank returns its results in dispatch order through a 64-entry
        reorder buffer, and the head keeps eight small result FIFOs whose
        write counts the one-cycle merge advance compares.
-     - cell counts of each unit at the first synthesis, the merge advance
-       in the placed and flat timing
+     - cell counts of each unit at the first synthesis, the merge
+       advance in the placed and flat timing. Only whole-level counts
+       are recorded so far (43,841 cells for the partition, 53,939 at
+       the top's first placement), and no run record gives the merge's
+       placed timing on the current RTL.
      - open
    * - DR-13
      - minor
@@ -174,8 +189,8 @@ The findings of the first review are given in the following table.
        and SLVT sequential cells. The ECO remaps cones and repairs hold
        again with legal cells, and the signed-off layouts keep 30 ps of
        setup slack and 5% free area.
-     - the ECO's banned-instance count at every level, sign-off of the ECO
-       databases
+     - the ECO's banned-instance count at every level, sign-off of the
+       ECO databases. No ECO exists yet.
      - open
 
 The findings of the second review are given in the following table.
@@ -198,9 +213,9 @@ The findings of the second review are given in the following table.
        from another segment.
      - No way is allocated while a pending entry refers to it. Ready
        waiters re-enter at SRAM arbitration without a second tag compare.
-     - misses (evictions in a full set while waiters are pending), pipeline
-       model
-     - open
+     - misses (evictions in a full set while waiters are pending),
+       pipeline model
+     - pass
    * - DR-15
      - serious
      - Ranks computed when a window is read ahead count earlier entries of
@@ -211,9 +226,14 @@ The findings of the second review are given in the following table.
      - Each dispatched entry gets a per-bank running sequence number at
        read-ahead, which never changes. An entry is ready when its bank's
        result FIFO write count minus the number, modulo 256, lies in 1 to
-       128.
-     - backpressure and victim_ends (partial advances), random
-     - open
+       128. The merge now gives each entry its distance to its result
+       instead, which counts down by its bank's arrivals and is likewise
+       never recomputed from the window (Leyburn-GCV specification,
+       section 4.2).
+     - backpressure and victim_ends (partial advances), random. These
+       passed on the merge with sequence numbers, and the merge with
+       distances has not been run yet in a recorded run.
+     - partial
    * - DR-16
      - serious
      - LBA 0xFFFF_FFFF hashes to bank 3, so a stretch of unwritten pages
@@ -222,8 +242,10 @@ The findings of the second review are given in the following table.
        kcycle.
      - Unwritten entries are not dispatched. They are flagged in the order
        buffer, and the merge takes them as ready and dead.
-     - workload (victims with stretches of unwritten pages), errors
-     - open
+     - victim_ends (a victim of unwritten pages only, an unwritten end
+       behind a miss), misses and errors (5% unwritten pages). No run
+       measures the rate over long stretches of unwritten pages.
+     - partial
    * - DR-17
      - minor
      - Random victims with four dispatch slots and 16 credits could not
@@ -233,13 +255,14 @@ The findings of the second review are given in the following table.
        split remains, and about 1% of random beats give one bank five or
        more entries, so the ceiling is about 990 beats per kcycle. This is
        an open limitation.
-     - random, which prints its beats per kcycle
-     - open
+     - random, which measured 993 beats per kcycle
+     - pass, limit open
 
 2  Open limitation
 ==================
 
 DR-17 leaves the random-LBA rate below the 995 beats per kcycle of the
-workload target. Removing the limit would need a fifth dispatch slot per
-bank, which adds 63 pins and a wider tap to every partition. The sustained
-workload is sequential, and it is not affected.
+workload target. The estimate is 990, and the random run measured 993
+(Leyburn-GCV specification, section 12). Removing the limit would need a
+fifth dispatch slot per bank, which adds 63 pins and a wider tap to every
+partition. The sustained workload is sequential, and it is not affected.

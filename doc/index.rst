@@ -13,12 +13,15 @@ every port, protocol and register, and the outcome wherever requests meet.
 The budgets and the protocol models are derived from the specification,
 and the integration notes are written for the chip team.
 
-.. toctree::
-   :maxdepth: 2
+The documents are listed in the following table.
 
-   spec
-   interface
-   budgets
-   protocol_models
-   integration
-   design_review
+====================================  ======================
+Title                                 File
+====================================  ======================
+Leyburn-GCV specification             spec.rst
+Leyburn-GCV interface                 interface.rst
+Leyburn-GCV partition budgets         budgets.rst
+Leyburn-GCV bank protocol models      protocol_models.rst
+Leyburn-GCV integration notes         integration.rst
+Leyburn-GCV design review             design_review.rst
+====================================  ======================

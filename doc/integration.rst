@@ -11,7 +11,7 @@ Leyburn-GCV integration notes
 
 Leyburn-GCV is delivered as one hard macro, ``gcv_top``, that contains eight
 copies of the hardened partition ``gcv_bank``. The macro is a rectangle of
-640 by 312 um with its signal pins on three edges and its clock pin at the
+682 by 340 um with its signal pins on three edges and its clock pin at the
 southwest corner. It routes signals on M1 to M7 and takes its supply on M8
 and M9 at the bump sites. Its ports, protocols and registers are given in
 the Leyburn-GCV interface document.
@@ -72,8 +72,10 @@ The block relies on the following behaviour of its surroundings.
 - The map memory may interleave the R beats of different IDs, and must
   accept as many owed bursts as the Leyburn-GCV interface, section 6,
   allows. The beats of one burst arrive in order.
-- The ring host keeps at most one request on the ring and treats a lost
-  request as the Leyburn-GCV interface, section 8.2, describes.
+- The ring host keeps at most one request on the ring. It sends a request
+  again when the request comes back unchanged, which happens while a node
+  sees a reset, and times it out after 64 ring_clk cycles (Leyburn-GCV
+  interface, section 8.2).
 - Summary pages are written in page order, and each victim's base PPA is
   on its first beat.
 
@@ -97,8 +99,9 @@ register ring and its clock     ring_in\_, ring_out\_, ring_clk         south
 resets and scan                 rst_n, ring_rst_n, scan\_, test_mode    south
 ==============================  ======================================  =========
 
-The pin order of each edge is written by the floorplan scripts and handed
-over with the layout views.
+The north and south pins lie within 60 um of the west edge, over the head,
+because east of it the partitions leave only a 2 um strip to the die edge.
+The pin order of each edge is set by the floorplan scripts.
 
 6  Test
 =======
@@ -134,24 +137,24 @@ M8 and M9 bump sites over the block without adding to that budget.
 8  Hand-off views
 =================
 
-The Makefile builds each hand-off view from the checkout. The views are
-given in the following table, for the signed-off database and again for
-the database after the kit-update ECO.
+The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC views
+of both levels, from the signed-off database and again from the database
+after the kit-update ECO, with the pin order of each level. The make
+targets that collect these views do not exist yet. The views that the
+Makefile builds today are given in the following table.
 
-=========  ===============================  ============================================
-View       Level                            Content
-=========  ===============================  ============================================
-GDS        gcv_top, gcv_bank                merged layout with the macros
-LEF        gcv_top, gcv_bank                abstract with pins and obstructions
-Liberty    gcv_top, gcv_bank                timing model per corner (SS, FF)
-netlist    gcv_top, gcv_bank                routed Verilog netlist
-SPEF       gcv_top, gcv_bank                extracted parasitics per corner
-SDC        gcv_top, gcv_bank                constraints of the func and shift modes
-=========  ===============================  ============================================
+==========================  ========  ==================================================
+Command                     Level     Views
+==========================  ========  ==================================================
+``make final-gcv_bank``     gcv_bank  GDS of the routed partition
+``make abstract-gcv_bank``  gcv_bank  LEF, and Liberty at the slow, fast and typical
+                                      corners
+==========================  ========  ==================================================
 
-The targets ``make views`` and ``make views-eco`` write them under
-``build/views`` and ``build/views_eco``, together with the pin order of
-each level. The repository holds none of these files.
+The top level has been taken through clock tree synthesis and global
+routing, and its GDS target (final-gcv_top), which merges the partition's
+layout, needs a routed top. Neither level is signed off, and no ECO
+database exists yet. The repository holds none of these files.
 
 9  Estimates
 ============

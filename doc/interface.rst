@@ -114,17 +114,17 @@ ring_out_valid                    ring_rst_n   0 from the eighth ring_clk edge a
                                                ring reset are dropped
 ================================  ===========  ====================================================
 
-The head's logic enters reset one register after the synchronizer, at the
-second clk edge at which ``rst_n`` is low. A summary beat, notice or R
-beat taken at the first such edge is discarded with the rest of the
-traffic in flight, and it produces no output after the reset. A beat that
-``m_rel`` or the AR channel presented at the first two such edges belongs
-to the same discarded traffic, so the receivers must be reset by
-``rst_n`` as well.
+The head's logic takes the reset one register after the synchronizer, so
+its registers are cleared at the second clk edge at which ``rst_n`` is low,
+and the ready outputs show 0 after that edge. A summary beat, notice or R
+beat taken at the first or the second such edge is discarded with the rest
+of the traffic in flight, and it produces no output after the reset. A
+beat that ``m_rel`` or the AR channel presented at the first two such
+edges belongs to the same discarded traffic, so the receivers must be
+reset by ``rst_n`` as well.
 
 The ports open again after the head and every partition have left reset.
 The bounds that the testbench checks are given in the following table.
-They are to be confirmed against the RTL.
 
 =============================================  ========================================================
 Event                                          Bound
@@ -267,7 +267,9 @@ ARBURST    1, INCR
 One burst is issued per fetch request. The fetch unit takes requests from
 the eight banks round robin, so the order of AR bursts across banks is
 free. Once ``m_map_arvalid`` is 1, it and the AR fields stay stable until
-``m_map_arready`` is 1.
+``m_map_arready`` is 1. ``m_map_arvalid`` is low for at least one cycle
+after each handshake, so at most one AR is issued every two cycles, which
+is four times the rate that the R channel can return bursts.
 
 ``m_map_rready`` is 1 whenever the core is out of reset. R beats of
 different IDs may interleave, and the beats of one ID arrive in burst
@@ -323,20 +325,37 @@ addressed to itself while it is idle takes the frame off the ring, performs
 the access on its clk side, and puts the response on the ring in the first
 cycle in which no frame arrives. The response carries the same node and
 register number, with cmd 2 and the read value, or cmd 3 and the written
-value. Every other frame, and every request that arrives while the node is
-busy or while its clk side is in reset, passes unchanged. A node whose ring
-side is in reset drops every frame. A request
-for a node number above 8 therefore comes back unchanged.
+value.
+
+Every other frame passes a node unchanged. So does a request for the node
+that arrives while the node is busy, or while the node sees either reset.
+A node sees a reset while its clk side is in reset, for about three
+ring_clk cycles after its copy of ``rst_n`` rises, and for about two
+ring_clk cycles after its copy of ``ring_rst_n`` rises, because each side
+takes the other's reset through a synchronizer. A node whose ring side is
+itself in reset drops every frame, and so does a partition in the first
+ring_clk cycle after its ``ring_rst_n`` pin rises. A request for a node
+number above 8 comes back unchanged.
 
 The host keeps at most one request on the ring at a time. A response must
 leave ``ring_out`` within 64 ring_clk cycles of the request entering
-``ring_in``. A request that comes back unchanged, or that gets no response
-within that time, has been dropped, and the host may send it again.
+``ring_in``. The outcomes that the host must handle are given in the
+following table.
 
-An access caught by either reset completes once or is dropped. It is never
-performed twice and never leaves the node busy. A dropped write may or may
-not have been performed, so a host that retries a write of ECC_INJECT
-should read the register first.
+============================================  ===========================================
+Request comes back                            Meaning and host action
+============================================  ===========================================
+as a response of its node and register        performed exactly once
+unchanged                                     not performed, because the node was busy or
+                                              saw a reset, or does not exist. The host
+                                              sends it again.
+not within 64 ring_clk cycles                 lost in a reset. A write may or may not have
+                                              been performed. The host may send it again.
+============================================  ===========================================
+
+A request caught by either reset gets exactly one of these outcomes. It is
+never performed twice and never leaves the node busy. A host that retries a
+write of ECC_INJECT after a timeout should read the register first.
 
 8.3  Head registers
 -------------------
@@ -391,6 +410,10 @@ A lookup that holds at the tag stage and compares again is not counted
 again, and a pending entry that re-enters at SRAM arbitration is not
 counted as a hit. ECC_CORRECTED and ECC_UNCORRECTABLE count lane reads,
 including those of re-entering pending entries, and not fill writes.
+
+Each counter is kept as two 16-bit halves with a registered carry between
+them. A read still returns the exact count, because the pending carry is
+added on the read path.
 
 8.5  ECC error injection
 ------------------------
@@ -487,17 +510,28 @@ registers.
   A request is taken in a cycle in which ``fch_valid`` and ``fch_ready`` are
   both 1 at the pins. After a cycle with ``fch_ready`` at 1 the head holds
   it at 0 for at least the next two cycles, because the bank registers
-  ``fch_ready`` and needs two cycles to present its next request.
+  ``fch_ready`` and needs two cycles to present its next request. The
+  fetch unit meets this by skipping a bank for five cycles after it takes
+  the bank's request.
 - Fill. There is no ready. The bank accepts one beat every cycle. Beats
   for one slot arrive in burst order, eight of them with ``fil_last`` on the
   eighth, and beats of different slots may interleave. The bank counts the
   beats of each slot.
 - Notices. There is no ready. The bank accepts one notice every cycle.
 - Reset. The head drives the bank's ``rst_n`` and ``ring_rst_n`` from
-  pipeline registers after its synchronizers. While its ``rst_n`` is low
-  the bank sends no result, credit or fetch request and ignores dispatch,
-  fill and notice inputs. The head likewise ignores ``res_``, ``fch_`` and
-  ``dsp_credit`` while the core reset is asserted.
+  pipeline registers after its synchronizers. The bank registers both pins
+  and resets every register, the pin registers included, from those
+  copies. ``res_valid``, ``dsp_credit`` and ``fch_valid`` are 0 from the
+  second cycle after ``rst_n`` falls at the pin. A transfer at ``dsp_``,
+  ``fil_``, ``upd_``, ``res_credit`` or ``fch_ready`` is taken only from
+  the second cycle in which ``rst_n`` is high at the pin, and one in the
+  first such cycle is lost, so the head must not send one then. A transfer
+  registered in the last cycle before the registered copy falls is
+  discarded with the rest of the bank's state. Likewise a ring frame in the
+  first ring_clk cycle in which ``ring_rst_n`` is high at the pin is
+  dropped. The head ignores ``res_``, ``fch_`` and ``dsp_credit`` while the
+  core reset is asserted, and opens its own ports several cycles after the
+  partitions leave reset.
 
 10  Requests that meet
 ======================
@@ -522,9 +556,12 @@ still in flight                                    the notice
 notice meets a VALID slot                          slot invalidated, the next lookup misses and
                                                    fetches the segment again
 notice meets a FILLING slot                        slot marked stale (STALE counts it)
+notice in the RLAST cycle of a FILLING slot        slot drains as if it had been stale (STALE
+                                                   counts it), and the lookups after the notice
+                                                   wait for the refetch
 notice meets a DRAINING slot, or no slot           no effect on the slot
-notice at the tag array in the cycle in which      free: the new slot may or may not be marked
-its segment is allocated                           stale, and both outcomes are correct
+notice at the tag array in the cycle in which      the new allocation is not marked stale,
+its segment is allocated                           because its AR is issued after the notice
 =================================================  =============================================
 
 The notice path reaches the tag array in no more cycles than a summary
@@ -612,18 +649,24 @@ once for each page, and each page is judged against its own expected PPA.
 ------------------------------
 
 The outcomes of a ring access against a reset are given in the following
-table.
+table, in the terms of section 8.2.
 
 =================================================  =============================================
 Case                                               Outcome
 =================================================  =============================================
-ring_rst_n alone during an access                  completes once or is dropped, core registers
-                                                   keep their values
-rst_n alone during an access                       completes once or is dropped, the node's clk
-                                                   registers are cleared
-request to a node whose clk side is in reset       passes unchanged or is dropped, no response
-access in the first ring_clk cycle after either    served normally once both sides have left
-reset ends                                         reset, otherwise dropped
+ring_rst_n alone during an access                  one response, an unchanged return or no
+                                                   response, never performed twice. Core
+                                                   registers keep their values.
+rst_n alone during an access                       one response, an unchanged return or no
+                                                   response, never performed twice. The node's
+                                                   clk registers are cleared.
+request reaching a node that sees either reset     passes unchanged and is not performed
+request reaching a node whose ring side is in      dropped, no response
+reset
+request entering ``ring_in`` in the first          any outcome of section 8.2, never performed
+ring_clk cycle after either reset ends             twice. A request entering 16 or more
+                                                   ring_clk cycles after the later reset rises
+                                                   is served.
 =================================================  =============================================
 
 10.7  Backpressure

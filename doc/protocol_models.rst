@@ -9,8 +9,8 @@ The miss, fill and notice protocol of a bank is checked in two Murphi models
 before gcv_tags, gcv_pending and gcv_fill are written. The message model
 covers the exchange between the bank, the fetch unit, the map memory and the
 notice source. The pipeline model covers the bank cycle by cycle, with only
-the stalls and bypasses that the bank's rules state (Leyburn-GCV architecture,
-section 4). Both run with ``make model``, which generates the checker with rumur,
+the stalls and bypasses that the bank's rules state (Leyburn-GCV specification,
+section 7). Both run with ``make model``, which generates the checker with rumur,
 compiles it with ``cc -O2 -mcx16``, runs it under a five-minute limit and
 fails unless the checker reports no error. Outputs go to ``build/model/``.
 
@@ -114,7 +114,7 @@ gcv_pipeline   1,100,609  122,175,675  166 s      pass
 -------------
 
 The models made the following rules necessary or exact. They extend the bank
-rules of the Leyburn-GCV architecture, section 4, and belong in the
+rules of the Leyburn-GCV specification, section 7, and belong in the
 specification of gcv_tags, gcv_pending and gcv_fill.
 
 1. A pending entry's ready bit is latched at the RLAST of its slot and

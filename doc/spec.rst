@@ -72,7 +72,7 @@ ROB_DEPTH          64     reorder buffer entries per bank
 PENDING_DEPTH      16     pending table entries per bank
 SETS, WAYS         16, 4  tag array, slot = 4 x set + way, 64 slots
 OB_BEATS           128    order buffer depth in beats
-SEQ_BITS           8      per-bank sequence numbers, modulo 256
+SEQ_BITS           8      defined in the package, not used by the current merge
 =================  =====  ===================================================
 
 LANES_PER_BANK is set from the first synthesis to come nearest 37,000 cells
@@ -90,11 +90,11 @@ Unit              Place                 Function
 gcv_front         head                  input register, hash, expected PPA, order-buffer write, credits, dispatch launch
 gcv_tap           spine, one per bank   picks up to four entries of its bank from the broadcast
 gcv_order         head                  order buffer, eight gcv_sram_order macros
-gcv_merge         head                  eight result FIFOs, read-ahead, head advance, compaction, relocation output
+gcv_merge         head                  result capture, eight result FIFOs, read-ahead, head advance, compaction, relocation output
 gcv_fetch         head                  round-robin fetch arbiter, AXI4 read master, fill broadcast
 gcv_notice        head                  notice register, hash, notice to one bank
 gcv_top_regs      head                  ring node 0 and the head's registers
-gcv_reset_pipe    head                  reset synchronizers, reset copies, port enable
+gcv_reset_pipe    head                  reset synchronizers, head and spine reset copies, port enable
 ================  ====================  ==============================================
 
 The units of the partition are listed in the following table.
@@ -103,15 +103,14 @@ The units of the partition are listed in the following table.
 Unit              Function
 ================  ====================================================================
 gcv_queue         32-entry input queue, up to four writes and L pops a cycle
-gcv_lane          one per lane: tag stage, SRAM read, ECC, entry select and compare
+gcv_lane          one per lane: tag stage, SRAM read, syndrome, entry select and compare
 gcv_tags          tag array in flops, slot states, allocation, notices
 gcv_pending       16-entry pending table of lookups that wait for a fill
 gcv_fill          fill beat counting, ECC encoding and SRAM writes, fetch request FIFO
 gcv_sram_arb      SRAM port arbitration between the fill, replays and the lanes
 gcv_rob           64-entry reorder buffer and the in-order result port
 gcv_ecc_enc       SEC-DED encoder
-gcv_ecc_dec       syndrome and parity
-gcv_ecc_fix       single-bit correction and error flags
+gcv_ecc_dec       syndrome and parity of a stored word
 gcv_bank_regs     ring node of the bank and its registers
 ================  ====================================================================
 
@@ -137,8 +136,13 @@ ring_clk    ring_clk  5.0 ns (200 MHz)     the ring nodes and their side of each
 ==========  ========  ===================  ========================================
 
 Every crossing between the clocks is inside ``gcv_ring_node``. It is a
-toggle handshake through two-flop ``gcv_sync`` synchronizers, and the read
-data is held stable until the ring side has taken it.
+toggle handshake, and the read data is held stable until the ring side has
+taken it. The request and acknowledge toggles pass through three-flop
+``gcv_sync`` synchronizers, and each domain's reset reaches the other side
+through a two-flop one. The toggles take one stage more than the resets
+because a reset clears the far toggle one source cycle after it asserts.
+With the extra stage that change cannot overtake the reset through the
+synchronizers and pass for a handshake.
 
 3.2  Modes
 ----------
@@ -169,8 +173,10 @@ synchronous resets. In shift mode ``test_mode`` bypasses the synchronizers.
 
 Each half of a crossing between the clocks also takes the other domain's
 reset through a ``gcv_sync`` and clears its toggle flags while either
-reset is asserted. An access that a reset catches therefore completes once
-or is dropped. It is not repeated and does not leave the node waiting.
+reset is seen. The outcome of a ring request that meets a reset is given
+in the Leyburn-GCV interface, section 10.6. In short, a request caught by
+a reset gets exactly one response, comes back unchanged, or gets nothing,
+and it is never performed twice.
 
 The effect of each reset alone is given in the following table.
 
@@ -182,40 +188,53 @@ rst_n alone                 Clears the clk-domain registers: order buffer pointe
                             FIFOs, MAP_BASE, ECC_INJECT and the counters of all nodes. Beats
                             accepted before the reset produce no output, and the first beat
                             after it starts a new victim. Map reads still owed are dropped by
-                            the interconnect. The ring keeps running, and an access to any
-                            node is dropped while that node's core side is in reset.
+                            the interconnect. The ring keeps running, and a request to a node
+                            whose clk side is in reset passes that node unchanged.
 ring_rst_n alone            Clears the ring nodes' frame registers and toggle flags. Core state,
-                            traffic and register contents are kept. A ring access in flight
-                            completes once or is dropped.
+                            traffic and register contents are kept. Frames that reach a node
+                            whose ring side is in reset are dropped.
 both                        Both of the above.
 ==========================  ===============================================================
 
 No port accepts a transfer while the logic behind it is in reset. The
 head's logic takes the synchronized reset one register after the
-synchronizer, so it is in reset from the second clk edge at which
+synchronizer, so its registers are cleared at the second clk edge at which
 ``rst_n`` is low. From then until the block leaves reset
 ``s_sum_tready``, ``s_upd_ready`` and ``m_map_rready`` are 0, and
-``m_rel_tvalid`` and ``m_map_arvalid`` are 0. A beat or notice taken at
-the first such edge is discarded with the rest of the traffic in flight.
-After the reset the ports open a few cycles after the head, once every
-partition has left reset.
-While a node's ring side is in reset, ring frames arriving at it are
-dropped. Inside the block the same rule holds at each partition boundary
-(Leyburn-GCV interface, section 9).
+``m_rel_tvalid`` and ``m_map_arvalid`` are 0. A beat, notice or R beat
+taken at the first or the second such edge is discarded with the rest of
+the traffic in flight. After the reset the ports open a few cycles after
+the head leaves reset, once every partition takes transfers again.
 
-Each reset's minimum length is given in the following table. It covers
-the two-flop synchronizer in the head, the reset pipeline to the farthest
-partition and the other domain's two-flop synchronizer in each ring node,
-so that both halves of each crossing have been cleared before either
-leaves reset. Both conditions of a row must hold. The figures are to be
-confirmed against the RTL.
+Each partition registers its ``rst_n`` and ``ring_rst_n`` pins like every
+other input and resets all its registers, the pin registers included, from
+those copies. It takes transfers from the second cycle in which its
+``rst_n`` pin is high, and ring frames from the second ring_clk cycle in
+which its ``ring_rst_n`` pin is high (Leyburn-GCV interface, section 9.2).
 
-==========  ================  ==================  ===========================
-Reset       clk cycles        ring_clk cycles     At the nominal clocks
-==========  ================  ==================  ===========================
-rst_n       at least 32       at least 6          30 ns
-ring_rst_n  at least 32       at least 6          30 ns
-==========  ================  ==================  ===========================
+Each reset's minimum length follows from the ring node, where both halves
+of the crossing must be cleared before either leaves reset. The needs
+found by analysis of the RTL, and the minimum that this specification
+states, are given in the following table.
+
+==========  =====================================================  ==========================
+Reset       Needed at a ring node                                  Stated minimum
+==========  =====================================================  ==========================
+rst_n       4 ring_clk periods plus 1 clk period                   32 clk and 6 ring_clk
+                                                                   cycles
+ring_rst_n  1 ring_clk period plus 3 clk periods, and at least     32 clk and 6 ring_clk
+            4 clk periods                                          cycles
+==========  =====================================================  ==========================
+
+``rst_n`` must last until the ring side of every node has seen it through
+its synchronizer and the three-flop acknowledge synchronizer has settled on
+the cleared flag. ``ring_rst_n`` must last until the cleared request flag
+has passed the three-flop request synchronizer on the clk side, and until
+the clk side has seen the ring reset itself. Both conditions of the stated
+minimum must hold, which comes to 30 ns at the nominal clocks and covers
+both needs. The reset pipeline releases a reset later than it asserts it,
+so the length seen at each node is at least the length at the port. The
+testbench asserts each reset for the stated minimum.
 
 4  Hit pipeline
 ===============
@@ -226,68 +245,93 @@ ring_rst_n  at least 32       at least 6          30 ns
 The hit path is given cycle by cycle in the following table. Cycle 0 is the
 cycle of the summary handshake, a value is in cycle *n* when a register
 loaded at the end of cycle *n* - 1 holds it, and an entry counts as out in
-the cycle in which ``m_rel_tvalid`` first presents it. Partition inputs are
-registered at the pin and partition outputs come from registers.
+the cycle in which ``m_rel_tvalid`` first presents it.
 
 =======  ==========  ============================================================
 Cycle    Unit        Work
 =======  ==========  ============================================================
-0        gcv_front   handshake, bank hash and unwritten test of each LBA, base
-                     PPA, working beat register loaded
-1        gcv_front   per-bank counts, credit check, rank of each entry in its bank,
+0        port        handshake, summary port registers loaded
+1        gcv_front   bank hash and unwritten test of each LBA, base PPA, working
+                     beat register loaded
+2        gcv_front   per-bank counts, credit check, rank of each entry in its bank,
                      order-buffer write, launch register loaded
-2        spine       broadcast along the spine into the tap registers
-3        gcv_tap     slot *k* takes the bank's entry of rank *k*, expected PPA,
-                     partition input registers loaded
-4 to 12  gcv_bank    partition input registers, queue, tag compare, SRAM read, ECC,
-                     compare, reorder buffer
-13       gcv_bank    result port register, tap result register loaded
-14       gcv_merge   return along the spine, result FIFO write, write count and the
-                     entry's ready bit
+3        spine       broadcast along the spine into the tap registers
+4        gcv_tap     slot *k* takes the bank's entry of rank *k*, expected PPA,
+                     partition pin registers loaded
+5        gcv_bank    queue bypass or queue write, set read, tag stage loaded
+6        gcv_lane    stage 6: tag compare, SRAM grant, way allocation
+7        gcv_lane    stage 7: SRAM read
+8        gcv_lane    stage 8: SRAM output register loaded
+9        gcv_lane    stage 9: syndrome and parity, selected entry XOR expected PPA
+10       gcv_lane    stage 10: compare, result register loaded
+11       gcv_rob     reorder-buffer write, in-order retire into the ``res_``
+                     registers
+12       spine       tap result register loaded
+13       spine       return along the spine into the head's capture register
+14       gcv_merge   result FIFO write, write count, ready bit of the waiting entry
 15       gcv_merge   head advance, group register loaded
 16       gcv_merge   compaction, relocation output register loaded
 17       port        ``m_rel_tvalid``
 =======  ==========  ============================================================
 
-The partition is allowed nine cycles from its ``dsp_`` input registers to
-its ``res_`` output register. Inside it an entry passes through the queue
-write or the queue bypass, the tag compare with way allocation and SRAM
-arbitration, the SRAM read, the SRAM output register, the ECC syndrome,
-the correction with entry select and compare, and the reorder-buffer
-write, from which it retires at once when it is at the head. A hit
-therefore takes at most 17 cycles against the limit of 20, measured
-without bank contention and with ``m_rel_tready`` held high. The remaining
-three cycles are kept for repeater stages that the layout proves necessary
-on the spine. The return into the head has no separate capture register,
-and adding one would cost a cycle.
+The partition takes eight cycles from ``dsp_`` at its pins (cycle 4) to
+``res_`` at its pins (cycle 12). A hit therefore takes 17 cycles against
+the limit of 20, without bank contention and with ``m_rel_tready`` held
+high, and the testbench's workload run measured 17 (Leyburn-GCV run
+record, partition paths cut in the RTL). The remaining three
+cycles are kept for repeater stages that the layout proves necessary on
+the spine. Contention in the partition adds cycles: an entry that finds
+the queue occupied waits there, a lookup whose set changed in the cycle its
+copy was read compares again one cycle later, and a lookup that loses its
+SRAM holds at stage 6.
+
+Every top-level input of the summary, notice and map read data ports goes
+straight into a register beside its pins, and every top-level output comes
+straight from a register. The exceptions are ``m_rel_tready``, which
+reaches the output register and its skid entry through the pop condition,
+``m_map_arready``, which reaches the ``m_map_arvalid`` register through one
+gate, and ``ring_in``, which enters the head's ring node directly on the
+5 ns ring clock. Results from the taps are captured in the head before any
+logic, and every partition input and output is registered at its pin.
 
 The order-buffer words of a beat are read ahead and are not on this path.
-A beat written at the end of cycle 1 is read in cycle 2 at the earliest,
-gets its sequence numbers in cycle 4, and can be used by the advance from
-cycle 6.
+A beat written in cycle 2 is read in cycle 3 at the earliest, gets its
+distances in cycle 5, is resolved in cycle 6, and can be used by the
+advance from cycle 7.
 
-A notice is registered with its bank decoded in cycle 1, reaches the tap in
-cycle 2 and the partition's ``upd_`` input register in cycle 3, one cycle
-ahead of a summary entry accepted in the same cycle.
+A notice is taken into its port register in cycle 1 and hashed, leaves the
+notice register in cycle 2, reaches the partition's ``upd_`` pins in
+cycle 3 and changes the tag array at the end of cycle 4. A summary entry
+accepted in the same cycle reaches its partition's pins in cycle 4 and
+reads its set in cycle 5, so the notice is one cycle ahead of it.
 
 4.2  Merge head advance
 -----------------------
 
 The advance is one cycle and is not pipelined. Each bank returns its results
-in dispatch order, which is page order. When the read-ahead reads
-an order-buffer word it gives each dispatched entry a sequence number, the
-running count of earlier dispatched entries of the same bank modulo 256.
-The number is not changed afterwards. An entry is ready when it is unwritten
-or when the write count of its bank's result FIFO minus its sequence number,
-modulo 256, lies in 1 to 128.
+in dispatch order, which is page order. When the read-ahead reads an
+order-buffer word it gives each dispatched entry the FIFO index of its
+result and its distance, the number of results of its bank still to be
+written before its own. The head keeps for each bank the count of numbered
+entries less the count of written results, and an entry's distance is that
+count plus the number of earlier entries of its bank in the beat.
+
+The read-ahead keeps four beats in a ring of entries. A beat enters the
+ring with its ready bits low and is resolved in the next cycle. Results
+written in the meantime are counted first, entries whose results are
+already in the FIFO take their verdicts from it, and entries whose
+results arrive in that cycle take them from the capture registers. From
+then on the distance of each waiting entry counts down by its bank's
+arrivals, and the result on lane *l* belongs to the entry whose distance
+is *l*. Unwritten entries are ready at once. A distance lies between -32
+and 31, because the result FIFO and the ring each hold 32 entries, so six
+bits hold it.
 
 The window is the next eight entries from the head pointer and may span two
-beats. The advance takes the leading ready entries of the window, stops
-after an entry that carries the last-entry flag, and happens only when the
-output stage has room. The loop holds only the compare, a leading-ones
-count and the pointer. The test is unambiguous because all results before
-the window have been consumed, so for a window entry the difference lies
-between -7 and +32.
+beats of the ring. The advance takes the leading ready entries of the
+window, stops after an entry that carries the last-entry flag, and happens
+only when the output stage has room. The loop holds only the registered
+ready bits, a leading-ones count and the pointer.
 
 The merge cannot wait on a full result FIFO. The oldest unconsumed result
 of a bank belongs to the earliest window entry of that bank, so a full
@@ -305,6 +349,11 @@ as entries leave its queue for a lane. A beat is split over cycles only
 when a bank gets more than four of its entries or lacks credits. The
 entries of each bank are launched in page order. Unwritten entries
 (LBA 0xFFFF_FFFF) are not dispatched.
+
+An entry leaves the queue only with a free reorder-buffer entry. The
+reorder buffer counts its occupancy with the retires of a cycle taken one
+cycle late, which keeps the retire logic off the pop path. With 63 or 64
+entries in use the queue may then be offered one pop fewer for a cycle.
 
 5.2  Results
 ------------
@@ -328,22 +377,23 @@ an empty queue.
 =========  =============================================================  ======
 Loop       Path                                                           Cycles
 =========  =============================================================  ======
-dispatch   credit spent at launch selection (1), partition input and      7
-           queue pop (4), ``dsp_credit`` register (5), tap register (6),
-           head register and counter update (7), next selection (8)
-result     credit spent at retire (12), tap register (13), result FIFO    7
-           write (14), merge advance (15), ``res_credit`` register (16),
-           tap register (17), partition input and counter update (18),
-           next retire (19)
+dispatch   credit spent at launch selection (2), partition pin register   7
+           and queue pop (5), ``dsp_credit`` register (6), tap register
+           (7), head register (8), next selection (9)
+result     credit spent at retire (11), tap register (12), capture (13),  9
+           result FIFO write (14), merge advance (15), ``res_credit``
+           register (16), tap register (17), partition pin register
+           (18), counter update (19), next retire (20)
 =========  =============================================================  ======
 
-Each repeater stage added on the spine lengthens a loop by one cycle. With
-three added on each leg a loop is 10 cycles, and with two lanes it then
-needs 2 x 10 = 20 of its 32 credits. The remaining 12 dispatch credits
-absorb beats that bring four entries to one bank, and the remaining result
-credits let a bank run ahead of the merge head. With one lane a loop needs
-at most 10 credits. The 8 credits of the first plan sustained only 0.8
-beats a cycle with one lane (DR-5).
+A repeater stage added on the spine lengthens every loop that crosses there
+by one cycle. The credit returns run beside the crossings of the hit path
+and need the same stages, so with all three spare cycles spent the dispatch
+loop is at most 10 cycles and the result loop 12. With two lanes they then
+use 20 and 24 of their 32 credits. The remaining dispatch credits absorb
+beats that bring four entries to one bank, and the remaining result
+credits let a bank run ahead of the merge head. The 8 credits of the first
+plan sustained only 0.8 beats a cycle with one lane (DR-5).
 
 6  Ordering
 ===========
@@ -390,36 +440,64 @@ waits for the refetch. A lookup without a match allocates a way, queues a
 fetch request and joins with the new generation.
 
 At most one way per bank is allocated a cycle, written in the compare
-cycle. A way may be allocated only when it is INVALID or VALID, no lookup
-of any lane is between its tag compare and its reorder-buffer write on it,
-and no pending entry refers to it.
+cycle. A way may be allocated only when all of the following hold:
+
+- it is INVALID or VALID
+- no lookup of any lane reads it in stages 7 to 10 or holds it in the
+  result register
+- neither lane hits it in the same compare cycle
+- no pending entry refers to it
+
 An INVALID way is taken first, otherwise a round-robin pointer of the set
-chooses. When two lanes miss on one segment in one cycle, the older
+chooses. The new allocation takes the opposite generation of the way's
+last use. When two lanes miss on one segment in one cycle, the older
 allocates and the younger joins its slot. When they miss on different
-segments, the younger holds. A lane that cannot allocate holds at the tag
-stage and compares again in the next cycle.
+segments, the younger holds. A lane that cannot allocate (no allocatable
+way, pending table full or fetch request queue full) holds at the tag stage
+and compares again in the next cycle.
 
 On the RLAST of a burst the slot becomes VALID, or DRAINING when it is
-stale or any beat had an RRESP error. A DRAINING slot whose current waiters
-are all served is refetched under the next generation when that generation
-has waiters, and otherwise becomes INVALID. A slot stays FILLING until the
-RLAST of its burst, also after an RRESP error, so its ARID is not reused
-while data for it can still arrive.
+stale, when any beat had an RRESP error, or when a notice for its segment
+arrives in that cycle. A notice in the cycle that allocates a way leaves
+the new allocation alone, because its fetch is issued after the notice. A
+slot stays FILLING until the RLAST of its burst, also after an RRESP error,
+so its ARID carries one burst at a time and is not reused while data for
+it can still arrive.
+
+A DRAINING slot is refetched under the next generation when that generation
+has waiters, and otherwise becomes INVALID. The slot is marked for refetch
+in the cycle after its last waiter of the completed generation has left the
+pending table. In the next cycle the lowest marked slot is picked, when the
+fetch request queue has room for two requests, and in the cycle after that
+its generation flips, it becomes FILLING again and its request is queued.
 
 7.2  Pending table and SRAM arbitration
 ---------------------------------------
 
 The pending table holds 16 entries of reorder-buffer index, slot, word,
-entry in word, expected PPA and generation. An entry becomes ready when its
-slot's fill for its generation has written RLAST. Ready entries re-enter
-at SRAM arbitration, oldest first, without repeating the tag compare.
+entry in word, expected PPA and generation. At the RLAST of a slot every
+entry with that slot and generation sets its ready bit and copies the
+burst's error flag. The bit stays set whatever happens to the slot later,
+such as a notice or an uncorrectable word that makes it INVALID. A lookup
+that joins in the RLAST cycle of its slot has seen the slot FILLING, and
+its entry is written ready when its generation is the completing one.
+Ready entries re-enter at SRAM arbitration one a cycle, oldest first,
+without repeating the tag compare. A replay takes an idle lane back end,
+or else the youngest lane's, whose lookup then holds.
 
 The four SRAMs of a bank have one port each. In each cycle the arbiter gives
 the fill write its two SRAMs first, then serves a ready pending entry, and
 then the lane lookups, older first. A bank reads at most L words a cycle,
 one per lane back end, and a replayed pending entry takes a lane's back
-end. A lookup that loses holds at the tag stage. Fills complete whatever the
-lanes do, so the pending table cannot deadlock the bank.
+end. A lookup that loses holds at the tag stage. Two lanes that read the
+same word of the same segment share one read. A read is granted in the
+compare cycle and reads the SRAM in exactly the next cycle. A refetch can
+therefore be queued safely after its slot's last old-generation waiter has
+been granted, because the refetch cannot write before that read and
+fill-first arbitration keeps fill beats off the SRAM being read. Fills
+complete whatever the lanes do, so the pending table cannot deadlock the
+bank. The protocol models that checked these rules are described in
+Leyburn-GCV bank protocol models.
 
 7.3  Memories
 -------------
@@ -469,6 +547,12 @@ given in the following table.
 0      nonzero   uncorrectable, verdict live with the error flag, slot invalidated
 =====  ========  ================================================================
 
+The lane never forms the corrected word. Stage 9 registers the selected
+entry XOR the expected PPA together with *s* and *p*, and stage 10 tests
+that difference against the one data bit that a correction would flip in
+the entry. The entry matches when the two are equal, which gives the same
+verdict as a compare of the corrected entry.
+
 8  Floorplan
 ============
 
@@ -484,48 +568,36 @@ micrometres from the southwest corner.
 ==========  ==================  ==========  ==========================================
 Region      x                   y           Contents
 ==========  ==================  ==========  ==========================================
-die         0 to 640            0 to 312    2.05 to 1
-head        0 to 60             0 to 312    front end, order buffer, result FIFOs, merge,
+die         0 to 682            0 to 340    2.01 to 1
+head        0 to 60             0 to 340    front end, order buffer, result FIFOs, merge,
                                             fetch, notices, ring node 0, reset synchronizers
-spine       60 to 640           126 to 186  broadcast pipeline, taps, returns, fill
+spine       60 to 682           140 to 200  broadcast pipeline, taps, returns, fill
                                             broadcast, fetch requests
-south row   62, 208, 354, 500   2 to 126    u_bank0 to u_bank3, orientation R0
-north row   500, 354, 208, 62   186 to 310  u_bank4 to u_bank7, orientation MX
+south row   62, 218, 374, 530   2 to 140    u_bank0 to u_bank3, orientation R0
+north row   530, 374, 218, 62   200 to 338  u_bank4 to u_bank7, orientation MX
 ==========  ==================  ==========  ==========================================
 
-Each partition is 140 by 124 um. The channels between partitions are 6 um
-wide and hold no cells. The ring runs from the head through ``u_bank0`` to
-``u_bank7`` and back, so each hop is between neighbours. Partitions route
-on M1 to M6. The top routes signals on M1 to M7 and uses M8 and M9 for
-power only.
+Each partition is 150 by 138 um. The channels between partitions are 6 um
+wide and hold no cells. The ring runs from the head east along the south
+row through ``u_bank0`` to ``u_bank3`` and back west along the north row
+through ``u_bank4`` to ``u_bank7``, so each hop is between neighbours.
+Partitions route on M1 to M6. The top routes signals on M1 to M7 and uses
+M8 and M9 for power only.
 
-8.2  Partition area
+8.2  Partition size
 -------------------
 
-The partition's size is derived from its macros and its estimated cells
-at 63% utilization. The mean cell area of 0.17 um\ :sup:`2` is an
-assumption (about a third of the cells scan flops of 0.36 um\ :sup:`2`,
-the rest near 0.08 um\ :sup:`2`) and is replaced by the first synthesis'
-figure. The estimate is given in the following table, with areas in square
-micrometres.
+The partition's outline is derived from its first synthesis at full size
+in the Leyburn-GCV partition budgets, section 1. The plan's slot of 140 by
+124 um would have started at 75% utilization, which left no room for the
+clock tree, repair and the 5% of free area that the kit update needs. The
+slot of 150 by 138 um starts at 62.7%, and the die follows as
+62 + 4 x 150 + 3 x 6 + 2 = 682 um by 2 + 2 x 138 + 60 + 2 = 340 um.
 
-===============================  ========================  ========
-Item                             Figure                    Area
-===============================  ========================  ========
-fakeram_256x128                  16.72 x 84.0 um           1,404
-four macros with 2 um keep-out   4 x 20.72 x 88.0 um       7,293
-cells                            37,000 x 0.17             6,290
-cell rows at 63% utilization     6,290 / 0.63              9,984
-total                                                      17,277
-partition                        140 x 124 um              17,360
-===============================  ========================  ========
-
-The estimate fills the partition with less than 1% to spare, so the first
-synthesis decides whether the rows must grow. Inside the partition the four
-SRAMs stand upright in two facing pairs along the far edge, with the lane
-datapath between the pins of each pair. They take 84 um of the 124 um
-height, which leaves a 40 um strip along the spine edge for the tag array,
-the pending table and the port registers.
+Inside the partition the four SRAMs stand upright in two facing pairs along
+the edge away from the spine, with the lane datapath between the pins of
+each pair. They take 84 um of the 138 um height, and the band along the
+spine edge holds the tag array, the pending table and the port registers.
 
 8.3  Spine height
 -----------------
@@ -558,9 +630,11 @@ spine is therefore 60 um high.
 
 Each partition has its signal pins on the edge that faces the spine and its
 clock pin at the middle of that edge. With two lanes it has 689 pins. The
-140 um edge offers 3,888 M3 tracks and 2,916 M5 tracks, so the pins take
+150 um edge offers 4,166 M3 tracks and 3,125 M5 tracks, so the pins take
 about one track in ten. The top's pins stand on the edges given in the
-following table.
+following table. The north and south pins lie over the head, within 60 um
+of the west edge, because the partitions leave only a 2 um strip to the
+die edge east of it.
 
 =======  ===========================================================  =====
 Edge     Interfaces                                                   Pins
@@ -577,15 +651,22 @@ corner   clk, at the southwest corner beside the clock generator      1
 9.1  Structure
 --------------
 
-The clk pin is at the southwest corner. The top's tree is a trunk on M6 and
-M7 with double width and spacing from the pin to the middle of the spine at
-(351, 156), followed by a balanced H-tree to the eight partition clock pins.
-The trunk is 507 um long. The H-tree branches 146 um east and west, then
-73 um, then 30 um north or south to the pins at x = 132, 278, 424 and 570
-and y = 126 or 186, so each partition pin is 756 um of wire from the
-clock pin. All top registers, in the head and in the spine, are balanced to
-the arrival at the partitions' registers. The ring_clk pin is on the south
+The clk pin is at the southwest corner. The top's tree is planned as a
+trunk on M6 and M7 with double width and spacing from the pin to the middle
+of the partition array at (371, 170), followed by a balanced H-tree to the
+eight partition clock pins. The trunk is about 540 um long. The H-tree
+branches 156 um east and west, then 78 um, then 30 um north or south to
+the pins at x = 137, 293, 449 and 605 and y = 140 or 200, so each
+partition pin is about 805 um of wire from the clock pin. That is 50 um
+more than the 755 um on which DR-11 was worked, because the partitions
+grew. All top registers, in the head and in the spine, are balanced to the
+arrival at the partitions' registers. The ring_clk pin is on the south
 edge beside the ring ports, and its tree keeps the same insertion cap.
+
+The trunk and H-tree are not built yet. The flow builds the trees of both
+levels with the tree builder's own clustering, and the partition's tree
+reached 190 to 244 ps at the slow corner in its first full flow
+(Leyburn-GCV run record, first full flow of the partition).
 
 9.2  Insertion and skew
 -----------------------
@@ -618,10 +699,12 @@ total                                              120 ps
 =================================================  ========
 
 The partition master is timed with its clock arriving anywhere in the
-30 ps window of the partition pins, so one master holds in all eight
-clock-arrival contexts. Insertion delay, skew across the hierarchy and
-flat timing over all eight instances are measured by the project's
-scripts on the routed top.
+window of the partition pins, so one master holds in all eight
+clock-arrival contexts (Leyburn-GCV partition budgets, section 3).
+Insertion delay, skew across the hierarchy and flat timing over all eight
+instances are to be measured by the project's own scripts on the routed
+top. Those scripts are not written yet, and none of the three has been
+measured.
 
 10  Power
 =========
@@ -678,9 +761,13 @@ sets a ceiling. A given bank receives five or more of a beat's eight
 entries with probability 20,637 / 8\ :sup:`8` = 0.123%, and such a beat
 takes two cycles. For eight banks that is 0.98% of beats, which gives a
 ceiling of 1000 / 1.0098 = 990 beats per thousand cycles. This is below the
-target and is an open limitation. With one lane, random victims fall well
-below it because each bank then drains one entry a cycle against a mean
-arrival of one.
+workload target of 995 and is an open limitation (DR-17). The testbench's
+random run measured 993 beats per kcycle with two lanes, which lies within
+the spread of that estimate over its 1,024 beats (Leyburn-GCV run record,
+partition paths cut in the RTL). With one lane each bank drains one entry
+a cycle against a mean arrival of one, and the same run measured 942 on a
+copy of the RTL with LANES_PER_BANK set to 1. That copy was not a sign-off
+run.
 
 A miss holds its bank's results in the reorder buffer. Other banks run up
 to 32 results ahead, and the missing bank accepts up to 96 more entries
@@ -716,35 +803,51 @@ targets at the new capacitance.
 ================
 
 The self-checking top-level testbench is written from this specification
-and the interface document by an engineer other than the RTL's author. It
-compares each relocation pair, tlast and error flag with a reference
-model. Its runs are listed in the following table.
+and the Leyburn-GCV interface by an engineer other than the RTL's author.
+It compares each relocation pair, tlast and error flag with a reference
+model, and checks the port rules in reset and the register contents. The
+testbench script runs every run in a two-state and in a four-state
+simulator, at the package's LANES_PER_BANK. The runs are listed in the
+following table.
 
 =============  ================================================================
 Run            Content
 =============  ================================================================
-workload       sustained sequential victims with resident segments, LANES 1 and 2
-random         random LBAs with resident segments
+workload       sustained sequential victims with resident segments
+random         random LBAs with resident segments, every tag bit of every way
+               holding both values
 misses         cold segments, duplicate LBAs in a beat, misses of both lanes on one
                segment in one cycle and in consecutive cycles, hits during fills,
                evictions with waiters
 victim_ends    victims that end at every entry offset while the head waits on a
-               miss, with and without live entries at the end
+               miss, with and without live entries at the end, and victims of
+               unwritten pages only
 notices        notices before, during and after lookups and fills, and a notice
                storm on a filling segment
 errors         RRESP errors in mid-burst, injected correctable and uncorrectable
                ECC errors, unwritten pages
 backpressure   random stalls of m_rel_tready and of the map read channel
 ring           reads and writes of all registers of all nodes
-reset_core     rst_n alone in mid-traffic, with reads outstanding
-reset_ring     ring_rst_n alone during ring accesses
-reset_both     both resets together from a random start state
+reset_core     rst_n alone in mid-traffic with reads outstanding, and across ring
+               accesses to the head and to ``u_bank7``
+reset_ring     ring_rst_n alone across ring accesses to the head and to
+               ``u_bank7``, with core traffic going on
+reset_both     both resets together in mid-traffic, from a random start state
+checker_fault  the workload with a deliberate fault in the checker, which must
+               end in a failure
 =============  ================================================================
 
-Each reset run asserts its reset at the minimum length of section 3.3, in
-every cycle of a ring-to-core and a core-to-ring transfer, and makes an
-access in the first cycle after the reset ends. The workload run prints
-the two figures of the following table, and its activity gives the power.
+Every reset is asserted for the stated minimum of section 3.3. The runs of
+a single reset move it across a whole ring access at a coarse step, and
+then at a step shorter than a clk cycle wherever the outcome changes, which
+places it in each cycle in which the crossing changes state. Every fourth
+point makes an access in the first ring_clk cycle after the reset ends.
+The run of both resets is not swept across a transfer.
+
+The workload run prints the two figures of the following table, and its
+activity gives the power. The random run prints the same figures under
+the names random_beats_per_kcycle and random_hit_latency_cycles, without a
+target.
 
 ==========================  ====================================================  ========
 Figure                      Definition                                            Target
@@ -754,7 +857,31 @@ beats_per_kcycle            accepted summary beats per 1,000 cycles over the    
 hit_latency_cycles          the largest hit latency of that run                   <= 20
 ==========================  ====================================================  ========
 
+All eleven runs pass on the RTL after the partition's control paths were
+cut. That run measured a hit latency of
+17 cycles and 993 beats per kcycle on random victims (Leyburn-GCV run
+record, partition paths cut in the RTL). A run of one lane is not part of
+the testbench script, and the one figure for it is given in section 12.
+
+The mutant check of the sign-off command was run on each level's
+configuration after the runs were spread over every bank and lane. Its
+results are given in the following table.
+
+=========  ==============================  ==============================
+Level      All mutants caught              Control mutants caught
+=========  ==============================  ==============================
+gcv_top    28 of 30                        16 of 20
+gcv_bank   26 of 30, one more equivalent   16 of 20
+=========  ==============================  ==============================
+
+Both levels pass the check's thresholds (85% of all mutants and 70% of
+control mutants). A later run of the top's check with other mutants caught
+27 of 30 and 18 of 20. The four-state simulation of the partition's netlist
+and its equivalence were not run after the paths were cut (same run
+record), and the scan shift simulation through every chain is not written
+yet.
+
 The protocol between bank, fetch unit, map memory and notices, and the bank
 pipeline cycle by cycle, are model-checked before the bank's tag, pending
-and fill units are written. What the models cover and leave out is
-described in the Leyburn-GCV protocol models document.
+and fill units are written. Both models pass. What they cover and leave
+out is described in Leyburn-GCV bank protocol models.

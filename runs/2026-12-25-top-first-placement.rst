@@ -19,16 +19,16 @@ slack of -214 ps (total -3.2 ns). Global routing used 17% of the tracks, with
 32 edges over capacity by one track and 0.1% of the die above 100%. The worst
 paths are listed in the following table.
 
-=============  ======================================================  ========
-Slack (ps)     Path                                                    Length
-=============  ======================================================  ========
--214 to -27    scan_in[k] to u_bankN/scan_in, u_bankN/scan_out out    400-800 um
--60.5          s_sum_tdata[2] to u_front.work_bank[2]                  285 um
--37, -27       m_map_arready to u_fetch stage_valid, m_map_arid[1]     384 um
--35            u_fetch m_map_arid[4] to its port                       314 um
--25            s_upd_lba[22] to u_notice.notice_valid[6]               199 um
--9 to -3       u_merge.write_count to ring_error, inside u_fetch       short
-=============  ======================================================  ========
+=============  ==============================================================  ==========
+Slack (ps)     Path                                                            Length
+=============  ==============================================================  ==========
+-214 to -27    scan_in[k] to u_bankN/scan_in, u_bankN/scan_out to scan_out     400-800 um
+-60.5          s_sum_tdata[2] to u_front.work_bank[2]                          285 um
+-37, -27       m_map_arready to u_fetch stage_valid, m_map_arid[1]             384 um
+-35            u_fetch m_map_arid[4] to its port                               314 um
+-25            s_upd_lba[22] to u_notice.notice_valid[6]                       199 um
+-9 to -3       u_merge.write_count to ring_error, inside u_fetch               short
+=============  ==============================================================  ==========
 
 2 Diagnosis and fix
 -------------------
