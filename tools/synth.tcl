@@ -53,7 +53,8 @@ set_clock_latency 0 [all_clocks]
 # Build and reports
 # -----------------------------------------------------------------------------
 
-synthesize -effort medium
+# The stages guide the equivalence check and leave the netlist as it is
+synthesize -effort medium -stages $out_dir/stages
 
 report_results                    > $out_dir/results.txt
 report_cell_usage                 > $out_dir/cells_by_unit.txt
