@@ -1,0 +1,26 @@
+..
+   ---------------------------------------------------------------------------
+   runs.rst  Table of the layout runs of both levels
+   ---------------------------------------------------------------------------
+
+Leyburn-GCV runs
+================
+
+Each layout run that decided something is listed in the following table, in
+the order it was made. Slack is at the slow corner for setup (WNS and TNS)
+and the worse of both corners for hold, each corner timed in a session of
+its own; placed and tree figures use estimated wires, routed figures
+extracted ones. Overflow is the global router's, DRC the detailed router's
+violation count, and area the standard-cell area without fill. The record
+of a run, where there is one, gives its cause and fix.
+
+==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
+#   Level     Sources                         Stage       WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area (um2)  Record
+==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
+1   gcv_top   first top RTL, trial abstract   placed      -214       -3.2       n/a        32        n/a    n/a         2026-12-25-top-first-placement
+2   gcv_bank  first bank RTL, 150 x 138 um    placed      -75.0      -1.77      +1.3       n/a       n/a    n/a         2026-12-25-bank-first-route
+3   gcv_bank  first bank RTL, 150 x 138 um    routed      -15.6      -0.022     +10.2      0         0      7,604       2026-12-25-bank-first-route
+4   gcv_bank  25fd3bb                         placed      +9.6       0          n/a        n/a       n/a    n/a         2026-12-25-bank-timing-rtl
+5   gcv_bank  25fd3bb                         routed      +5.4       0          +14.2      0         0      n/a         2026-12-25-bank-timing-rtl
+6   gcv_top   25fd3bb, real views             tree        -75.6      -11.8      +6.3       4         n/a    9,723       2026-12-25-top-tree
+==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
