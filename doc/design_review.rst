@@ -170,8 +170,8 @@ The findings of the first review are given in the following table.
        need 16 decoders and a 16-way write select per entry, about 50,000
        cells against 34,000 for the whole top, which would push LANES to 1.
      - Each bank returns its results in dispatch order through a 64-entry
-       reorder buffer, and the head keeps eight small result FIFOs whose
-       write counts the one-cycle merge advance compares.
+       reorder buffer, and the head keeps eight small result FIFOs. The
+       merge's waiting entries count their own distance to their result.
      - cell counts of each unit at the first synthesis, the merge
        advance in the placed and flat timing. Only whole-level counts
        are recorded so far (43,841 cells for the partition, 53,939 at
@@ -223,17 +223,14 @@ The findings of the second review are given in the following table.
        the window the remaining ranks are stale, so an entry is judged ready
        too early, which takes a wrong result, or never, which hangs the
        merge.
-     - Each dispatched entry gets a per-bank running sequence number at
-       read-ahead, which never changes. An entry is ready when its bank's
-       result FIFO write count minus the number, modulo 256, lies in 1 to
-       128. The merge now gives each entry its distance to its result
-       instead, which counts down by its bank's arrivals and is likewise
-       never recomputed from the window (Leyburn-GCV specification,
-       section 4.2).
-     - backpressure and victim_ends (partial advances), random. These
-       passed on the merge with sequence numbers, and the merge with
-       distances has not been run yet in a recorded run.
-     - partial
+     - At read-ahead each dispatched entry gets its distance to its
+       result: the number of results of its bank still to be written
+       before its own. It counts down by its bank's arrivals and is never
+       recomputed from the window, so a partial advance cannot change it
+       (Leyburn-GCV specification, section 4.2).
+     - backpressure and victim_ends (partial advances), random. All
+       eleven runs pass on the merge with distances.
+     - pass
    * - DR-16
      - serious
      - LBA 0xFFFF_FFFF hashes to bank 3, so a stretch of unwritten pages

@@ -52,7 +52,8 @@ lanes look the entries up and return results in dispatch order
 to a result FIFO at the head. The merge reads the order buffer in page
 order, waits until the results of the next entries are present, and packs
 the live pairs into relocation beats. Fetch requests travel west along the
-spine to the fetch unit, and fill data travels east on a shared broadcast.
+spine to the fetch unit, and fill data travels east from tap to tap, one
+partition pitch a cycle.
 
 2.2  Parameters
 ---------------
@@ -91,7 +92,7 @@ gcv_front         head                  input register, hash, expected PPA, orde
 gcv_tap           spine, one per bank   picks up to four entries of its bank from the broadcast
 gcv_order         head                  order buffer, eight gcv_sram_order macros
 gcv_merge         head                  result capture, eight result FIFOs, read-ahead, head advance, compaction, relocation output
-gcv_fetch         head                  round-robin fetch arbiter, AXI4 read master, fill broadcast
+gcv_fetch         head                  round-robin fetch arbiter, AXI4 read master, fill launch
 gcv_notice        head                  notice register, hash, notice to one bank
 gcv_top_regs      head                  ring node 0 and the head's registers
 gcv_reset_pipe    head                  reset synchronizers, head and spine reset copies, port enable

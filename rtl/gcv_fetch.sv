@@ -28,7 +28,8 @@ module gcv_fetch
   input  logic [1:0]                             m_map_rresp,
   input  logic                                   m_map_rlast,
 
-  output logic [BANKS-1:0]                       fill_valid,
+  output logic                                   fill_valid,
+  output logic [2:0]                             fill_bank,
   output logic [5:0]                             fill_slot,
   output logic [255:0]                           fill_data,
   output logic                                   fill_last,
@@ -224,8 +225,11 @@ module gcv_fetch
   end
 
   // ---------------------------------------------------------------------------
-  // Fill broadcast, every beat accepted
+  // Fill launch, every beat accepted
   // ---------------------------------------------------------------------------
+
+  // The fill leaves for the nearest column of taps, which pass it on along
+  // the spine, so it carries its bank number rather than a valid per bank.
 
   logic fill_accept;
 
@@ -238,14 +242,13 @@ module gcv_fetch
       error_beat   <= 1'b0;
     end else begin
       m_map_rready <= 1'b1;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        fill_valid[bank] <= fill_accept && (port_id[8:6] == 3'(bank));
-      end
-      error_beat <= fill_accept && (port_response != 2'b00);
+      fill_valid   <= fill_accept;
+      error_beat   <= fill_accept && (port_response != 2'b00);
     end
   end
 
   always_ff @(posedge clk) begin
+    fill_bank  <= port_id[8:6];
     fill_slot  <= port_id[5:0];
     fill_data  <= port_data;
     fill_last  <= port_last;

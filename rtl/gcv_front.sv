@@ -67,6 +67,7 @@ module gcv_front
   logic [ENTRIES-1:0][31:0]      incoming_lba;
   logic [ENTRIES-1:0][2:0]       incoming_bank;
   logic [ENTRIES-1:0]            incoming_unwritten;
+  logic [BANKS-1:0][3:0]         incoming_pending;
   logic [29:0]                   incoming_ppa;
 
   assign arrival = port_valid && port_ready;
@@ -77,6 +78,14 @@ module gcv_front
       incoming_lba[entry]       = port_data[32 * entry +: 32];
       incoming_bank[entry]      = bank_of(incoming_lba[entry]);
       incoming_unwritten[entry] = &incoming_lba[entry];
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      incoming_pending[bank] = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (!incoming_unwritten[entry] && (incoming_bank[entry] == 3'(bank))) begin
+          incoming_pending[bank] = incoming_pending[bank] + 4'd1;
+        end
+      end
     end
     if (victim_open) begin
       incoming_ppa = previous_ppa + 30'd8;
@@ -114,6 +123,7 @@ module gcv_front
   logic [1:0][ENTRIES-1:0][31:0]       held_lba;
   logic [1:0][ENTRIES-1:0][2:0]        held_bank;
   logic [1:0][ENTRIES-1:0]             held_unwritten;
+  logic [1:0][BANKS-1:0][3:0]          held_pending;
   logic [1:0][29:0]                    held_ppa;
   logic [1:0]                          held_last;
   logic [1:0][ORDER_INDEX-1:0]         held_slot;
@@ -124,6 +134,7 @@ module gcv_front
   logic [ENTRIES-1:0][31:0]      work_lba;
   logic [ENTRIES-1:0][2:0]       work_bank;
   logic [ENTRIES-1:0]            work_unwritten;
+  logic [BANKS-1:0][3:0]         work_bank_pending;
   logic [29:0]                   work_ppa;
   logic                          work_last;
   logic [ORDER_INDEX-1:0]        work_slot;
@@ -156,23 +167,28 @@ module gcv_front
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held_count   <= '0;
-      work_valid   <= 1'b0;
-      work_written <= 1'b0;
-      work_pending <= '0;
-      s_sum_tready <= 1'b0;
-      order_used   <= '0;
+      held_count        <= '0;
+      work_valid        <= 1'b0;
+      work_written      <= 1'b0;
+      work_pending      <= '0;
+      work_bank_pending <= '0;
+      s_sum_tready      <= 1'b0;
+      order_used        <= '0;
     end else begin
       held_count   <= held_count_next;
       s_sum_tready <= tready_next;
       order_used   <= order_used_next;
       if (work_free) begin
-        work_valid   <= (held_count != 2'd0) || arrival;
-        work_written <= 1'b0;
-        work_pending <= (held_count != 2'd0) ? ~held_unwritten[0] : ~incoming_unwritten;
+        work_valid        <= (held_count != 2'd0) || arrival;
+        work_written      <= 1'b0;
+        work_pending      <= (held_count != 2'd0) ? ~held_unwritten[0] : ~incoming_unwritten;
+        work_bank_pending <= (held_count != 2'd0) ? held_pending[0] : incoming_pending;
       end else begin
         work_written <= 1'b1;
         work_pending <= work_pending & ~launch;
+        for (int bank = 0; bank < BANKS; bank++) begin
+          work_bank_pending[bank] <= work_bank_pending[bank] - 4'(launched[bank]);
+        end
       end
     end
   end
@@ -185,6 +201,7 @@ module gcv_front
         held_lba[0]       <= held_lba[1];
         held_bank[0]      <= held_bank[1];
         held_unwritten[0] <= held_unwritten[1];
+        held_pending[0]   <= held_pending[1];
         held_ppa[0]       <= held_ppa[1];
         held_last[0]      <= held_last[1];
         held_slot[0]      <= held_slot[1];
@@ -193,6 +210,7 @@ module gcv_front
       held_lba[0]       <= incoming_lba;
       held_bank[0]      <= incoming_bank;
       held_unwritten[0] <= incoming_unwritten;
+      held_pending[0]   <= incoming_pending;
       held_ppa[0]       <= incoming_ppa;
       held_last[0]      <= port_last;
       held_slot[0]      <= beat_slot;
@@ -201,6 +219,7 @@ module gcv_front
       held_lba[1]       <= incoming_lba;
       held_bank[1]      <= incoming_bank;
       held_unwritten[1] <= incoming_unwritten;
+      held_pending[1]   <= incoming_pending;
       held_ppa[1]       <= incoming_ppa;
       held_last[1]      <= port_last;
       held_slot[1]      <= beat_slot;
@@ -261,12 +280,12 @@ module gcv_front
   logic [BANKS-1:0][1:0]             credit_returned;
   logic [BANKS-1:0][2:0]             credit_cap;
   logic [BANKS-1:0][2:0]             launched;
-  logic [BANKS-1:0][3:0]             pending_count;
   logic [ENTRIES-1:0][2:0]           rank;
 
   // A bank takes its first min(4, credit) pending entries in page order. The
-  // per-bank counts come from the pending bits directly, which keeps the
-  // credit loop and the beat's completion off the per-entry selection.
+  // per-bank counts are registers of their own, counted as the beat comes in
+  // and lowered by each launch, so the credit loop and the beat's completion,
+  // which loads the wide beat registers, start from registers.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (credit[bank] >= CREDIT_BITS'(DSP_SLOTS)) begin
@@ -286,20 +305,14 @@ module gcv_front
     end
     work_complete = 1'b1;
     for (int bank = 0; bank < BANKS; bank++) begin
-      pending_count[bank] = '0;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (work_pending[entry] && (work_bank[entry] == 3'(bank))) begin
-          pending_count[bank] = pending_count[bank] + 4'd1;
-        end
-      end
       if (!work_valid) begin
         launched[bank] = '0;
-      end else if (pending_count[bank] < 4'(credit_cap[bank])) begin
-        launched[bank] = pending_count[bank][2:0];
+      end else if (work_bank_pending[bank] < 4'(credit_cap[bank])) begin
+        launched[bank] = work_bank_pending[bank][2:0];
       end else begin
         launched[bank] = credit_cap[bank];
       end
-      if (pending_count[bank] > 4'(credit_cap[bank])) begin
+      if (work_bank_pending[bank] > 4'(credit_cap[bank])) begin
         work_complete = 1'b0;
       end
     end

@@ -30,12 +30,11 @@ module gcv_merge
   output logic                                 victim_sent
 );
 
-  localparam int ENTRIES      = 8;
-  localparam int RING_BEATS   = 4;
-  localparam int RESULT_INDEX = $clog2(RESULT_DEPTH);
-  localparam int ORDER_INDEX  = $clog2(OB_BEATS);
-
-  localparam logic [SEQ_BITS-1:0] READY_SPAN = SEQ_BITS'(1 << (SEQ_BITS - 1));
+  localparam int ENTRIES       = 8;
+  localparam int RING_BEATS    = 4;
+  localparam int RESULT_INDEX  = $clog2(RESULT_DEPTH);
+  localparam int DISTANCE_BITS = RESULT_INDEX + 1;
+  localparam int ORDER_INDEX   = $clog2(OB_BEATS);
 
   // ---------------------------------------------------------------------------
   // Result capture
@@ -58,8 +57,9 @@ module gcv_merge
   // Result FIFOs
   // ---------------------------------------------------------------------------
 
-  logic [BANKS-1:0][SEQ_BITS-1:0]     write_count;
+  logic [BANKS-1:0][RESULT_INDEX-1:0] write_count;
   logic [BANKS-1:0][1:0]              arrivals;
+  logic [BANKS-1:0][1:0]              arrivals_previous;
   logic [BANKS-1:0][RESULT_DEPTH-1:0] fifo_live;
   logic [BANKS-1:0][RESULT_DEPTH-1:0] fifo_error;
 
@@ -74,21 +74,23 @@ module gcv_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_count <= '0;
+      write_count       <= '0;
+      arrivals_previous <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        write_count[bank] <= write_count[bank] + SEQ_BITS'(arrivals[bank]);
+        write_count[bank] <= write_count[bank] + RESULT_INDEX'(arrivals[bank]);
       end
+      arrivals_previous <= arrivals;
     end
   end
 
-  // The result with sequence number s sits at FIFO index s modulo the depth
+  // The result numbered s sits at FIFO index s modulo the depth
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
         if (capture_valid[bank][lane]) begin
-          fifo_live[bank][write_count[bank][RESULT_INDEX-1:0] + RESULT_INDEX'(lane)]  <= capture_live[bank][lane];
-          fifo_error[bank][write_count[bank][RESULT_INDEX-1:0] + RESULT_INDEX'(lane)] <= capture_error[bank][lane];
+          fifo_live[bank][write_count[bank] + RESULT_INDEX'(lane)]  <= capture_live[bank][lane];
+          fifo_error[bank][write_count[bank] + RESULT_INDEX'(lane)] <= capture_error[bank][lane];
         end
       end
     end
@@ -163,13 +165,21 @@ module gcv_merge
   end
 
   // ---------------------------------------------------------------------------
-  // Sequence numbers
+  // Result numbers and distances
   // ---------------------------------------------------------------------------
 
-  logic [BANKS-1:0][SEQ_BITS-1:0]   sequence_count;
-  logic [BANKS-1:0][3:0]            ahead_total;
-  logic [ENTRIES-1:0][2:0]          ahead_rank;
-  logic [ENTRIES-1:0][SEQ_BITS-1:0] ahead_sequence;
+  // Each dispatched entry gets the FIFO index of its result and its distance,
+  // the number of results of its bank still to be written before its own,
+  // which is negative once its result is in the FIFO. Because the FIFO and
+  // the ring each hold 32 entries, a distance lies between -32 and 31 and six
+  // bits hold it. outstanding is the count of numbered entries less the count
+  // of written results, kept modulo 64 like the distances.
+  logic [BANKS-1:0][RESULT_INDEX-1:0]    sequence_count;
+  logic [BANKS-1:0][DISTANCE_BITS-1:0]   outstanding;
+  logic [BANKS-1:0][3:0]                 ahead_total;
+  logic [ENTRIES-1:0][2:0]               ahead_rank;
+  logic [ENTRIES-1:0][RESULT_INDEX-1:0]  ahead_index;
+  logic [ENTRIES-1:0][DISTANCE_BITS-1:0] ahead_distance;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -179,7 +189,8 @@ module gcv_merge
           ahead_rank[entry] = ahead_rank[entry] + 3'd1;
         end
       end
-      ahead_sequence[entry] = sequence_count[ahead_bank[entry]] + SEQ_BITS'(ahead_rank[entry]);
+      ahead_index[entry]    = sequence_count[ahead_bank[entry]] + RESULT_INDEX'(ahead_rank[entry]);
+      ahead_distance[entry] = outstanding[ahead_bank[entry]] + DISTANCE_BITS'(ahead_rank[entry]);
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       ahead_total[bank] = '0;
@@ -194,9 +205,11 @@ module gcv_merge
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sequence_count <= '0;
+      outstanding    <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        sequence_count[bank] <= sequence_count[bank] + SEQ_BITS'(ahead_total[bank]);
+        sequence_count[bank] <= sequence_count[bank] + RESULT_INDEX'(ahead_total[bank]);
+        outstanding[bank]    <= outstanding[bank] + DISTANCE_BITS'(ahead_total[bank]) - DISTANCE_BITS'(arrivals[bank]);
       end
     end
   end
@@ -205,24 +218,22 @@ module gcv_merge
   // Entry ring, four beats
   // ---------------------------------------------------------------------------
 
-  // A waiting entry is at most 31 results ahead of its bank's write count,
-  // because the ring holds 32 entries, so five bits of its sequence number
-  // find its arrival and its FIFO index.
-  logic [1:0]                                         payload_slot;
-  logic [1:0]                                         write_slot;
-  logic [RING_BEATS-1:0]                              slot_valid;
-  logic [RING_BEATS-1:0][ENTRIES-1:0][31:0]           ring_lba;
-  logic [RING_BEATS-1:0][29:0]                        ring_base;
-  logic [RING_BEATS-1:0]                              ring_last;
-  logic [RING_BEATS-1:0][ENTRIES-1:0][2:0]            ring_bank;
-  logic [RING_BEATS-1:0][ENTRIES-1:0][RESULT_INDEX-1:0] ring_sequence;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 ring_unwritten;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 ring_ready;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 ring_live;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 ring_error;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 ring_arriving;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 arriving_live;
-  logic [RING_BEATS-1:0][ENTRIES-1:0]                 arriving_error;
+  logic [1:0]                                            payload_slot;
+  logic [1:0]                                            write_slot;
+  logic [RING_BEATS-1:0]                                 slot_valid;
+  logic [RING_BEATS-1:0][ENTRIES-1:0][31:0]              ring_lba;
+  logic [RING_BEATS-1:0][29:0]                           ring_base;
+  logic [RING_BEATS-1:0]                                 ring_last;
+  logic [RING_BEATS-1:0][ENTRIES-1:0][2:0]               ring_bank;
+  logic [RING_BEATS-1:0][ENTRIES-1:0][RESULT_INDEX-1:0]  ring_distance;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    ring_unwritten;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    ring_ready;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    ring_live;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    ring_error;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    ring_arriving;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    arriving_live;
+  logic [RING_BEATS-1:0][ENTRIES-1:0]                    arriving_error;
+  logic [RING_BEATS-1:0][ENTRIES-1:0][RESULT_INDEX-1:0]  ring_distance_next;
 
   // The advance loop has a pointer of its own. A second copy with the same
   // value selects the fields that only pass through to the group register,
@@ -259,26 +270,24 @@ module gcv_merge
       ring_last[write_slot]      <= ahead_last;
       ring_bank[write_slot]      <= ahead_bank;
       ring_unwritten[write_slot] <= ahead_unwritten;
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        ring_sequence[write_slot][entry] <= ahead_sequence[entry][RESULT_INDEX-1:0];
-      end
     end
   end
 
-  // Results arrive in order, lane 0 first, so lane l carries the result
-  // numbered write count + l.
+  // A waiting entry's distance counts down by its bank's arrivals, so lane l
+  // carries its result when the distance is l. Taken modulo the depth the
+  // distance stays exact after the result is in, and credits keep a later
+  // arrival from matching it again.
   always_comb begin
     for (int slot = 0; slot < RING_BEATS; slot++) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        logic [2:0]              bank;
-        logic [RESULT_INDEX-1:0] ahead_by;
-        bank     = ring_bank[slot][entry];
-        ahead_by = ring_sequence[slot][entry] - write_count[bank][RESULT_INDEX-1:0];
-        ring_arriving[slot][entry]  = 1'b0;
-        arriving_live[slot][entry]  = 1'b0;
-        arriving_error[slot][entry] = 1'b0;
+        logic [2:0] bank;
+        bank = ring_bank[slot][entry];
+        ring_distance_next[slot][entry] = ring_distance[slot][entry] - RESULT_INDEX'(arrivals[bank]);
+        ring_arriving[slot][entry]      = 1'b0;
+        arriving_live[slot][entry]      = 1'b0;
+        arriving_error[slot][entry]     = 1'b0;
         for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
-          if ((ahead_by == RESULT_INDEX'(lane)) && capture_valid[bank][lane]) begin
+          if ((ring_distance[slot][entry] == RESULT_INDEX'(lane)) && capture_valid[bank][lane]) begin
             ring_arriving[slot][entry]  = 1'b1;
             arriving_live[slot][entry]  = capture_live[bank][lane];
             arriving_error[slot][entry] = capture_error[bank][lane];
@@ -288,16 +297,21 @@ module gcv_merge
     end
   end
 
-  // A beat lands with its ready bits low. In the next cycle the results that
-  // are already in the FIFOs are found by a full compare with the write
-  // count, and after that each ready bit is set by its own arrival.
-  logic                              fresh_valid;
-  logic [1:0]                        fresh_slot;
-  logic [ENTRIES-1:0][2:0]           fresh_bank;
-  logic [ENTRIES-1:0][SEQ_BITS-1:0]  fresh_sequence;
-  logic [ENTRIES-1:0]                fresh_present;
-  logic [ENTRIES-1:0]                fresh_live;
-  logic [ENTRIES-1:0]                fresh_error;
+  // A beat lands with its ready bits low and is resolved in the next cycle.
+  // Its distances were taken before the last FIFO write, so those results
+  // are counted first. Entries whose results are now in the FIFO read their
+  // verdicts there, and the next ones take theirs from the capture registers.
+  logic                                  fresh_valid;
+  logic [1:0]                            fresh_slot;
+  logic [ENTRIES-1:0][2:0]               fresh_bank;
+  logic [ENTRIES-1:0][RESULT_INDEX-1:0]  fresh_index;
+  logic [ENTRIES-1:0][DISTANCE_BITS-1:0] fresh_distance;
+  logic [ENTRIES-1:0]                    fresh_stored;
+  logic [ENTRIES-1:0][RESULT_INDEX-1:0]  fresh_remaining;
+  logic [ENTRIES-1:0][RESULT_INDEX-1:0]  fresh_distance_next;
+  logic [ENTRIES-1:0]                    fresh_arriving;
+  logic [ENTRIES-1:0]                    fresh_live;
+  logic [ENTRIES-1:0]                    fresh_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,16 +324,29 @@ module gcv_merge
   always_ff @(posedge clk) begin
     fresh_slot     <= write_slot;
     fresh_bank     <= ahead_bank;
-    fresh_sequence <= ahead_sequence;
+    fresh_index    <= ahead_index;
+    fresh_distance <= ahead_distance;
   end
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      logic [SEQ_BITS-1:0] distance;
-      distance             = write_count[fresh_bank[entry]] - fresh_sequence[entry];
-      fresh_present[entry] = (distance != '0) && (distance <= READY_SPAN);
-      fresh_live[entry]    = fifo_live[fresh_bank[entry]][fresh_sequence[entry][RESULT_INDEX-1:0]];
-      fresh_error[entry]   = fifo_error[fresh_bank[entry]][fresh_sequence[entry][RESULT_INDEX-1:0]];
+      logic [2:0]              bank;
+      logic [RESULT_INDEX-1:0] written;
+      bank                       = fresh_bank[entry];
+      written                    = RESULT_INDEX'(arrivals_previous[bank]);
+      fresh_stored[entry]        = fresh_distance[entry][DISTANCE_BITS-1] || (fresh_distance[entry][RESULT_INDEX-1:0] < written);
+      fresh_remaining[entry]     = fresh_distance[entry][RESULT_INDEX-1:0] - written;
+      fresh_distance_next[entry] = fresh_remaining[entry] - RESULT_INDEX'(arrivals[bank]);
+      fresh_arriving[entry]      = 1'b0;
+      fresh_live[entry]          = fifo_live[bank][fresh_index[entry]];
+      fresh_error[entry]         = fifo_error[bank][fresh_index[entry]];
+      for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
+        if (!fresh_stored[entry] && (fresh_remaining[entry] == RESULT_INDEX'(lane)) && capture_valid[bank][lane]) begin
+          fresh_arriving[entry] = 1'b1;
+          fresh_live[entry]     = capture_live[bank][lane];
+          fresh_error[entry]    = capture_error[bank][lane];
+        end
+      end
     end
   end
 
@@ -340,7 +367,7 @@ module gcv_merge
           slot_valid[slot] <= 1'b0;
           ring_ready[slot] <= '0;
         end else if (fresh_valid && (fresh_slot == 2'(slot))) begin
-          ring_ready[slot] <= ring_unwritten[slot] | fresh_present | ring_arriving[slot];
+          ring_ready[slot] <= ring_unwritten[slot] | fresh_stored | fresh_arriving;
         end else begin
           ring_ready[slot] <= {ENTRIES{slot_valid[slot]}} & (ring_ready[slot] | ring_arriving[slot]);
         end
@@ -348,22 +375,25 @@ module gcv_merge
     end
   end
 
-  // Verdicts follow the ready bits: the FIFO's copy when the beat is fresh,
-  // the returning result when it arrives later.
+  // The landing beat takes its verdicts and distances from the fresh step,
+  // every other beat from its own arrivals.
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < RING_BEATS; slot++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (ring_arriving[slot][entry]) begin
-          ring_live[slot][entry]  <= arriving_live[slot][entry];
-          ring_error[slot][entry] <= arriving_error[slot][entry];
-        end else if (fresh_valid && (fresh_slot == 2'(slot))) begin
-          ring_live[slot][entry]  <= fresh_live[entry];
-          ring_error[slot][entry] <= fresh_error[entry];
+      if (fresh_valid && (fresh_slot == 2'(slot))) begin
+        ring_live[slot]     <= fresh_live;
+        ring_error[slot]    <= fresh_error;
+        ring_distance[slot] <= fresh_distance_next;
+      end else begin
+        ring_distance[slot] <= ring_distance_next[slot];
+        for (int entry = 0; entry < ENTRIES; entry++) begin
+          if (ring_arriving[slot][entry]) begin
+            ring_live[slot][entry]  <= arriving_live[slot][entry];
+            ring_error[slot][entry] <= arriving_error[slot][entry];
+          end
         end
       end
     end
   end
-
   // ---------------------------------------------------------------------------
   // Head advance
   // ---------------------------------------------------------------------------

@@ -18,7 +18,6 @@ package gcv_pkg;
   localparam int SETS           = 16;
   localparam int WAYS           = 4;
   localparam int OB_BEATS       = 128;
-  localparam int SEQ_BITS       = 8;
 
   // --- Map word --------------------------------------------------------------
 

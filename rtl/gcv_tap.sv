@@ -30,10 +30,13 @@ module gcv_tap
   output logic [SEGMENT_BITS-1:0]               request_segment,
 
   input  logic                                  fill_valid,
+  input  logic [2:0]                            fill_bank,
   input  logic [5:0]                            fill_slot,
   input  logic [255:0]                          fill_data,
   input  logic                                  fill_last,
   input  logic                                  fill_error,
+  output logic                                  forward_valid,
+  output logic [2:0]                            forward_bank,
 
   input  logic                                  notice_valid,
   input  logic [SEGMENT_BITS-1:0]               notice_segment,
@@ -173,22 +176,37 @@ module gcv_tap
     if (!reset_n) begin
       res_credit <= '0;
       fch_ready  <= 1'b0;
-      fil_valid  <= 1'b0;
       upd_valid  <= 1'b0;
     end else begin
       res_credit <= result_credit;
       fch_ready  <= request_ready;
-      fil_valid  <= fill_valid;
       upd_valid  <= notice_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    fil_slot <= fill_slot;
-    fil_data <= fill_data;
-    fil_last <= fill_last;
-    fil_err  <= fill_error;
-    upd_seg  <= notice_segment;
+    upd_seg <= notice_segment;
+  end
+
+  // Fills move one column of taps a cycle, so no fill wire crosses more than
+  // one partition pitch. The registers at the bank's fill pins also carry the
+  // beat on to the next column, and the beat keeps its bank number with it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fil_valid     <= 1'b0;
+      forward_valid <= 1'b0;
+    end else begin
+      fil_valid     <= fill_valid && (fill_bank == bank_id);
+      forward_valid <= fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    forward_bank <= fill_bank;
+    fil_slot     <= fill_slot;
+    fil_data     <= fill_data;
+    fil_last     <= fill_last;
+    fil_err      <= fill_error;
   end
 
 endmodule
