@@ -76,8 +76,10 @@ module gcv_map_memory (
   // ===========================================================================
 
   task automatic take_request();
-    burst_t     burst;
+    burst_t      burst;
     logic [39:0] offset;
+    planned_t    planned;
+    notice_t     notice;
     offset = m_map_araddr - map_base;
     if (m_map_arlen != 8'd7 || m_map_arsize != 3'd5 || m_map_arburst != 2'd1) begin
       fail($sformatf("AR id %h: len %0d size %0d burst %0d, expected 7, 5, INCR", m_map_arid, m_map_arlen, m_map_arsize, m_map_arburst));
@@ -101,13 +103,25 @@ module gcv_map_memory (
     burst.errored = 0;
     burst.error_beat = ($urandom_range(99, 0) < rresp_error_percent) ? $urandom_range(7, 0) : -1;
 
-    // Half the bursts read the map when the address is taken, so a map write
-    // between AR and R is missed as it may be in the interconnect
-    burst.early = ($urandom_range(1, 0) == 1);
+    // A share of the bursts (early_percent) read the map when the address is
+    // taken, so a map write between AR and R is missed as it may be in the
+    // interconnect
+    burst.early = ($urandom_range(99, 0) < early_percent);
     if (burst.early) begin
       for (int entry = 0; entry < 64; entry++) begin
         early_words[burst.id][entry] = map_word(lba_of(burst.seg, burst.bank, 6'(entry)));
       end
+    end
+
+    // A map write planned for this fetch goes out as a notice while the fill is in flight
+    fetch_cycle[{burst.seg, burst.bank}] = cycle;
+    if (fetch_notices.exists({burst.seg, burst.bank}) && fetch_notices[{burst.seg, burst.bank}].size() > 0) begin
+      planned = fetch_notices[{burst.seg, burst.bank}].pop_front();
+      notice.lba = planned.lba;
+      notice.version = map_write(planned.lba, planned.word, 0);
+      notice.gap = 0;
+      notice_queue.push_back(notice);
+      fetch_notices_pushed++;
     end
     bursts.push_back(burst);
     bursts_requested++;

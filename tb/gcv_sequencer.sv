@@ -270,7 +270,7 @@ package gcv_sequencer;
         beat.user = (index == 0) ? {2'($urandom), base} : $urandom;
         beat.measure = measure;
         beat.gap = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
-        beat.notices_before = gated ? notices_pushed : 0;
+        beat.notices_before = gated ? notices_pushed + fetch_notices_pushed : 0;
         summary_queue.push_back(beat);
       end
       foreach (victim_lbas[page]) begin
@@ -587,6 +587,7 @@ package gcv_sequencer;
       logic [31:0] lba;
       int          version;
       int          storm_bank;
+      notice_states();
       resident = take_regions(1);
       for (int offset = 0; offset < 512; offset += 2) begin
         void'(map_write(region_lba(resident, offset), $urandom, 1));
@@ -656,6 +657,182 @@ package gcv_sequencer;
       check_bank_counters(1);
     endtask
 
+    // A map write that the map slave sends as a notice when it takes the
+    // next fetch of the written LBA's segment
+    function automatic void notice_on_fetch(input logic [31:0] lba, input logic [31:0] word);
+      planned_t planned;
+      planned.lba = lba;
+      planned.word = word;
+      fetch_notices[{segment_of(lba), bank_of(lba)}].push_back(planned);
+    endfunction
+
+    task automatic wait_fetch_notices(input int count);
+      longint start;
+      start = cycle;
+      while (fetch_notices_pushed < count && cycle - start < 4000) @(posedge bench_clk);
+      if (fetch_notices_pushed < count) begin
+        fail($sformatf("%0d of %0d notices planned on fetches were sent", fetch_notices_pushed, count));
+      end
+    endtask
+
+    // One lookup in a beat of otherwise unwritten pages
+    function automatic void push_single(input logic [31:0] lba, input bit gated);
+      victim_lbas.push_back(lba);
+      for (int page = 1; page < 8; page++) victim_lbas.push_back(UNWRITTEN);
+      push_victim(take_base(8), 0, 0, gated);
+    endfunction
+
+    function automatic void expect_fetches(input int fetches, input int expected, input string phase);
+      if (bursts_requested - fetches != expected) begin
+        fail($sformatf("%0d fetches during %s, expected %0d", bursts_requested - fetches, phase, expected));
+      end
+    endfunction
+
+    // A lookup, a notice when its fetch is taken, and a lookup of the same
+    // segment accepted about lead cycles after the fetch
+    task automatic sweep_lookup(input logic [22:0] segment, input logic [2:0] bank, input int delay, input int lead);
+      logic [25:0] key;
+      key = {segment, bank};
+      wait_cycles(delay);
+      notice_on_fetch(lba_of(segment, bank, 6'd6), $urandom);
+      push_single(lba_of(segment, bank, 6'd5), 0);
+      while (!fetch_cycle.exists(key)) @(posedge bench_clk);
+      while (cycle < fetch_cycle[key] + lead) @(posedge bench_clk);
+      push_single(lba_of(segment, bank, 6'd7), 1);
+    endtask
+
+    // Notices that meet slots while they fill, drain and hold waiters, in
+    // every bank. The run starts from reset, so each way's generation is known.
+    task automatic notice_states();
+      logic [22:0] first;
+      logic [22:0] segment;
+      logic [29:0] base_after;
+      logic [29:0] base_last;
+      logic [31:0] lba;
+      int          fetches;
+      int          count;
+      int          stale[8];
+      int          index;
+      foreach (stale[bank]) stale[bank] = 0;
+      early_percent = 100;
+
+      // Twelve lookups of one cold segment in every bank, so the pending
+      // table fills from entry 0 and every entry becomes ready at one RLAST
+      latency_min = 60;
+      latency_max = 60;
+      segment = take_regions(1);
+      for (int page = 0; page < 12; page++) begin
+        for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(segment, 3'(bank), 6'(8 + page)));
+      end
+      index = plan(60);
+      fetches = bursts_requested;
+      push_plan(index, 0, 0, 0);
+      drain(10000);
+      expect_fetches(fetches, 8, "twelve lookups of one segment per bank");
+
+      // Stale fills that no lookup waits for are not fetched again. Every
+      // way of every set, twice, so each slot drains with either generation.
+      // Four sets at a time, so their four ways are in flight together.
+      first = take_regions(64);
+      for (int round = 0; round < 8; round++) begin
+        fetches = bursts_requested;
+        for (int way = 0; way < 4; way++) begin
+          for (int set = 4 * (round % 4); set < 4 * (round % 4) + 4; set++) begin
+            segment = first + 23'(16 * way + set);
+            for (int bank = 0; bank < 8; bank++) begin
+              index = $urandom_range(63, 0);
+              notice_on_fetch(lba_of(segment, 3'(bank), 6'(index + 1)), $urandom);
+              victim_lbas.push_back(lba_of(segment, 3'(bank), 6'(index)));
+              stale[bank]++;
+            end
+            push_victim(take_base(8), 0, 0, 0);
+          end
+        end
+        drain(20000);
+        expect_fetches(fetches, 128, "stale fills without later lookups");
+      end
+
+      // A notice during the fill, a lookup after it, a notice during the
+      // refetch and a lookup after that, on a fresh way of set 4. Each
+      // lookup must wait for the fetch that follows its notice (DR-6), and
+      // the slot's generation is 1, 0 and 1 on the three fetches.
+      latency_min = 200;
+      latency_max = 200;
+      segment = take_regions(16) + 23'd4;
+      base_after = take_base(8);
+      base_last = take_base(8);
+      for (int bank = 0; bank < 8; bank++) begin
+        notice_on_fetch(lba_of(segment, 3'(bank), 6'd2), {2'b00, base_after + 30'(bank)});
+        notice_on_fetch(lba_of(segment, 3'(bank), 6'd3), {2'b00, base_last + 30'(bank)});
+        victim_lbas.push_back(lba_of(segment, 3'(bank), 6'd1));
+        stale[bank] += 2;
+      end
+      fetches = bursts_requested;
+      count = fetch_notices_pushed;
+      push_victim(take_base(8), 0, 0, 0);
+      wait_fetch_notices(count + 8);
+      for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(segment, 3'(bank), 6'd2));
+      push_victim(base_after, 0, 0, 1);
+      wait_fetch_notices(count + 16);
+      for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(segment, 3'(bank), 6'd3));
+      push_victim(base_last, 0, 0, 1);
+      drain(10000);
+      expect_fetches(fetches, 24, "two notices on a filling segment");
+
+      // Every slot valid, then a notice on each and a lookup that only the
+      // new mapping makes live
+      latency_min = 20;
+      latency_max = 40;
+      first = take_regions(64);
+      fetches = bursts_requested;
+      for (int region = 0; region < 64; region++) begin
+        for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(first + 23'(region), 3'(bank), 6'd8));
+        push_victim(take_base(8), 0, 0, 0);
+      end
+      drain(20000);
+      for (int region = 0; region < 64; region++) begin
+        base_after = take_base(8);
+        for (int bank = 0; bank < 8; bank++) begin
+          lba = lba_of(first + 23'(region), 3'(bank), 6'd8);
+          push_notice(lba, map_write(lba, {2'b00, base_after + 30'(bank)}, 0), 0);
+          victim_lbas.push_back(lba);
+        end
+        push_victim(base_after, 0, 0, 1);
+      end
+      drain(20000);
+      expect_fetches(fetches, 1024, "lookups after notices on valid slots");
+
+      // A lookup after a notice that meets a draining slot in the cycle its
+      // last waiter leaves must wait for the refetch. The lookup is swept
+      // across the end of the fill, in all banks at once, with the fills
+      // spread so that their beats don't interleave. At the present pipeline
+      // depth the release falls on a lookup accepted 91 cycles after the fetch.
+      latency_min = 80;
+      latency_max = 80;
+      early_percent = 50;
+      first = take_regions(16);
+      for (int offset = -1; offset < 7; offset++) begin
+        segment = first + 23'(8 + offset);
+        fetches = bursts_requested;
+        for (int bank = 0; bank < 8; bank++) begin
+          automatic int          own = bank;
+          automatic int          delay = offset;
+          automatic logic [22:0] own_segment = segment;
+          fork
+            sweep_lookup(own_segment, 3'(own), 12 * own, 88 + delay);
+          join_none
+          stale[bank]++;
+        end
+        wait fork;
+        drain(4000);
+        expect_fetches(fetches, 16, $sformatf("lookups %0d cycles after a stale fetch", 88 + offset));
+      end
+      latency_min = 20;
+      latency_max = 40;
+
+      for (int bank = 0; bank < 8; bank++) expect_register(bank + 1, REG_STALE, stale[bank], "STALE");
+    endtask
+
     // A segment and its complement in each bank, so that every bit of the
     // notice path carries both values. Each notice is followed by a lookup
     // that must see the new mapping.
@@ -694,6 +871,7 @@ package gcv_sequencer;
       logic [31:0] data;
       int          error_pairs[8];
       int          corrected[8];
+      int          uncorrectable[8];
       int          position;
       int          total;
       int          index;
@@ -718,6 +896,7 @@ package gcv_sequencer;
       check_bank_counters(1);
       for (int bank = 0; bank < 8; bank++) error_pairs[bank] = error_pairs_by_bank[bank];
       foreach (corrected[bank]) corrected[bank] = 0;
+      foreach (uncorrectable[bank]) uncorrectable[bank] = 0;
 
       // One corrected bit in the first fill word of each bank, one round for
       // each PPA of the word and one for the check bits. Every entry of the
@@ -776,7 +955,8 @@ package gcv_sequencer;
           if (error_pairs_by_bank[bank] == error_pairs[bank]) begin
             fail($sformatf("bank %0d: no error flag after an uncorrectable injection", bank));
           end
-          expect_register(bank + 1, REG_UNCORRECTED, error_pairs_by_bank[bank] - error_pairs[bank], "ECC_UNCORRECTABLE");
+          uncorrectable[bank] = error_pairs_by_bank[bank] - error_pairs[bank];
+          expect_register(bank + 1, REG_UNCORRECTED, uncorrectable[bank], "ECC_UNCORRECTABLE");
         end
         error_pairs[bank] = error_pairs_by_bank[bank];
       end
@@ -788,6 +968,36 @@ package gcv_sequencer;
         if (error_pairs_by_bank[bank] != error_pairs[bank]) begin
           fail($sformatf("bank %0d: error flag after the corrupted slot was refetched", bank));
         end
+      end
+
+      // Two flipped bits whose syndrome has only bit 4 set (codeword bits 57
+      // and 73, codes 65 and 81, in entries 1 and 2). The slot is filled by a
+      // lookup of another word, and the four entries of the corrupted word
+      // then hit in both lanes before the first error invalidates the slot.
+      region = region + 23'd1;
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int entry = 0; entry < 4; entry++) victim_lbas.push_back(lba_of(region, 3'(bank), 6'(entry)));
+      end
+      index = plan(100);
+      for (int bank = 0; bank < 8; bank++) begin
+        ring_write(bank + 1, REG_ECC_INJECT, 32'h8003_0000 | (32'd73 << 8) | 32'd57);
+        ecc_watch[bank] = 1;
+        ecc_watch_double[bank] = 1;
+        ecc_target_valid[bank] = 0;
+      end
+      for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(region, 3'(bank), 6'd8));
+      push_victim(take_base(8), 0, 0, 0);
+      drain(10000);
+      push_plan(index, 0, 0, 0);
+      drain(10000);
+      for (int bank = 0; bank < 8; bank++) begin
+        if (!ecc_target_valid[bank] || ecc_target[bank][3:0] != 4'd0) begin
+          fail($sformatf("bank %0d: the injection did not reach the first word of its fill", bank));
+        end else if (error_pairs_by_bank[bank] == error_pairs[bank]) begin
+          fail($sformatf("bank %0d: no error flag for syndrome 7'h10", bank));
+        end
+        uncorrectable[bank] += error_pairs_by_bank[bank] - error_pairs[bank];
+        expect_register(bank + 1, REG_UNCORRECTED, uncorrectable[bank], "ECC_UNCORRECTABLE");
       end
       check_head_counters();
     endtask
@@ -1083,6 +1293,16 @@ package gcv_sequencer;
       queue_traffic(10, 4);
       drain(20000);
       check_head_counters();
+
+      // A bank write that completed before rst_n is not repeated after it
+      for (int bank = 0; bank < 8; bank++) begin
+        ring_write(bank + 1, REG_ECC_INJECT, 32'h0001_0000 | 32'($urandom_range(127, 0)));
+      end
+      core_reset();
+      wait_release();
+      for (int bank = 0; bank < 8; bank++) begin
+        expect_register(bank + 1, REG_ECC_INJECT, 0, "ECC_INJECT after rst_n");
+      end
     endtask
 
     // ring_rst_n alone across ring transfers, with core traffic going on (DR-8)

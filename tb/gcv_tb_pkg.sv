@@ -96,6 +96,11 @@ package gcv_tb_pkg;
   } notice_t;
 
   typedef struct packed {
+    logic [31:0]  lba;
+    logic [31:0]  word;
+  } planned_t;
+
+  typedef struct packed {
     logic [31:0]  word;
     longint       written;
     longint       committed;
@@ -141,6 +146,7 @@ package gcv_tb_pkg;
   int           latency_min;
   int           latency_max;
   int           rresp_error_percent;
+  int           early_percent;
   int           rel_ready_percent;
   logic [39:0]  map_base;
 
@@ -156,6 +162,12 @@ package gcv_tb_pkg;
   longint       rlast_cycles[bit [25:0]][$];
   bit           fetch_bound_check;
   int           fetches_waited_max;
+
+  // map writes that the map slave sends as notices when it takes a fetch
+  // of their segment, and the cycle of each segment's last fetch
+  planned_t     fetch_notices[bit [25:0]][$];
+  int           fetch_notices_pushed;
+  longint       fetch_cycle[bit [25:0]];
 
   // ECC injection: words that may read uncorrectable, by {seg, bank, word}
   bit           ecc_suspect[bit [29:0]];
