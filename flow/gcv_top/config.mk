@@ -60,23 +60,36 @@ export MACRO_ROWS_HALO_Y   = 2
 
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
-# Scan flops replace the plain ones before placement
+# Barred cells apply from the floorplan's own repair on, and scan flops
+# replace the plain ones before placement
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
-export IO_PLACER_H          = M4
-export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.60
+# Port register bands and the density limits at the spine's west end hold
+# through global placement. The limits are lifted before legalization.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(TOP_FLOW)/place_setup.tcl
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW)/place_release.tcl
+
+export PRE_IO_PLACEMENT_TCL          = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+
+# At the default two tracks the pin placer packed the map pins into the
+# east 30 um of the head's north edge, and the vertical layers overflowed
+# below them. Three tracks spread the 333 map pins over about 48 um.
+export PLACE_PINS_ARGS               = -min_distance 3 -min_distance_in_tracks
+
+export PLACE_DENSITY                 = 0.60
 
 # Timing-driven placement keeps no buffers of its own. Kept, they pile up
 # as chains of rebuffers on the north and west port paths, a new set in
 # each of its rounds.
-export GPL_TIMING_DRIVEN    = 1
-export GPL_KEEP_OVERFLOW    = 0
+export GPL_TIMING_DRIVEN             = 1
+export GPL_KEEP_OVERFLOW             = 0
 
 # Chains are stitched by location after the first global placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl

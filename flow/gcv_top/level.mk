@@ -24,12 +24,14 @@ TOP_FLOW       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Inputs of each stage besides the stage before it
 TOP_BANK_FILES       = $(addprefix $(TOP_BANK_VIEWS)/,gcv_bank.lef gcv_bank_slow.lib gcv_bank_fast.lib)
-TOP_FLOORPLAN_INPUTS = flow/gcv_top/config.mk flow/gcv_top/floorplan.tcl flow/gcv_top/pdn.tcl \
+TOP_FLOORPLAN_INPUTS = flow/gcv_top/config.mk flow/gcv_top/floorplan_setup.tcl flow/gcv_top/floorplan.tcl \
+                       flow/gcv_top/pdn.tcl \
                        flow/gcv_top/fastroute.tcl flow/common/scan_swap.tcl $(TOP_SDC) $(TOP_BANK_FILES)
-TOP_PLACE_INPUTS     = flow/gcv_top/pins.tcl flow/gcv_top/scan_stitch.tcl
+TOP_PLACE_INPUTS     = flow/gcv_top/place_setup.tcl flow/gcv_top/place_release.tcl flow/gcv_top/pins.tcl \
+                       flow/gcv_top/scan_stitch.tcl
 TOP_CTS_INPUTS       = flow/gcv_top/cts.mk flow/gcv_top/cts_setup.tcl flow/gcv_top/cts.tcl
 TOP_ROUTE_INPUTS     = flow/gcv_top/route.mk
-TOP_FINAL_INPUTS     = flow/gcv_top/final.mk
+TOP_FINAL_INPUTS     = flow/gcv_top/final.mk flow/gcv_top/final_setup.tcl
 
 $(TOP_WORK)/%.stamp: FORCE
 	$(call content_stamp,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS),$(DONT_USE) $(THREADS) $(TOP_BANK_VIEWS))
@@ -58,8 +60,9 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The final stage merges the partition's own layout into the top's GDS
-TOP_BANK_GDS   = build/flow/gcv_bank/results/asap7/gcv_bank/base/6_final.gds
+# The final stage merges the partition's own layout, from the folder of
+# the views that the top was placed against, into the top's GDS
+TOP_BANK_GDS   = $(TOP_BANK_VIEWS)/6_final.gds
 
 $(TOP_WORK)/final.done: $(TOP_WORK)/route.done $(TOP_WORK)/final.stamp $(TOP_BANK_GDS)
 	$(TOP_FLOW) BANK_GDS=$(CURDIR)/$(TOP_BANK_GDS) do-finish do-gds
