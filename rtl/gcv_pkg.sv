@@ -7,7 +7,7 @@ package gcv_pkg;
   // --- Sizes -----------------------------------------------------------------
 
   // Lookup lanes per bank, 1 or 2. Every other lane count derives from this.
-  localparam int LANES_PER_BANK = 2;
+  localparam int LANES_PER_BANK = 1;
 
   localparam int BANKS          = 8;
   localparam int DSP_SLOTS      = 4;
