@@ -9,42 +9,47 @@ Leyburn-GCV partition budgets
 1 Partition outline
 -------------------
 
-Each gcv_bank instance fills one slot of 150 by 138 um beside the spine. The
-core is inset by 1.08 um (four rows) on every side, which leaves 147.84 by
-135.84 um of rows. The four map SRAMs (fakeram_256x128, 16.72 by 84 um) stand
-on the south edge of the core, far from the spine, in two facing pairs. The
-west SRAM of each pair is mirrored (MY), so that the pins of both face the
-24 um channel between them, which holds the lane datapath. The tag array, the
-pending table and the port registers are placed in the 50 um band along the
+Each gcv_bank instance fills one slot of 140 by 132 um beside the spine. The
+core is inset by 1.08 um (four rows, twenty sites) on every side, and its
+rows fill 137.81 by 129.60 um (480 rows of 2,552 sites). The four map SRAMs
+(fakeram_256x128, 16.72 by 84 um) stand on the south edge of the core, far
+from the spine, in two facing pairs. The west SRAM of each pair is mirrored
+(MY), so that the pins of both face the 22 um channel between them, which
+holds the lane datapath. The channel is kept narrower than the 26.9 um
+between the pairs, where the SRAMs stand back to back. The tag array, the
+pending table and the port registers are placed in the 45 um band along the
 north edge, under the pins. Rows stop 1.5 um short of every SRAM edge.
 
-The outline follows from a synthesis of the partition at full size (43,841
-cells, 8,735 registers, with LANES_PER_BANK at 2). The area at the floorplan, after every flop
-has been swapped for its scan twin, is set against the core in the following
-table.
+The outline follows from a synthesis of the partition at full size with
+LANES_PER_BANK at 1 (34,385 cells, 7,988 registers). The area at the
+floorplan, after every flop has been swapped for its scan twin, is set
+against the core in the following table.
 
 =================================================  ===========
 Item                                               Area (um2)
 =================================================  ===========
 Map SRAMs (4 x 16.72 x 84 um)                      5,618
-Standard cells after synthesis                     6,143
-Floorplan repair                                   114
-Scan swap (8,735 flops, DFFHQN to SDFH)            637
-Taps                                               85
-Total at the floorplan                             12,597
-Core (147.84 x 135.84 um)                          20,083
-Utilization                                        62.7%
+Standard cells after synthesis                     5,029
+Floorplan repair (tie cells only)                  0
+Scan swap (7,988 flops, DFFHQN to SDFH)            582
+Taps                                               77
+Total at the floorplan                             11,307
+Core (137.81 x 129.60 um)                          17,860
+Utilization                                        63.3%
 =================================================  ===========
 
 Placement, the clock tree, timing repair and hold repair brought the routed
-partition to 13,222 um2 (65.8%).
+partition to 11,704 um2 (65.5%).
 
-The plan's slot of 140 by 124 um would have started at 75%, and placement,
-the clock tree and repair add several points to the start, so it left no
-room for the 5% of free area that the kit update needs (DR-13). The height and
-width were both raised, to keep the top level near 2:1 with the plan's head,
-spine and channels. The die then measures 62 + 4 x 150 + 3 x 6 + 2 = 682 um
-by 2 + 2 x 138 + 60 + 2 = 340 um (2.01 to 1).
+Two lanes gave 41,607 cells, one lane 34,385. One lane comes nearer the
+37,000 cells of the plan, so the slot was cut from the 150 by 138 um that
+two lanes needed, on which one lane would have started at about 56%. The
+width was brought back to the plan's 140 um, which keeps the plan's column
+positions. At 63% the total needs 17,950 um2 of rows, which are 130.2 um
+high on the 137.81 um width. With the inset the slot was rounded to 132 um
+high, which gives 480 rows and the 63.3% of the table. The die then
+measures 62 + 4 x 140 + 3 x 6 + 2 = 642 um by 2 + 2 x 132 + 60 + 2 = 328 um
+(1.96 to 1).
 
 The SRAMs of one partition are placed as listed in the following table, in
 the master orientation (spine to the north).
@@ -52,10 +57,10 @@ the master orientation (spine to the north).
 ========  ===========  ===========  ===========
 SRAM      x (um)       y (um)       Orientation
 ========  ===========  ===========  ===========
-0         1.08         1.08         MY
-1         41.80        1.08         R0
-2         91.48        1.08         MY
-3         132.20       1.08         R0
+0         1.080        1.104        MY
+1         39.800       1.104        R0
+2         83.448       1.104        MY
+3         122.168      1.104        R0
 ========  ===========  ===========  ===========
 
 2 Port budgets

@@ -5,8 +5,8 @@
 # Outline of one partition slot beside the spine, sized from the synthesis
 # area for 63% utilization after the scan swap (Leyburn-GCV partition
 # budgets, section 1). The core is inset by four rows on every side.
-export DIE_AREA            = 0 0 150 138
-export CORE_AREA           = 1.08 1.08 148.92 136.92
+export DIE_AREA            = 0 0 140 132
+export CORE_AREA           = 1.08 1.08 138.92 130.92
 
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW)/macros.tcl
 export PDN_TCL             = $(BANK_FLOW)/pdn.tcl

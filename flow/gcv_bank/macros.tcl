@@ -24,8 +24,10 @@ if {[llength $srams] != 4} {
   error "expected four map SRAMs, found [llength $srams]"
 }
 
-# Channel between the two SRAMs of a pair
-set channel  24.0
+# Channel between the two SRAMs of a pair. It must stay narrower than the
+# gap between the pairs, so that each SRAM's nearest neighbour is the one
+# its pins face.
+set channel  22.0
 set width    16.72
 
 set positions [list \
