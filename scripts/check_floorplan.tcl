@@ -30,17 +30,17 @@ proc um {value} {
 
 # Lower left corner and orientation of each partition, by bank number. The
 # columns start 2 um east of the head and step by the partition width
-# (150 um) and one channel (6 um). The south row stands 2 um above the die
+# (140 um) and one channel (6 um). The south row stands 2 um above the die
 # edge and the north row on the spine's top edge, mirrored to face it.
 set bank_places {
   0 {62  2   R0}
-  1 {218 2   R0}
-  2 {374 2   R0}
-  3 {530 2   R0}
-  4 {530 200 MX}
-  5 {374 200 MX}
-  6 {218 200 MX}
-  7 {62  200 MX}
+  1 {208 2   R0}
+  2 {354 2   R0}
+  3 {500 2   R0}
+  4 {500 194 MX}
+  5 {354 194 MX}
+  6 {208 194 MX}
+  7 {62  194 MX}
 }
 
 # Die edge of each top level interface, by port name pattern
@@ -58,9 +58,9 @@ set top_pin_sides {
 
 # Placement puts partition pins on the routing tracks, which moves a
 # partition by up to about 0.1 um from its planned corner.
-set die_size          {682 340}
+set die_size          {642 328}
 set head_width        60
-set spine             {140 200}
+set spine             {134 194}
 set place_tolerance   0.15
 set channel_width     6
 set channel_limit     12

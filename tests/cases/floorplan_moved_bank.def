@@ -9,26 +9,26 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN gcv_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 682000 340000 ) ;
+DIEAREA ( 0 0 ) ( 642000 328000 ) ;
 
 COMPONENTS 17 ;
     - u_bank0 gcv_bank + FIXED ( 62016 2000 ) N ;
-    - u_bank1 gcv_bank + FIXED ( 214032 2000 ) N ;
-    - u_bank2 gcv_bank + FIXED ( 374000 2000 ) N ;
-    - u_bank3 gcv_bank + FIXED ( 530016 2000 ) N ;
-    - u_bank4 gcv_bank + FIXED ( 530016 200000 ) FS ;
-    - u_bank5 gcv_bank + FIXED ( 374000 200000 ) FS ;
-    - u_bank6 gcv_bank + FIXED ( 218032 200000 ) FS ;
-    - u_bank7 gcv_bank + FIXED ( 62016 200000 ) FS ;
+    - u_bank1 gcv_bank + FIXED ( 204032 2000 ) N ;
+    - u_bank2 gcv_bank + FIXED ( 354000 2000 ) N ;
+    - u_bank3 gcv_bank + FIXED ( 500016 2000 ) N ;
+    - u_bank4 gcv_bank + FIXED ( 500016 194000 ) FS ;
+    - u_bank5 gcv_bank + FIXED ( 354000 194000 ) FS ;
+    - u_bank6 gcv_bank + FIXED ( 208032 194000 ) FS ;
+    - u_bank7 gcv_bank + FIXED ( 62016 194000 ) FS ;
     - u_order_ram0 fakeregfile_128x64 + FIXED ( 9000 33400 ) FN ;
     - u_order_ram1 fakeregfile_128x64 + FIXED ( 9000 73000 ) FN ;
     - u_order_ram2 fakeregfile_128x64 + FIXED ( 36640 33400 ) N ;
     - u_order_ram3 fakeregfile_128x64 + FIXED ( 36640 73000 ) N ;
-    - u_order_ram4 fakeregfile_128x64 + FIXED ( 9000 233400 ) FN ;
-    - u_order_ram5 fakeregfile_128x64 + FIXED ( 9000 273000 ) FN ;
-    - u_order_ram6 fakeregfile_128x64 + FIXED ( 36640 233400 ) N ;
-    - u_order_ram7 fakeregfile_128x64 + FIXED ( 36640 273000 ) N ;
-    - stray_buffer BUFx2_ASAP7_75t_R + PLACED ( 212100 60000 ) N ;
+    - u_order_ram4 fakeregfile_128x64 + FIXED ( 9000 227400 ) FN ;
+    - u_order_ram5 fakeregfile_128x64 + FIXED ( 9000 267000 ) FN ;
+    - u_order_ram6 fakeregfile_128x64 + FIXED ( 36640 227400 ) N ;
+    - u_order_ram7 fakeregfile_128x64 + FIXED ( 36640 267000 ) N ;
+    - stray_buffer BUFx2_ASAP7_75t_R + PLACED ( 202100 60000 ) N ;
 END COMPONENTS
 
 PINS 3 ;
@@ -47,12 +47,12 @@ PINS 3 ;
 END PINS
 
 BLOCKAGES 6 ;
-    - PLACEMENT RECT ( 212016 2000 ) ( 218032 140000 ) ;
-    - PLACEMENT RECT ( 212016 200000 ) ( 218032 338000 ) ;
-    - PLACEMENT RECT ( 368032 2000 ) ( 374000 140000 ) ;
-    - PLACEMENT RECT ( 368032 200000 ) ( 374000 338000 ) ;
-    - PLACEMENT RECT ( 524000 2000 ) ( 530016 140000 ) ;
-    - PLACEMENT RECT ( 524000 200000 ) ( 530016 338000 ) ;
+    - PLACEMENT RECT ( 202016 2000 ) ( 208032 134000 ) ;
+    - PLACEMENT RECT ( 202016 194000 ) ( 208032 326000 ) ;
+    - PLACEMENT RECT ( 348032 2000 ) ( 354000 134000 ) ;
+    - PLACEMENT RECT ( 348032 194000 ) ( 354000 326000 ) ;
+    - PLACEMENT RECT ( 494000 2000 ) ( 500016 134000 ) ;
+    - PLACEMENT RECT ( 494000 194000 ) ( 500016 326000 ) ;
 END BLOCKAGES
 
 NETS 3 ;

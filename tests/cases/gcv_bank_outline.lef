@@ -8,14 +8,14 @@ DIVIDERCHAR "/" ;
 MACRO gcv_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 150.000 BY 138.000 ;
+  SIZE 140.000 BY 132.000 ;
   SYMMETRY X Y ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 74.988 137.700 75.012 138.000 ;
+        RECT 69.988 131.700 70.012 132.000 ;
     END
   END clk
 END gcv_bank
