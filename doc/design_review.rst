@@ -19,9 +19,11 @@ The last column gives the state of each cover. A row is marked pass when
 the named runs exist and pass, partial when part of the cover passes and
 the rest is not run, and open when the test, script or run does not exist
 yet. The testbench runs are named as in the Leyburn-GCV specification,
-section 14, and all eleven pass (Leyburn-GCV run record, partition paths
-cut in the RTL). Both protocol models pass (Leyburn-GCV bank protocol
-models, section 1.3).
+section 14, and all eleven pass with one lane (Leyburn-GCV run record,
+partition outline for one lane, commit 0abc1bc). Rows that name two lanes
+were covered by the testbench while the RTL had two lanes, and the
+pipeline model still checks two. Both protocol models pass (Leyburn-GCV
+bank protocol models, section 1.3).
 
 The findings of the first review are given in the following table.
 
@@ -44,10 +46,11 @@ The findings of the first review are given in the following table.
      - Each bank has an input queue that takes up to four entries a cycle
        and drains L a cycle, with credits per bank. A beat splits only when
        a bank gets more than four entries or lacks credits.
-     - random, which measured 993 beats per kcycle with two lanes. One
-       lane measured 942 on a copy of the RTL, which is not part of the
-       testbench script.
-     - pass (two lanes)
+     - random, which measured 960 beats per kcycle with one lane
+       (commit 0abc1bc) and 993 on the two-lane RTL of commit 25fd3bb.
+       With one lane only sequentially written victims keep the full
+       rate, as the targets allow.
+     - pass
    * - DR-2
      - serious
      - One LBA on pages 3 and 5 of a beat puts both entries in one bank on
@@ -56,8 +59,8 @@ The findings of the first review are given in the following table.
        and a fill beat takes two SRAMs.
      - A per-bank arbiter gives the SRAM ports to the fill first, then to
        the older lookup. The loser holds at the tag stage.
-     - misses (duplicate LBAs in a beat, hits during fills), pipeline
-       model
+     - misses (duplicate LBAs in a beat, hits during fills) on the
+       two-lane RTL, pipeline model
      - pass
    * - DR-3
      - serious
@@ -69,7 +72,7 @@ The findings of the first review are given in the following table.
        second lane that misses on the same segment joins the first one's
        slot.
      - misses (both lanes missing one segment in one cycle and in
-       consecutive cycles), pipeline model
+       consecutive cycles) on the two-lane RTL, pipeline model
      - pass
    * - DR-4
      - serious
@@ -90,9 +93,12 @@ The findings of the first review are given in the following table.
        on sequential victims.
      - The queue depth follows the final loop. The 32-entry queue and 32
        credits cover it (Leyburn-GCV specification, section 5.3).
-     - workload, which checks at least 995 beats per kcycle. It runs at
-       two lanes only, and no run covers one lane.
-     - partial
+     - workload, which checks at least 995 beats per kcycle and
+       measured 1,000 with one lane (commit 0abc1bc). The loop of
+       10 cycles with every spare stage spent is covered by the
+       arithmetic of the specification only, since no repeater stage
+       exists yet.
+     - pass
    * - DR-6
      - serious
      - Map latency of 200 cycles and a notice to the filling segment every
@@ -160,8 +166,8 @@ The findings of the first review are given in the following table.
      - At most 330 ps to a partition pin and 230 ps inside, spreads
        included, which leaves 90 ps for the late derate and the kit update.
      - insertion and skew script at the slow corner, on the signed-off
-       and the ECO databases, which is not written yet. The grown
-       partitions put the farthest partition pin about 805 um from the
+       and the ECO databases, which is not written yet. The partitions
+       of 140 by 132 um put every partition pin about 764 um from the
        clock pin (Leyburn-GCV specification, section 9.1).
      - open
    * - DR-12
@@ -174,9 +180,10 @@ The findings of the first review are given in the following table.
        merge's waiting entries count their own distance to their result.
      - cell counts of each unit at the first synthesis, the merge
        advance in the placed and flat timing. Only whole-level counts
-       are recorded so far (43,841 cells for the partition, 53,939 at
-       the top's first placement), and no run record gives the merge's
-       placed timing on the current RTL.
+       are recorded so far (43,841 cells for the first two-lane
+       partition, 34,385 for the one-lane partition, 53,939 at the top's
+       first placement), and no run record gives the merge's placed
+       timing on the current RTL.
      - open
    * - DR-13
      - minor
@@ -252,14 +259,21 @@ The findings of the second review are given in the following table.
        split remains, and about 1% of random beats give one bank five or
        more entries, so the ceiling is about 990 beats per kcycle. This is
        an open limitation.
-     - random, which measured 993 beats per kcycle
+     - random, which measured 993 beats per kcycle on the two-lane RTL
+       of commit 25fd3bb. With one lane the single lane, not the split,
+       limits random victims.
      - pass, limit open
 
 2  Open limitation
 ==================
 
-DR-17 leaves the random-LBA rate below the 995 beats per kcycle of the
-workload target. The estimate is 990, and the random run measured 993
-(Leyburn-GCV specification, section 12). Removing the limit would need a
-fifth dispatch slot per bank, which adds 63 pins and a wider tap to every
-partition. The sustained workload is sequential, and it is not affected.
+DR-17 leaves the random-LBA rate with two lanes below the 995 beats per
+kcycle of the workload target. The estimate is 990, and the random run
+measured 993 on the two-lane RTL (Leyburn-GCV specification, section 12).
+Removing the limit would need a fifth dispatch slot per bank, which adds
+63 pins and a wider tap to every partition.
+
+With one lane the random run measured 960 beats per kcycle, because each
+bank drains only one entry a cycle. Only sequentially written victims must
+keep the rate with one lane. The sustained workload is sequential, and it
+measured 1,000 beats per kcycle.

@@ -11,7 +11,7 @@ Leyburn-GCV integration notes
 
 Leyburn-GCV is delivered as one hard macro, ``gcv_top``, that contains eight
 copies of the hardened partition ``gcv_bank``. The macro is a rectangle of
-682 by 340 um with its signal pins on three edges and its clock pin at the
+642 by 328 um with its signal pins on three edges and its clock pin at the
 southwest corner. It routes signals on M1 to M7 and takes its supply on M8
 and M9 at the bump sites. Its ports, protocols and registers are given in
 the Leyburn-GCV interface document.

@@ -489,7 +489,9 @@ ring_scan_in    in   1                ring chain input
 ring_scan_out   out  1                ring chain output, tied low in the RTL
 ==============  ===  =====  ========  ==========================================================
 
-With two lanes the partition has 689 pins.
+LANES_PER_BANK is 1, which gives the partition 686 pins. The RTL also
+allows 2, which gives 689. ``dsp_credit`` keeps two bits with either
+value.
 
 9.2  Boundary rules
 -------------------
@@ -590,7 +592,8 @@ is owed, and a bank never holds one segment in two slots.
 
 The outcomes where lanes and fills meet on one segment, one SRAM or one way
 are given in the following table. None of them changes a verdict or the
-order of results.
+order of results. The rows of two lanes apply when LANES_PER_BANK is 2 and
+cannot arise with one lane.
 
 =================================================  =============================================
 Case                                               Outcome

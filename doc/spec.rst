@@ -64,7 +64,7 @@ listed in the following table.
 =================  =====  ===================================================
 Parameter          Value  Meaning
 =================  =====  ===================================================
-LANES_PER_BANK     2      lookup lanes per bank (L), 1 or 2 legal
+LANES_PER_BANK     1      lookup lanes per bank (L), 1 or 2 legal
 BANKS              8      map banks and partitions
 DSP_SLOTS          4      dispatch slots per bank per cycle
 QUEUE_DEPTH        32     bank input queue entries, equal to dispatch credits
@@ -76,9 +76,15 @@ OB_BEATS           128    order buffer depth in beats
 SEQ_BITS           8      defined in the package, not used by the current merge
 =================  =====  ===================================================
 
-LANES_PER_BANK is set from the first synthesis to come nearest 37,000 cells
-per partition and 34,000 at the top. With one lane, only sequentially
-written victims keep the full rate (section 12).
+LANES_PER_BANK is set from synthesis to come nearest 37,000 cells per
+partition and 34,000 at the top. The partition synthesized to 41,607 cells
+with two lanes and 34,385 with one, so the package sets one lane
+(commit 6a3d51a). With one lane, only sequentially written victims keep the
+full rate (section 12).
+
+The RTL remains legal with two lanes. Rules in this specification that
+involve two lanes, such as two misses or two SRAM reads of one bank in one
+cycle, apply when LANES_PER_BANK is 2 and cannot arise with one lane.
 
 2.3  Units
 ----------
@@ -278,10 +284,10 @@ Cycle    Unit        Work
 The partition takes eight cycles from ``dsp_`` at its pins (cycle 4) to
 ``res_`` at its pins (cycle 12). A hit therefore takes 17 cycles against
 the limit of 20, without bank contention and with ``m_rel_tready`` held
-high, and the testbench's workload run measured 17 (Leyburn-GCV run
-record, partition paths cut in the RTL). The remaining three
-cycles are kept for repeater stages that the layout proves necessary on
-the spine. Contention in the partition adds cycles: an entry that finds
+high, and the testbench's workload run measured 17 with one lane
+(Leyburn-GCV run record, partition outline for one lane, commit 0abc1bc).
+The remaining three cycles are kept for repeater stages that the layout
+proves necessary on the spine. Contention in the partition adds cycles: an entry that finds
 the queue occupied waits there, a lookup whose set changed in the cycle its
 copy was read compares again one cycle later, and a lookup that loses its
 SRAM holds at stage 6.
@@ -390,11 +396,12 @@ result     credit spent at retire (11), tap register (12), capture (13),  9
 A repeater stage added on the spine lengthens every loop that crosses there
 by one cycle. The credit returns run beside the crossings of the hit path
 and need the same stages, so with all three spare cycles spent the dispatch
-loop is at most 10 cycles and the result loop 12. With two lanes they then
-use 20 and 24 of their 32 credits. The remaining dispatch credits absorb
-beats that bring four entries to one bank, and the remaining result
-credits let a bank run ahead of the merge head. The 8 credits of the first
-plan sustained only 0.8 beats a cycle with one lane (DR-5).
+loop is at most 10 cycles and the result loop 12. With one lane they then
+use 10 and 12 of their 32 credits, and with two lanes 20 and 24. The
+remaining dispatch credits absorb beats that bring four entries to one
+bank, and the remaining result credits let a bank run ahead of the merge
+head. The 8 credits of the first plan sustained only 0.8 beats a cycle
+with one lane (DR-5).
 
 6  Ordering
 ===========
@@ -569,16 +576,16 @@ micrometres from the southwest corner.
 ==========  ==================  ==========  ==========================================
 Region      x                   y           Contents
 ==========  ==================  ==========  ==========================================
-die         0 to 682            0 to 340    2.01 to 1
-head        0 to 60             0 to 340    front end, order buffer, result FIFOs, merge,
+die         0 to 642            0 to 328    1.96 to 1
+head        0 to 60             0 to 328    front end, order buffer, result FIFOs, merge,
                                             fetch, notices, ring node 0, reset synchronizers
-spine       60 to 682           140 to 200  broadcast pipeline, taps, returns, fill
+spine       60 to 642           134 to 194  broadcast pipeline, taps, returns, fill
                                             broadcast, fetch requests
-south row   62, 218, 374, 530   2 to 140    u_bank0 to u_bank3, orientation R0
-north row   530, 374, 218, 62   200 to 338  u_bank4 to u_bank7, orientation MX
+south row   62, 208, 354, 500   2 to 134    u_bank0 to u_bank3, orientation R0
+north row   500, 354, 208, 62   194 to 326  u_bank4 to u_bank7, orientation MX
 ==========  ==================  ==========  ==========================================
 
-Each partition is 150 by 138 um. The channels between partitions are 6 um
+Each partition is 140 by 132 um. The channels between partitions are 6 um
 wide and hold no cells. The ring runs from the head east along the south
 row through ``u_bank0`` to ``u_bank3`` and back west along the north row
 through ``u_bank4`` to ``u_bank7``, so each hop is between neighbours.
@@ -588,17 +595,21 @@ M8 and M9 for power only.
 8.2  Partition size
 -------------------
 
-The partition's outline is derived from its first synthesis at full size
-in the Leyburn-GCV partition budgets, section 1. The plan's slot of 140 by
-124 um would have started at 75% utilization, which left no room for the
-clock tree, repair and the 5% of free area that the kit update needs. The
-slot of 150 by 138 um starts at 62.7%, and the die follows as
-62 + 4 x 150 + 3 x 6 + 2 = 682 um by 2 + 2 x 138 + 60 + 2 = 340 um.
+The partition's outline is derived from its synthesis at full size with
+one lane in the Leyburn-GCV partition budgets, section 1. The two-lane
+partition needed a slot of 150 by 138 um, on which one lane would have
+started at about 56%. The slot keeps the width of 140 um and is 132 um
+high, so that the one-lane partition starts at 63.3%. The die follows as
+62 + 4 x 140 + 3 x 6 + 2 = 642 um by 2 + 2 x 132 + 60 + 2 = 328 um.
+
+The top level's floorplan settings and its runs so far still use the
+two-lane die of 682 by 340 um.
 
 Inside the partition the four SRAMs stand upright in two facing pairs along
-the edge away from the spine, with the lane datapath between the pins of
-each pair. They take 84 um of the 138 um height, and the band along the
-spine edge holds the tag array, the pending table and the port registers.
+the edge away from the spine, with the lane datapath in the 22 um channel
+between the pins of each pair. They take 84 um of the 132 um height, and
+the band along the spine edge holds the tag array, the pending table and
+the port registers.
 
 8.3  Spine height
 -----------------
@@ -606,12 +617,12 @@ spine edge holds the tag array, the pending table and the port registers.
 About 1,200 wires run along the west end of the spine: the dispatch
 broadcast (8 entries of 63 bits and their bank numbers, about 530), the
 fill broadcast (about 270), fetch requests (8 x 31), returns and credits
-(about 100) and notices (about 30). They run on the horizontal layers M2,
-M4 and M6. The track counts in the 60 um spine, at the pitches of the
-technology LEF, are given in the following table. The usable share is
-taken low on M2 because of the cell rails and the pins of the spine's
-registers, and on M4 and M6 for the vias of the crossings into the
-partitions and the power connections.
+(72 with one lane, 96 with two) and notices (about 30). They run on the
+horizontal layers M2, M4 and M6. The track counts in the 60 um spine, at
+the pitches of the technology LEF, are given in the following table. The
+usable share is taken low on M2 because of the cell rails and the pins of
+the spine's registers, and on M4 and M6 for the vias of the crossings into
+the partitions and the power connections.
 
 =====  ========  ==========  ============  ==============
 Layer  Pitch     Tracks      Usable share  Usable tracks
@@ -624,18 +635,19 @@ total            3,853                     1,645
 
 The 1,200 wires fill 73% of the usable tracks. A spine of 45 um would give
 1,234 usable tracks, which the wires fill to 97%, too full to route. The
-spine is therefore 60 um high.
+spine is therefore 60 um high. One lane removes 24 return wires, which does
+not change this choice.
 
 8.4  Pins
 ---------
 
 Each partition has its signal pins on the edge that faces the spine and its
-clock pin at the middle of that edge. With two lanes it has 689 pins. The
-150 um edge offers 4,166 M3 tracks and 3,125 M5 tracks, so the pins take
-about one track in ten. The top's pins stand on the edges given in the
-following table. The north and south pins lie over the head, within 60 um
-of the west edge, because the partitions leave only a 2 um strip to the
-die edge east of it.
+clock pin at the middle of that edge. With one lane it has 686 pins, and
+with two 689. The 140 um edge offers 3,888 M3 tracks and 2,916 M5 tracks,
+so the pins take about one track in ten. The top's pins stand on the edges
+given in the following table. The north and south pins lie over the head,
+within 60 um of the west edge, because the partitions leave only a 2 um
+strip to the die edge east of it.
 
 =======  ===========================================================  =====
 Edge     Interfaces                                                   Pins
@@ -654,20 +666,21 @@ corner   clk, at the southwest corner beside the clock generator      1
 
 The clk pin is at the southwest corner. The top's tree is planned as a
 trunk on M6 and M7 with double width and spacing from the pin to the middle
-of the partition array at (371, 170), followed by a balanced H-tree to the
-eight partition clock pins. The trunk is about 540 um long. The H-tree
-branches 156 um east and west, then 78 um, then 30 um north or south to
-the pins at x = 137, 293, 449 and 605 and y = 140 or 200, so each
-partition pin is about 805 um of wire from the clock pin. That is 50 um
-more than the 755 um on which DR-11 was worked, because the partitions
-grew. All top registers, in the head and in the spine, are balanced to the
-arrival at the partitions' registers. The ring_clk pin is on the south
-edge beside the ring ports, and its tree keeps the same insertion cap.
+of the partition array at (351, 164), followed by a balanced H-tree to the
+eight partition clock pins. The trunk is about 515 um long. The H-tree
+branches 146 um east and west, then 73 um, then 30 um north or south to the
+pins at x = 132, 278, 424 and 570 and y = 134 or 194, so each partition pin
+is about 764 um of wire from the clock pin. That is 9 um more than the
+755 um on which DR-11 was worked, because the partitions are 132 um high
+instead of 124 um. All top registers, in the head and in the spine, are
+balanced to the arrival at the partitions' registers. The ring_clk pin is
+on the south edge beside the ring ports, and its tree keeps the same
+insertion cap.
 
 The trunk and H-tree are not built yet. The flow builds the trees of both
-levels with the tree builder's own clustering, and the partition's tree
-reached 190 to 244 ps at the slow corner in its first full flow
-(Leyburn-GCV run record, first full flow of the partition).
+levels with the tree builder's own clustering, and the two-lane
+partition's tree reached 190 to 244 ps at the slow corner in its first
+full flow (Leyburn-GCV run record, first full flow of the partition).
 
 9.2  Insertion and skew
 -----------------------
@@ -752,23 +765,31 @@ synchronizer. The SRAM arrays are not tested by scan.
 12  Performance
 ===============
 
-With resident segments the block accepts one summary beat a cycle. The
-figures that the sustained workload run must reach are given in section 14.
+With resident segments the block accepts one summary beat a cycle on
+sequentially written victims. The figures that the sustained workload run must reach are given in section 14.
 
 Sequentially written victims keep the rate with one or two lanes, because
 any eight consecutive LBAs inside one 512-LBA region fall in eight
-different banks. With uniformly random LBAs the four-slot dispatch split
-sets a ceiling. A given bank receives five or more of a beat's eight
-entries with probability 20,637 / 8\ :sup:`8` = 0.123%, and such a beat
-takes two cycles. For eight banks that is 0.98% of beats, which gives a
-ceiling of 1000 / 1.0098 = 990 beats per thousand cycles. This is below the
-workload target of 995 and is an open limitation (DR-17). The testbench's
-random run measured 993 beats per kcycle with two lanes, which lies within
-the spread of that estimate over its 1,024 beats (Leyburn-GCV run record,
-partition paths cut in the RTL). With one lane each bank drains one entry
-a cycle against a mean arrival of one, and the same run measured 942 on a
-copy of the RTL with LANES_PER_BANK set to 1. That copy was not a sign-off
-run.
+different banks, so such a beat gives every bank one entry. With one lane
+the workload run measured 1,000 beats per kcycle (Leyburn-GCV run record,
+partition outline for one lane, commit 0abc1bc).
+
+Victims of uniformly random LBAs do not keep the full rate with one lane.
+Each bank then drains one entry a cycle against a mean arrival of one
+entry a cycle, and has no spare rate to catch up after a beat that brings
+it two or more entries. The random run measured 960 beats per kcycle with
+one lane (same run record). Only sequentially written victims are required
+to keep the rate with one lane.
+
+With two lanes the four-slot dispatch split sets the ceiling for random
+LBAs. A given bank receives five or more of a beat's eight entries with
+probability 20,637 / 8\ :sup:`8` = 0.123%, and such a beat takes two
+cycles. For eight banks that is 0.98% of beats, which gives a ceiling of
+1000 / 1.0098 = 990 beats per thousand cycles. This is below the workload
+target of 995 and is an open limitation of two lanes (DR-17). The random
+run measured 993 beats per kcycle on the two-lane RTL of commit 25fd3bb,
+which lies within the spread of that estimate over its 1,024 beats
+(Leyburn-GCV run record, partition paths cut in the RTL).
 
 A miss holds its bank's results in the reorder buffer. Other banks run up
 to 32 results ahead, and the missing bank accepts up to 96 more entries
@@ -838,6 +859,10 @@ checker_fault  the workload with a deliberate fault in the checker, which must
                end in a failure
 =============  ================================================================
 
+With one lane the cases of the misses run that name both lanes pass the
+same entries through the single lane. The cases between two lanes ran
+only on the two-lane RTL, before commit 6a3d51a.
+
 Every reset is asserted for the stated minimum of section 3.3. The runs of
 a single reset move it across a whole ring access at a coarse step, and
 then at a step shorter than a clk cycle wherever the outcome changes, which
@@ -858,11 +883,10 @@ beats_per_kcycle            accepted summary beats per 1,000 cycles over the    
 hit_latency_cycles          the largest hit latency of that run                   <= 20
 ==========================  ====================================================  ========
 
-All eleven runs pass on the RTL after the partition's control paths were
-cut. That run measured a hit latency of
-17 cycles and 993 beats per kcycle on random victims (Leyburn-GCV run
-record, partition paths cut in the RTL). A run of one lane is not part of
-the testbench script, and the one figure for it is given in section 12.
+All eleven runs pass with one lane (Leyburn-GCV run record, partition
+outline for one lane, commit 0abc1bc). The workload run measured
+1,000 beats per kcycle and a hit latency of 17 cycles, and the random run
+960 beats per kcycle. The two-lane figures are given in section 12.
 
 The mutant check of the sign-off command was run on each level's
 configuration after the runs were spread over every bank and lane. Its
@@ -876,11 +900,13 @@ gcv_bank   26 of 30, one more equivalent   16 of 20
 =========  ==============================  ==============================
 
 Both levels pass the check's thresholds (85% of all mutants and 70% of
-control mutants). A later run of the top's check with other mutants caught
-27 of 30 and 18 of 20. The four-state simulation of the partition's netlist
-and its equivalence were not run after the paths were cut (same run
-record), and the scan shift simulation through every chain is not written
-yet.
+control mutants). These checks ran on the two-lane RTL, and no mutant run
+with one lane is recorded. A later run of the top's check with other
+mutants caught 27 of 30 and 18 of 20. The four-state simulation of the
+partition's netlist and its equivalence were not run after the paths were
+cut (Leyburn-GCV run record, partition paths cut in the RTL), and no run
+record gives them for one lane. The scan shift simulation through every
+chain is not written yet.
 
 The protocol between bank, fetch unit, map memory and notices, and the bank
 pipeline cycle by cycle, are model-checked before the bank's tag, pending
