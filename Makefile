@@ -234,12 +234,3 @@ bench:
 # The landing checks that .ci/run starts
 ci:
 	scripts/ci.sh
-
-# The top level's slack at its last stage, held to the pending list until it
-# routes
-TOP_GATE_STAGE ?= 4_cts
-.PHONY: timing-gate-gcv_top
-timing-gate-gcv_top:
-	$(MAKE) --no-print-directory timing-gcv_top TOP_STAGE=$(TOP_GATE_STAGE)
-	scripts/slack_gate.sh gcv_top $(TOP_GATE_STAGE) \
-	  build/flow/gcv_top/timing_$(TOP_GATE_STAGE)_slow.txt build/flow/gcv_top/timing_$(TOP_GATE_STAGE)_fast.txt

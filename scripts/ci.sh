@@ -62,13 +62,14 @@ step layout_gcv_bank signoff run signoff/gcv_bank.toml -j 6 \
   --only placement,macros,grid,routing,slack --out "$out/signoff_layout_gcv_bank"
 
 # -----------------------------------------------------------------------------
-# Top level: flow as far as it goes, with the partition's views
+# Top level: flow to routing with the partition's views, then its checks
 # -----------------------------------------------------------------------------
 
-step flow_gcv_top make THREADS="$threads" abstract-gcv_bank cts-gcv_top build/flow/gcv_top/placed.def
+step flow_gcv_top make THREADS="$threads" abstract-gcv_bank final-gcv_top build/flow/gcv_top/placed.def
 step early_gcv_top signoff run signoff/gcv_top.toml -j 6 \
   --early build/flow/gcv_top/placed.def --out "$out/signoff_early_gcv_top"
-step slack_gcv_top make timing-gate-gcv_top
+step layout_gcv_top signoff run signoff/gcv_top.toml -j 6 \
+  --only placement,macros,grid,routing,slack --out "$out/signoff_layout_gcv_top"
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets, and equivalence of the last netlists

@@ -41,16 +41,16 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The head takes the west 60 um. The partitions (150 x 138 um) stand in two
-# rows around the 60 um spine (y 140 to 200), 2 um from the die edge, which
-# gives a die of 682 x 340 um. The core ends on the first row beyond the
+# The head takes the west 60 um. The partitions (140 x 132 um) stand in two
+# rows around the 60 um spine (y 134 to 194), 2 um from the die edge, which
+# gives a die of 642 x 328 um. The core ends on the first row beyond the
 # partitions' south and north edges, which keeps the straps clear of the
 # pins on those die edges.
-export DIE_AREA            = 0 0 682 340
-export CORE_AREA           = 0 1.89 682 338.04
+export DIE_AREA            = 0 0 642 328
+export CORE_AREA           = 0 1.89 642 326.16
 export HEAD_WIDTH          = 60
-export SPINE_BOTTOM        = 140
-export SPINE_TOP           = 200
+export SPINE_BOTTOM        = 134
+export SPINE_TOP           = 194
 export CHANNEL_WIDTH       = 6
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 

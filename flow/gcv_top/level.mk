@@ -108,7 +108,14 @@ $(TOP_REPORTS)/routed.png: $(TOP_WORK)/routed.def flow/gcv_top/save_image.tcl
 	  openroad -exit -no_splash -gui flow/gcv_top/save_image.tcl > $(TOP_WORK)/image_routed.log 2>&1
 	test -s $@
 
-.PHONY: picture-gcv_top picture-routed-gcv_top early-gcv_top
+# The small picture that the README shows, committed under runs/
+runs/gcv_top_placed.png: $(TOP_WORK)/placed.def flow/gcv_top/save_image.tcl
+	$(TOP_IMAGE) IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=640 \
+	  openroad -exit -no_splash -gui flow/gcv_top/save_image.tcl > $(TOP_WORK)/image_readme.log 2>&1
+	test -s $@
+
+.PHONY: picture-gcv_top picture-routed-gcv_top picture-readme early-gcv_top
+picture-readme: runs/gcv_top_placed.png
 picture-gcv_top: $(TOP_REPORTS)/placed.png
 picture-routed-gcv_top: $(TOP_REPORTS)/routed.png
 

@@ -29,4 +29,8 @@ if {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)} {
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -area $area -width $width $::env(IMAGE_FILE)
