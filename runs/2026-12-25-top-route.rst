@@ -63,3 +63,14 @@ typical models, so they are estimates. Sign-off, flat timing across the
 eight partition instances and shift mode were not run. The plan's trunk is
 not built, and one global-route track of overflow remains beside u_bank3's
 pins, where long dispatch and fill nets run to u_tap3 and u_tap4.
+
+4 One lane on the new outline
+-----------------------------
+
+With LANES_PER_BANK at 1 the partition shrank to 140 by 132 um and the die
+to 642 by 328 um (Leyburn-GCV partition budgets, section 1). The same
+scripts took the top (52,390 cells) from the floorplan to GDS in 4.5
+minutes at eight threads (commit d22a1cb). The router left no violation and
+global routing one track of overflow. By the flow's own report, each corner
+in a session of its own, the slow corner reads +13.0 ps setup and +29.4 ps
+hold, and the fast corner +170.3 ps setup and -2.7 ps hold.

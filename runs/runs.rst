@@ -25,4 +25,6 @@ of a run, where there is one, gives its cause and fix.
 6   gcv_top   25fd3bb, real views             tree        -75.6      -11.8      +6.3       4         n/a    9,723       2026-12-25-top-tree
 7   gcv_bank  one lane, 140 x 132 um          placed      -0.1       -0.0001    +1.1       n/a       n/a    5,934       2026-12-25-bank-one-lane
 8   gcv_bank  one lane, 140 x 132 um          routed      -3.0       -0.011     +8.3       49        0      6,086       2026-12-25-bank-one-lane
+9   gcv_top   013fe07, two lanes              routed      -5.2       -0.047     +3.7       1         0      n/a         2026-12-25-top-route
+10  gcv_top   d22a1cb, one lane, 642 x 328    routed      +13.0      0          -2.7       1         0      n/a         2026-12-25-top-route
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
