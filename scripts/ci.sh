@@ -35,7 +35,7 @@ step() {
 }
 
 # -----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants on the RTL
+# Function: lock, design, bench, coverage and mutants on the RTL
 # -----------------------------------------------------------------------------
 
 # These need only the sources, so they run beside the layout steps, whose
@@ -43,7 +43,7 @@ step() {
 function_checks() {
   for level in gcv_bank gcv_top; do
     step "function_$level" signoff run "signoff/$level.toml" -j 6 \
-      --only lock,design,bench,mutants --out "$out/signoff_function_$level"
+      --only lock,design,bench,coverage,mutants --out "$out/signoff_function_$level"
   done
   echo "$passed $failed ${failures[*]}" > "$out/function.result"
 }
