@@ -84,7 +84,7 @@ var
   reset_done    : boolean;
 
 -- =============================================================================
--- Helpers
+-- Functions
 -- =============================================================================
 
 -- Map writes since the last notice accepted for the segment
