@@ -33,6 +33,14 @@ LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_SCRIPT   = $(LAYOUT_EXE) -exit -no_init
 
 # -----------------------------------------------------------------------------
+# Simulation
+# -----------------------------------------------------------------------------
+
+# $(call simulate_four_state,FILES.f,TOP) runs a testbench with every
+# register and memory word starting unknown
+simulate_four_state = $(SIMULATOR_EXE) sim --timescale 1ns/1ps --threads 4 -f $(1) --top $(2)
+
+# -----------------------------------------------------------------------------
 # Equivalence
 # -----------------------------------------------------------------------------
 
