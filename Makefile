@@ -234,3 +234,15 @@ bench:
 # The landing checks that .ci/run starts
 ci:
 	scripts/ci.sh
+
+# -----------------------------------------------------------------------------
+# Project sign-off scripts
+# -----------------------------------------------------------------------------
+
+include scripts/flat.mk scripts/figures.mk scripts/scan.mk tests/reset_x.mk
+
+# Every level rebuilt to GDS, the sign-off command on each, partition first,
+# and the project's own checks after it
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

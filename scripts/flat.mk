@@ -1,0 +1,95 @@
+# -----------------------------------------------------------------------------
+# flat.mk  Flat timing of the top level with every partition
+# -----------------------------------------------------------------------------
+
+# Every name here is used only inside recipes, so this file may be included
+# anywhere in the Makefile.
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+
+FLAT_OUT           ?= build/flow/flat
+FLAT_THREADS       ?= 4
+
+FLAT_TOP_DIR        = build/flow/gcv_top/results/asap7/gcv_top/base
+FLAT_BANK_DIR       = build/flow/gcv_bank/results/asap7/gcv_bank/base
+FLAT_LEF_DIR        = $(FLOW_HOME)/platforms/asap7/lef
+FLAT_LIB_DIR        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Insertion to any flop and spread across the hierarchy, from the
+# specification's clock targets
+FLAT_INSERTION_MAX ?= 650
+FLAT_SPREAD_MAX    ?= 120
+
+FLAT_LEFS           = $(FLAT_LEF_DIR)/asap7_tech_1x_201209.lef \
+                      $(FLAT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $(FLAT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(FLAT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                      $(FLAT_LEF_DIR)/fakeram_256x128.lef \
+                      $(FLAT_LEF_DIR)/fakeregfile_128x64.lef
+
+# Both SRAMs have only a typical view, which serves every corner
+FLAT_MACRO_LIBS     = $(FLAT_LIB_DIR)/fakeram_256x128.lib $(FLAT_LIB_DIR)/fakeregfile_128x64.lib
+FLAT_LIBS_slow      = $(SLOW_CELLS) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_fast      = $(FAST_CELLS) $(FLAT_MACRO_LIBS)
+
+FLAT_SDC_func       = constraints/gcv_top_func.sdc
+FLAT_SDC_shift      = constraints/gcv_top_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Sessions
+# -----------------------------------------------------------------------------
+
+# One router session a corner and mode, since several corners loaded at once
+# mix their clock latencies. The layout flow's SCAN_FREE is removed, so that
+# the functional constraints hold the scan pins.
+#   $(call flat_session,CORNER,MODE,SDC,OUT,EXTRA_SETTINGS)
+define flat_session
+mkdir -p $(4); rm -f $(4)/summary.txt; \
+env -u SCAN_FREE FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(4) FLAT_SDC=$(3) \
+  FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_THREADS=$(FLAT_THREADS) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef \
+  FLAT_BANK_NETLIST=$(FLAT_BANK_DIR)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK_DIR)/6_final.spef \
+  FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SPREAD_MAX=$(FLAT_SPREAD_MAX) $(5) \
+  $(LAYOUT_SCRIPT) scripts/flat_timing.tcl > $(4).log 2>&1 || status=1; \
+if test -f $(4)/summary.txt; then cat $(4)/summary.txt; \
+  else echo "FAIL   $(1) $(2): no summary, last lines of $(4).log:"; tail -n 5 $(4).log; status=1; fi; \
+grep -q '^RESULT PASS' $(4)/summary.txt 2>/dev/null || status=1;
+endef
+
+FLAT_CORNERS = slow fast
+FLAT_MODES   = func shift
+
+# Every session runs, and any failed check, missing summary or session
+# error fails the target
+.PHONY: flat-timing flat-timing-case
+flat-timing:
+	@status=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  $(call flat_session,$(corner),$(mode),$(FLAT_SDC_$(mode)),$(FLAT_OUT)/$(corner)_$(mode)))) \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Failing case
+# -----------------------------------------------------------------------------
+
+# One slow functional session in which every check must fail. The case's
+# constraints raise the clock uncertainty, set a clock slew limit that no
+# tree meets and stop the ring clock at its port. The partition's
+# parasitics are left empty, and the insertion and spread limits are
+# tightened.
+FLAT_CASE_OUT    = $(FLAT_OUT)/case
+FLAT_CASE_CHECKS = parasitics setup hold "setup u_bank0" "hold u_bank7" "insertion clk" \
+                   "spread clk" "clocked flops" "clock slew clk"
+
+flat-timing-case:
+	@status=0; \
+	$(call flat_session,slow,func,tests/cases/flat_tight.sdc,$(FLAT_CASE_OUT), \
+	  FLAT_BANK_SPEF=tests/cases/flat_empty.spef FLAT_INSERTION_MAX=300 FLAT_SPREAD_MAX=20) \
+	test $$status -eq 1 || { echo "FAIL   the case passed"; exit 1; }; \
+	for check in $(FLAT_CASE_CHECKS); do \
+	  grep -q "^FAIL   $$check " $(FLAT_CASE_OUT)/summary.txt \
+	    || { echo "FAIL   check $$check did not fail"; exit 1; }; \
+	done; \
+	echo "PASS   every check failed on the case"
