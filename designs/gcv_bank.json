@@ -89,7 +89,8 @@
    "+test=ring +seed=8",
    "+test=reset_core +seed=9",
    "+test=reset_ring +seed=10",
-   "+test=reset_both +seed=11 +verilator+rand+reset+2"
+   "+test=reset_both +seed=11 +verilator+rand+reset+2",
+   "+test=reset_sweep +seed=12"
   ]
  },
  "macros": [

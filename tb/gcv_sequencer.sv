@@ -1347,6 +1347,130 @@ package gcv_sequencer;
       check_bank_counters(1);
     endtask
 
+    // Both resets together, started in each clk cycle of a write to
+    // ECC_INJECT of u_bank0 (node 1), with core traffic in flight. The armed
+    // bit stays clear, so the write does not touch the traffic. The node takes
+    // the request in the third ring cycle after ring_in, behind the head node
+    // and its pin register, and holds it for the access time less the time of
+    // a request that passes every node. The sweep runs from one ring cycle
+    // before the take to one after the answer. Odd points read the node
+    // first, so that the caught request toggles the request flag from 0 there
+    // and from 1 at even points.
+    task automatic run_reset_sweep();
+      logic [43:0] request;
+      logic [43:0] answer;
+      logic [43:0] response;
+      logic [31:0] value;
+      bit          answered;
+      bit          returned;
+      realtime     start;
+      int          access_ps;
+      int          pass_ps;
+      int          delay_ps;
+      int          points;
+      int          current;
+      int          outcomes[4];
+      int          first_served;
+      int          first_dropped;
+      latency_min = 20;
+      latency_max = 60;
+
+      access_time(1, access_ps);
+      start = $realtime;
+      ring_access(frame(CMD_READ, 15, REG_ID, 0), response, answered);
+      pass_ps = int'(($realtime - start) / 1ps);
+      if (!answered || response[43:32] !== {CMD_READ, 4'd15, 6'(REG_ID)}) begin
+        fail($sformatf("request to node 15 came back as %h (answered %0d)", response, answered));
+      end
+      points = (access_ps - pass_ps + 3 * (RING_HIGH_PS + RING_LOW_PS)) / int'(2 * clk_half_ps) + 1;
+      $display("FIGURE sweep_node_time_ps %0d", access_ps - pass_ps);
+      $display("FIGURE sweep_points %0d", points);
+      foreach (outcomes[index]) outcomes[index] = 0;
+      first_served = 0;
+      first_dropped = 0;
+      delay_ps = 0;
+      current = 0;
+
+      // The run stops soon after its first error, so the point is named then
+      fork
+        begin
+          wait (error_count != 0);
+          $display("reset_sweep: first error at point %0d of %0d, both resets %0d ps after the request entered ring_in",
+                   current, points, delay_ps);
+        end
+      join_none
+
+      for (int point = 0; point < points; point++) begin
+        current = point;
+        queue_traffic(1, 1);
+
+        if (point % 2 == 1) ring_read(1, REG_ID, value);
+
+        // caught write, which rst_n clears whether or not it is performed
+        value = 32'($urandom_range(32'h3_7F7F, 1)) & 32'h0003_7F7F;
+        request = frame(CMD_WRITE, 1, REG_ECC_INJECT, value);
+        answer = frame(CMD_WRITE_RESP, 1, REG_ECC_INJECT, value);
+        @(negedge bench_ring_clk);
+        ring_response_done = 0;
+        ring_request_frame = request;
+        ring_request_pending = 1;
+        @(posedge bench_ring_clk);
+        start = $realtime;
+        @(posedge bench_ring_clk);
+        repeat (point) @(posedge bench_clk);
+        #(clk_half_ps * 1ps);
+        off_edge();
+        delay_ps = int'(($realtime - start) / 1ps);
+        both_resets();
+        queue_traffic(1, 1);
+
+        // answered once, returned unchanged, or lost
+        if (ring_response_done && ring_response_valid && ring_response_frame !== answer && ring_response_frame !== request) begin
+          fail($sformatf("request %h caught by both resets answered by %h", request, ring_response_frame));
+        end
+        returned = ring_response_done;
+        if (!returned) begin
+          ring_tolerated_frame = answer;
+          ring_tolerated_request = request;
+          ring_tolerated_valid = 1;
+          ring_cancel = 1;
+        end
+        if (returned && ring_response_valid && ring_response_frame === answer) outcomes[2]++;
+        else if (returned && ring_response_valid && ring_response_frame === request) outcomes[1]++;
+        else outcomes[0]++;
+
+        // an access in the first ring cycle after the resets, at every eighth point
+        if (point % 8 == 0) begin
+          ring_access(frame(CMD_READ, 1, REG_ECC_INJECT, 0), response, answered);
+          if (answered && response[43:42] == CMD_READ_RESP) begin
+            first_served++;
+            if (response[31:0] !== 32'd0) fail($sformatf("ECC_INJECT reads %h in the first ring cycle after both resets", response[31:0]));
+          end else begin
+            first_dropped++;
+            if (answered && response[43:42] != CMD_READ) fail($sformatf("read after both resets answered by %h", response));
+          end
+        end
+
+        // clean state, and the traffic through the reference model
+        wait_release();
+        expect_register(1, REG_ECC_INJECT, 0, "ECC_INJECT after both resets");
+        if (!returned && !ring_tolerated_valid) begin
+          outcomes[0]--;
+          outcomes[3]++;
+        end
+        ring_tolerated_valid = 0;
+        drain(20000);
+        if (point % 16 == 15) check_head_counters();
+      end
+      $display("FIGURE sweep_caught_answered %0d", outcomes[2]);
+      $display("FIGURE sweep_caught_unchanged %0d", outcomes[1]);
+      $display("FIGURE sweep_caught_late %0d", outcomes[3]);
+      $display("FIGURE sweep_caught_lost %0d", outcomes[0]);
+      $display("FIGURE sweep_first_served %0d", first_served);
+      $display("FIGURE sweep_first_dropped %0d", first_dropped);
+      check_head_counters();
+    endtask
+
 
     // =========================================================================
     // Sequence
@@ -1367,6 +1491,7 @@ package gcv_sequencer;
         "reset_core":   run_core_reset();
         "reset_ring":   run_ring_reset();
         "reset_both":   run_both_resets();
+        "reset_sweep":  run_reset_sweep();
         default:        fail($sformatf("unknown run %s", name));
       endcase
       if (inject_checker_fault && error_count == 0) begin

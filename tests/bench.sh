@@ -43,9 +43,10 @@ declare -A runs=(
   [reset_core]="+test=reset_core +seed=9"
   [reset_ring]="+test=reset_ring +seed=10"
   [reset_both]="+test=reset_both +seed=11 +verilator+rand+reset+2"
+  [reset_sweep]="+test=reset_sweep +seed=12"
   [checker_fault]="+test=workload +beats=256 +inject_checker_fault"
 )
-order=(workload random misses victim_ends notices errors backpressure ring reset_core reset_ring reset_both checker_fault)
+order=(workload random misses victim_ends notices errors backpressure ring reset_core reset_ring reset_both reset_sweep checker_fault)
 [ ${#selected[@]} -gt 0 ] && order=("${selected[@]}")
 if [ -n "$seed" ]; then
   for name in "${!runs[@]}"; do
