@@ -664,23 +664,33 @@ corner   clk, at the southwest corner beside the clock generator      1
 9.1  Structure
 --------------
 
-The clk pin is at the southwest corner. The top's tree is planned as a
-trunk on M6 and M7 with double width and spacing from the pin to the middle
-of the partition array at (351, 164), followed by a balanced H-tree to the
-eight partition clock pins. The trunk is about 515 um long. The H-tree
-branches 146 um east and west, then 73 um, then 30 um north or south to the
-pins at x = 132, 278, 424 and 570 and y = 134 or 194, so each partition pin
-is about 764 um of wire from the clock pin. That is 9 um more than the
-755 um on which DR-11 was worked, because the partitions are 132 um high
-instead of 124 um. All top registers, in the head and in the spine, are
-balanced to the arrival at the partitions' registers. The ring_clk pin is
-on the south edge beside the ring ports, and its tree keeps the same
-insertion cap.
+The clk pin is at the southwest corner. The top's tree is a trunk on M6
+and M7 from the pin to the middle of the partition array at (351, 164),
+followed by a balanced H-tree to the eight partition clock pins. The trunk
+is about 515 um long. The H-tree branches 146 um east and west, then 73 um,
+then 30 um north or south to the pins at x = 132, 278, 424 and 570 and
+y = 134 or 194, so each partition pin is about 764 um of wire from the
+clock pin. That is 9 um more than the 755 um on which DR-11 was worked,
+because the partitions are 132 um high instead of 124 um.
 
-The trunk and H-tree are not built yet. The flow builds the trees of both
-levels with the tree builder's own clustering, and the two-lane
-partition's tree reached 190 to 244 ps at the slow corner in its first
-full flow (Leyburn-GCV run record, first full flow of the partition).
+The trunk and H-tree wires are 0.16 um wide with double spacing. The plan
+asked for double width, but the kit's width table on M6 and M7 allows only
+0.032, 0.16, 0.288 um and wider, and a rule of 0.064 um was routed at the
+minimum width. The trunk has three SLVT buffers (BUFx24) at steps of about
+170 um and one on each level of the H-tree, placed by the flow's own
+script, and each level of the H-tree runs on its own line in the spine,
+4 um from the next, so that the levels do not compete for M6 tracks.
+
+The tree builder then builds the top registers' tree below a root buffer
+at their centre, fed from the nearest trunk buffer. Each order-buffer SRAM
+gets a leaf buffer of its own. All top registers, in the head and in the
+spine, are balanced to the partitions' registers by delay buffers at the
+root of their tree, against the partition's own insertion at the slow
+corner (223 ps in the middle of its 211 to 235 ps, read from the routed
+partition). That figure is a setting of the top's tree stage and must
+follow the partition when it is rebuilt. The ring_clk pin is on the south
+edge beside the ring ports, and the tree builder builds its tree under the
+same insertion cap.
 
 9.2  Insertion and skew
 -----------------------
@@ -715,10 +725,18 @@ total                                              120 ps
 The partition master is timed with its clock arriving anywhere in the
 window of the partition pins, so one master holds in all eight
 clock-arrival contexts (Leyburn-GCV partition budgets, section 3).
-Insertion delay, skew across the hierarchy and flat timing over all eight
-instances are to be measured by the project's own scripts on the routed
-top. Those scripts are not written yet, and none of the three has been
-measured.
+The clock slew at every pin of a tree is limited to 70 ps at every corner
+and mode by the constraints of both levels. That is under a tenth of the
+period. The tree's slew at the slow corner is about 1.15 times the typical
+one, so 70 ps corresponds to about 61 ps typical, and it leaves about 9 ps
+over the worst slew of the first routed tree (60.7 ps) for the kit update's
+added wire capacitance.
+
+Insertion delay to every flop, the spread of clk arrivals across the
+hierarchy, the clock slew at every pin of the tree and flat timing over all
+eight partition instances are measured by ``make flat-timing`` on the
+routed top, one session for each corner and mode. It fails where a figure
+is over its limit.
 
 10  Power
 =========
@@ -825,8 +843,7 @@ targets at the new capacitance.
 ================
 
 The self-checking top-level testbench is written from this specification
-and the Leyburn-GCV interface by an engineer other than the RTL's author.
-It compares each relocation pair, tlast and error flag with a reference
+and the Leyburn-GCV interface, not from the RTL. It compares each relocation pair, tlast and error flag with a reference
 model, and checks the port rules in reset and the register contents. The
 testbench script runs every run in a two-state and in a four-state
 simulator, at the package's LANES_PER_BANK. The runs are listed in the
@@ -855,6 +872,8 @@ reset_core     rst_n alone in mid-traffic with reads outstanding, and across rin
 reset_ring     ring_rst_n alone across ring accesses to the head and to
                ``u_bank7``, with core traffic going on
 reset_both     both resets together in mid-traffic, from a random start state
+reset_sweep    both resets together, starting in each clk cycle of a ring write
+               to ``u_bank0``, with core traffic going on
 checker_fault  the workload with a deliberate fault in the checker, which must
                end in a failure
 =============  ================================================================
@@ -868,7 +887,12 @@ a single reset move it across a whole ring access at a coarse step, and
 then at a step shorter than a clk cycle wherever the outcome changes, which
 places it in each cycle in which the crossing changes state. Every fourth
 point makes an access in the first ring_clk cycle after the reset ends.
-The run of both resets is not swept across a transfer.
+The reset_sweep run starts both resets once in each clk cycle from one
+ring_clk cycle before the node takes the request to one after it answers,
+51 points. It checks that the caught request is answered once, comes back
+unchanged or is lost, that no stray frame appears, and that the traffic
+after the reset matches the reference model. Every eighth point makes an
+access in the first ring_clk cycle after the reset ends.
 
 The workload run prints the two figures of the following table, and its
 activity gives the power. The random run prints the same figures under

@@ -10,19 +10,45 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 
-# The partitions' clock pins lie up to 745 um from the southwest clock pin,
-# and the stock tree reached them at 438 to 476 ps in 13 levels. Wide root
-# and trunk buffers 100 um apart on M6 and M7 take the long runs in fewer
-# stages. Wider spacing, a non-default rule on every level and a skew bound
-# each gave later arrivals. The leaves keep clusters of 24 sinks within
-# 40 um.
+# The trunk and H-tree to the partitions' clock pins are built by the
+# project's own script, on M6 and M7, 0.16 um wide with double spacing. The
+# 760 um from the southwest pin to each partition pin take six buffers,
+# three on the trunk at equal steps of about 170 um and one on each level of
+# the H-tree. With SLVT buffers the routed top reaches the partition pins at
+# 268 to 275 ps, which leaves room for the kit update's capacitance. The
+# root buffer stands 3 um north of the clock pin, and the levels of the
+# H-tree run on lines 4 um apart in the spine.
+export PARTITION_MASTER       = gcv_bank
+export TRUNK_BUFFER           = BUFx24_ASAP7_75t_SL
+export TRUNK_STEP             = 180
+export TRUNK_INSET            = 3
+export BRANCH_PITCH           = 4
+
+# The tree builder then builds the top registers' tree below the script's
+# root buffer, and the ring_clk tree. The leaves keep clusters of 24 sinks
+# within 40 um.
 CTS_LEAF_BUFFERS              = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS               = -buf_list "$(CTS_LEAF_BUFFERS)" \
                                 -root_buf BUFx24_ASAP7_75t_L \
                                 -tree_buf BUFx16f_ASAP7_75t_L \
                                 -distance_between_buffers 100 \
                                 -sink_clustering_size 24 \
-                                -sink_clustering_max_diameter 40
+                                -sink_clustering_max_diameter 40 \
+                                -clk_nets "clk_registers ring_clk"
 
-export SETUP_SLACK_MARGIN     = 0
+# Each SRAM's pair of clock pins gets a leaf buffer of its own
+export SRAM_CLOCK_PINS        = rclk wclk
+export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
+
+# The register tree's root is padded until the top registers are clocked
+# with the partitions' registers. The routed partition's registers lie 211
+# to 235 ps behind its clock pin at the slow corner, 223 ps in the middle.
+export PARTITION_CLOCK_INSERTION = 223
+export PAD_BUFFER             = BUFx4_ASAP7_75t_L
+export PAD_LIMIT              = 16
+
+# Setup is repaired to 20 ps at the tree. With the trunk built by the script
+# the routed top came out up to 26 ps below the tree's estimate, on the
+# merge's own paths.
+export SETUP_SLACK_MARGIN     = 20
 export HOLD_SLACK_MARGIN      = 10

@@ -1,5 +1,110 @@
 # -----------------------------------------------------------------------------
-# cts.tcl  Constraints on the built tree, then timing repair
+# cts.tcl  SRAM clocks, register tree padding, then timing repair
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Top registers, without the partitions and SRAMs
+set register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![[[sta::sta_to_db_inst [get_property $pin instance]] getMaster] isBlock]} {
+    lappend register_pins $pin
+  }
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clocks
+# -----------------------------------------------------------------------------
+
+# The SRAMs' clock pins were left off clk for the tree builder. Two of them
+# load a leaf of 24 registers by half again, so each SRAM gets a leaf buffer
+# of its own, driven by the parent of the nearest register's leaf.
+set sram_index 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(PARTITION_MASTER)} {
+    continue
+  }
+  set clock_pins {}
+  foreach name $::env(SRAM_CLOCK_PINS) {
+    lappend clock_pins [$inst findITerm $name]
+  }
+  lassign [[lindex $clock_pins 0] getAvgXY] found sram_x sram_y
+
+  set nearest_distance 1e12
+  foreach pin $register_pins {
+    lassign [[sta::sta_to_db_inst [get_property $pin instance]] getLocation] x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set leaf_net [[sta::sta_to_db_pin $pin] getNet]
+    }
+  }
+  set parent_net [[[[$leaf_net getFirstOutput] getInst] findITerm A] getNet]
+
+  set load_pins {}
+  foreach iterm $clock_pins {
+    $iterm connect $parent_net
+    lappend load_pins [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $load_pins \
+    -location [list [expr {$sram_x / 1000.0}] [expr {$sram_y / 1000.0}]] \
+    -buffer_name clk_sram_$sram_index -net_name clk_sram_$sram_index
+  incr sram_index
+}
+
+# -----------------------------------------------------------------------------
+# Register tree padding
+# -----------------------------------------------------------------------------
+
+# The partitions' registers are clocked at their pin's arrival plus the
+# partition's own insertion. Buffers go in at the register tree's root until
+# the middle of the top registers' arrivals reaches the middle of theirs.
+proc middle_arrival {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(PARTITION_MASTER)} {
+    lappend partition_pins [get_pins [$inst getName]/clk]
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set target  [expr {[middle_arrival $partition_pins] + $::env(PARTITION_CLOCK_INSERTION)}]
+set arrival [middle_arrival $register_pins]
+set pads    {}
+
+# A buffer stays only where it brings the registers nearer to the target
+lassign [[$block findInst clk_registers] getLocation] root_x root_y
+while {$arrival < $target && [llength $pads] < $::env(PAD_LIMIT)} {
+  set index [llength $pads]
+  set location [list [expr {$root_x / 1000.0 + $index + 1}] [expr {$root_y / 1000.0}]]
+  set pad [insert_buffer -buffer_cell $::env(PAD_BUFFER) -net clk_registers -location $location \
+             -buffer_name clk_pad_$index -net_name clk_pad_$index]
+  estimate_parasitics -placement
+  set padded [middle_arrival $register_pins]
+  if {abs($padded - $target) >= abs($arrival - $target)} {
+    remove_buffers $pad
+    estimate_parasitics -placement
+    break
+  }
+  lappend pads $pad
+  set arrival $padded
+}
+set_dont_touch [concat [get_cells clk_registers] $pads]
+utl::info FLW 802 [format "Register tree padded by %d buffers: middle arrival %.1f against %.1f." \
+                     [llength $pads] $arrival $target]
+global_connect
+
+# -----------------------------------------------------------------------------
+# Constraints and repair
 # -----------------------------------------------------------------------------
 
 # The port budgets count from the mean arrival of the built tree, so the
@@ -15,3 +120,8 @@ check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
+
+# Trunk nets take their wide rule for routing
+foreach net [get_nets {clk clk_trunk_* clk_htree*}] {
+  assign_ndr -ndr clock_trunk -net [get_full_name $net]
+}

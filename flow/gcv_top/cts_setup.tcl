@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# cts_setup.tcl  Clock wire model for the top level tree
+# cts_setup.tcl  Clock wire model and the top level trees
 # -----------------------------------------------------------------------------
 
 # The trunk from the southwest pin runs on M6 and M7, and the tree builder
@@ -8,3 +8,5 @@
 # buffered too deep. Leaf nets keep the signal layers.
 set_wire_rc -clock -layer M7
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_TRUNK_LAYERS)
+
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -29,7 +29,8 @@ TOP_FLOORPLAN_INPUTS = flow/gcv_top/config.mk flow/gcv_top/floorplan_setup.tcl f
                        flow/gcv_top/fastroute.tcl flow/common/scan_swap.tcl $(TOP_SDC) $(TOP_BANK_FILES)
 TOP_PLACE_INPUTS     = flow/gcv_top/place_setup.tcl flow/gcv_top/place_release.tcl flow/gcv_top/pins.tcl \
                        flow/gcv_top/scan_stitch.tcl
-TOP_CTS_INPUTS       = flow/gcv_top/cts.mk flow/gcv_top/cts_setup.tcl flow/gcv_top/cts.tcl
+TOP_CTS_INPUTS       = flow/gcv_top/cts.mk flow/gcv_top/cts_setup.tcl flow/gcv_top/cts.tcl \
+                       flow/gcv_top/clock_trunk.tcl
 TOP_ROUTE_INPUTS     = flow/gcv_top/route.mk
 TOP_FINAL_INPUTS     = flow/gcv_top/final.mk flow/gcv_top/final_setup.tcl
 
