@@ -65,7 +65,9 @@ module gcv_lane
   // ---------------------------------------------------------------------------
 
   logic [1:0]               staged_valid;
-  logic [1:0][31:3]         staged_lba;
+  // LBA bits 31 to 3, numbered from 0 so that the netlist's register
+  // names match the RTL's bit for bit
+  logic [1:0][28:0]         staged_lba;
   logic [1:0][PPA_BITS-1:0] staged_ppa;
   logic [1:0][5:0]          staged_rob;
 
@@ -167,7 +169,7 @@ module gcv_lane
     end
   end
 
-  assign probe_segment = probe_staged ? staged_lba[0][31:9] : in_bypass_segment;
+  assign probe_segment = probe_staged ? staged_lba[0][28:6] : in_bypass_segment;
 
   // Staging registers as a two-entry queue, register 0 oldest
   logic       take_staged;

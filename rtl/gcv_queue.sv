@@ -31,7 +31,9 @@ module gcv_queue
   // Storage and pointers
   // ---------------------------------------------------------------------------
 
-  logic [31:3]         entry_lba [QUEUE_DEPTH];
+  // LBA bits 31 to 3, numbered from 0 so that the netlist's register
+  // names match the RTL's bit for bit
+  logic [28:0]         entry_lba [QUEUE_DEPTH];
   logic [PPA_BITS-1:0] entry_ppa [QUEUE_DEPTH];
   logic [4:0]          read_pointer;
   logic [4:0]          read_pointer_next;
