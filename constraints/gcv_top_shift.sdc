@@ -19,6 +19,10 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# Clock slew at every pin of the tree, under a tenth of the period, with
+# room for the kit update's added wire capacitance
+set_max_transition -clock_path 70 [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Mode
 # -----------------------------------------------------------------------------
