@@ -160,6 +160,9 @@ cts-gcv_bank: $(BANK_WORK)/cts.done
 route-gcv_bank: $(BANK_WORK)/route.done
 final-gcv_bank: $(BANK_WORK)/final.done
 
+# Timing repair between routing and the final stage, at both levels
+include flow/common/eco.mk
+
 # -----------------------------------------------------------------------------
 # Partition views and early sign-off
 # -----------------------------------------------------------------------------
