@@ -10,13 +10,15 @@ proc microns {dbu} {
   return [expr {$dbu / 1000.0}]
 }
 
-# A clock buffer at a fixed place, driving a net of its own
+# A clock buffer at a fixed place, driving a net of its own. The net takes
+# the buffer's name with a suffix, since a netlist reader refuses a cell and
+# a wire of one name.
 proc add_clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
   $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
@@ -156,7 +158,7 @@ proc build_branch {name pins x y pitch input_net master} {
 
 foreach net [build_branch clk_htree $partition_pins $center_x $root_y $pitch $trunk_net $trunk_master] {
   lappend trunk_nets  $net
-  lappend trunk_insts [$net getName]
+  lappend trunk_insts [[[$net getFirstOutput] getInst] getName]
 }
 
 # -----------------------------------------------------------------------------
@@ -205,15 +207,13 @@ foreach iterm $register_pins {
 
 # The trunk and H-tree are routed 0.16 um wide on M6 and M7, the first wide
 # width that the layers take, with double spacing. The wire estimates price
-# a rule only by a width factor common to all layers, and price this one
-# like plain wires, about 75 ps late at the partition pins. Through this
-# stage the nets carry a double width rule, which the estimates price
-# within 10 ps of the routed wide trunk, and they take the wide rule at its
-# end.
-create_ndr -name clock_trunk          -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
-create_ndr -name clock_trunk_estimate -width *2 -spacing *2
+# this rule like plain wires. Sign-off's extraction of the routed trunk
+# agrees with that estimate within about 10 ps at the partition pins, so
+# the rule is kept from here on and the padding and repair see the trunk
+# as it will be routed.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
 foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk_estimate -net [$net getName]
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # The steps after this one keep the trunk's cells as they are

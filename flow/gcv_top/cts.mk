@@ -34,16 +34,16 @@ export CTS_ARGS               = -buf_list "$(CTS_LEAF_BUFFERS)" \
                                 -distance_between_buffers 100 \
                                 -sink_clustering_size 24 \
                                 -sink_clustering_max_diameter 40 \
-                                -clk_nets "clk_registers ring_clk"
+                                -clk_nets "clk_registers_net ring_clk"
 
 # Each SRAM's pair of clock pins gets a leaf buffer of its own
 export SRAM_CLOCK_PINS        = rclk wclk
 export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 
 # The register tree's root is padded until the top registers are clocked
-# with the partitions' registers. The routed partition's registers lie 211
-# to 235 ps behind its clock pin at the slow corner, 223 ps in the middle.
-export PARTITION_CLOCK_INSERTION = 223
+# with the partitions' registers. The routed partition's registers lie 198
+# to 228 ps behind its clock pin at the slow corner, 213 ps in the middle.
+export PARTITION_CLOCK_INSERTION = 213
 export PAD_BUFFER             = BUFx4_ASAP7_75t_L
 export PAD_LIMIT              = 16
 

@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
   }
   insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins $load_pins \
     -location [list [expr {$sram_x / 1000.0}] [expr {$sram_y / 1000.0}]] \
-    -buffer_name clk_sram_$sram_index -net_name clk_sram_$sram_index
+    -buffer_name clk_sram_$sram_index -net_name clk_sram_${sram_index}_net
   incr sram_index
 }
 
@@ -86,8 +86,8 @@ lassign [[$block findInst clk_registers] getLocation] root_x root_y
 while {$arrival < $target && [llength $pads] < $::env(PAD_LIMIT)} {
   set index [llength $pads]
   set location [list [expr {$root_x / 1000.0 + $index + 1}] [expr {$root_y / 1000.0}]]
-  set pad [insert_buffer -buffer_cell $::env(PAD_BUFFER) -net clk_registers -location $location \
-             -buffer_name clk_pad_$index -net_name clk_pad_$index]
+  set pad [insert_buffer -buffer_cell $::env(PAD_BUFFER) -net clk_registers_net -location $location \
+             -buffer_name clk_pad_$index -net_name clk_pad_${index}_net]
   estimate_parasitics -placement
   set padded [middle_arrival $register_pins]
   if {abs($padded - $target) >= abs($arrival - $target)} {
@@ -120,8 +120,3 @@ check_placement -verbose
 
 report_worst_slack -max
 report_worst_slack -min
-
-# Trunk nets take their wide rule for routing
-foreach net [get_nets {clk clk_trunk_* clk_htree*}] {
-  assign_ndr -ndr clock_trunk -net [get_full_name $net]
-}
