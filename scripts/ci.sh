@@ -77,6 +77,19 @@ step layout_gcv_top signoff run signoff/gcv_top.toml -j 6 \
 
 step floorplan make check-floorplan
 step floorplan_case make check-floorplan-case
+
+# -----------------------------------------------------------------------------
+# Project sign-off scripts and their failing cases
+# -----------------------------------------------------------------------------
+
+step flat_timing make flat-timing
+step flat_timing_case make flat-timing-case
+step layout_figures make layout-figures
+step layout_figures_case make layout-figures-case
+step scan_shift make scan-shift
+step scan_shift_case make scan-shift-case
+step reset_x make reset-x
+step reset_x_case make reset-x-case
 step equiv_gcv_bank make equiv-gcv_bank
 step equiv_gcv_top make equiv-gcv_top
 
