@@ -143,9 +143,11 @@ The findings of the first review are given in the following table.
        had only its two core chains, so its ring_clk flops would join a clk
        chain or stay unscanned.
      - The partition has ring_scan_in and ring_scan_out.
-     - scan shift simulation through every chain, the ring chain
-       included, which is not written yet
-     - open
+     - ``make scan-shift``, which shifts 256 bits through every chain of
+       both routed netlists, the ring chain through all nine nodes
+       included (1,197 flops at the top), and passes on the layouts of
+       commit cc474bd
+     - pass
    * - DR-10
      - serious
      - Only the head was padded, so the taps' registers beside the partition
@@ -154,9 +156,13 @@ The findings of the first review are given in the following table.
        tap stage then needs 739 of 740.7 ps.
      - Every top register, in the head and in the spine, is balanced to the
        arrival at the partition flops.
-     - insertion and skew script on the routed top, flat timing over
-       all eight instances. Neither script is written yet.
-     - open
+     - ``make flat-timing`` on the routed top with all eight
+       instances (commit cc474bd): the clk spread across the hierarchy
+       is 93.3 ps at the slow corner against 120 ps, and the latest flop
+       is at 550.3 ps. The flat run itself misses setup by 25.5 ps on 80
+       endpoints inside the partitions and fast-corner hold by 8.7 ps on
+       141 endpoints out of them.
+     - partial
    * - DR-11
      - serious
      - 755 um of trunk and H-tree from the southwest pin to the farthest
@@ -165,11 +171,12 @@ The findings of the first review are given in the following table.
        giving about 660 ps against the 650 ps cap.
      - At most 330 ps to a partition pin and 230 ps inside, spreads
        included, which leaves 90 ps for the late derate and the kit update.
-     - insertion and skew script at the slow corner, on the signed-off
-       and the ECO databases, which is not written yet. The partitions
-       of 140 by 132 um put every partition pin about 764 um from the
-       clock pin (Leyburn-GCV specification, section 9.1).
-     - open
+     - ``make flat-timing`` at the slow corner on the routed top of
+       commit cc474bd: latest flop 550.3 ps against 650 ps. The trunk
+       and H-tree reach the partition pins at 331 to 343 ps by sign-off's
+       extraction, above the 330 ps share, and the kit-update ECO
+       database does not exist yet.
+     - partial
    * - DR-12
      - serious
      - Results always accepted from 16 lanes into a 1,024 by 3 flop table

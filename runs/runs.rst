@@ -11,8 +11,10 @@ the order it was made. Slack is at the slow corner for setup (WNS and TNS)
 and the worse of both corners for hold, each corner timed in a session of
 its own; placed and tree figures use estimated wires, routed figures
 extracted ones. Overflow is the global router's, DRC the detailed router's
-violation count, and area the standard-cell area without fill. The record
-of a run, where there is one, gives its cause and fix.
+violation count, and area the standard-cell area without fill. A repaired
+run is routed and then put through the timing repair stage, whose check
+extracts the layout by sign-off's rules. The record of a run, where there
+is one, gives its cause and fix.
 
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
 #   Level     Sources                         Stage       WNS (ps)   TNS (ns)   Hold (ps)  Overflow  DRC    Area (um2)  Record
@@ -27,4 +29,9 @@ of a run, where there is one, gives its cause and fix.
 8   gcv_bank  one lane, 140 x 132 um          routed      -3.0       -0.011     +8.3       49        0      6,086       2026-12-25-bank-one-lane
 9   gcv_top   013fe07, two lanes              routed      -5.2       -0.047     +3.7       1         0      n/a         2026-12-25-top-route
 10  gcv_top   d22a1cb, one lane, 642 x 328    routed      +13.0      0          -2.7       1         0      n/a         2026-12-25-top-route
+11  gcv_bank  d22a1cb, whole sign-off         routed      +15.8      0          +7.3       n/a       0      6,009       2026-12-25-signoff-whole-first
+12  gcv_top   d22a1cb, whole sign-off         routed      +21.8      0          -3.3       1         0      9,959       2026-12-25-signoff-whole-first
+13  gcv_top   H-tree, trial rule on trunk     repaired    -65.7      n/a        -32.6      2         0      n/a         2026-12-25-top-htree
+14  gcv_bank  cc474bd                         repaired    +18.0      0          +10.4      56        0      6,020       2026-12-25-top-htree
+15  gcv_top   cc474bd, H-tree                 repaired    +0.6       0          +4.0       2         0      10,242      2026-12-25-top-htree
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
