@@ -43,7 +43,9 @@ FLAT_SDC_shift      = constraints/gcv_top_shift.sdc
 
 # One router session a corner and mode, since several corners loaded at once
 # mix their clock latencies. The layout flow's SCAN_FREE is removed, so that
-# the functional constraints hold the scan pins.
+# the functional constraints hold the scan pins. The session exits non-zero
+# when a check fails, and it has run whole when its summary holds a RESULT
+# line.
 #   $(call flat_session,CORNER,MODE,SDC,OUT,EXTRA_SETTINGS)
 define flat_session
 mkdir -p $(4); rm -f $(4)/summary.txt; \
@@ -52,11 +54,16 @@ env -u SCAN_FREE FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(4) FLAT_SDC=$(3) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef \
   FLAT_BANK_NETLIST=$(FLAT_BANK_DIR)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK_DIR)/6_final.spef \
   FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SPREAD_MAX=$(FLAT_SPREAD_MAX) $(5) \
-  $(LAYOUT_SCRIPT) scripts/flat_timing.tcl > $(4).log 2>&1 || status=1; \
+  $(LAYOUT_SCRIPT) scripts/flat_timing.tcl > $(4).log 2>&1; \
 if test -f $(4)/summary.txt; then cat $(4)/summary.txt; \
   else echo "FAIL   $(1) $(2): no summary, last lines of $(4).log:"; tail -n 5 $(4).log; status=1; fi; \
-grep -q '^RESULT PASS' $(4)/summary.txt 2>/dev/null || status=1;
+grep -q '^RESULT ' $(4)/summary.txt 2>/dev/null || status=1; \
+scripts/open_items.sh $(FLAT_OPEN) $(notdir $(4)) $(4)/summary.txt || status=1;
 endef
+
+# Failed checks that this list names are reported as open and do not fail
+# the target, as the sign-off command treats its pending list
+FLAT_OPEN    = scripts/flat_timing.open
 
 FLAT_CORNERS = slow fast
 FLAT_MODES   = func shift
@@ -93,3 +100,11 @@ flat-timing-case:
 	    || { echo "FAIL   check $$check did not fail"; exit 1; }; \
 	done; \
 	echo "PASS   every check failed on the case"
+	@printf 'case|setup|a failure listed for the case\ncase|spread u_bank9|a listed check that never fails\n' \
+	  > $(FLAT_CASE_OUT)/case.open
+	@! scripts/open_items.sh $(FLAT_CASE_OUT)/case.open case $(FLAT_CASE_OUT)/summary.txt \
+	  > $(FLAT_CASE_OUT)/open.log
+	@grep -q "^OPEN   case setup$$" $(FLAT_CASE_OUT)/open.log
+	@grep -q "^FAIL   case spread u_bank9 is on the open list but passes$$" $(FLAT_CASE_OUT)/open.log
+	@grep -q "^FAIL   case hold is not on the open list$$" $(FLAT_CASE_OUT)/open.log
+	@echo "PASS   the open list passes a listed failure and fails the rest"
