@@ -67,10 +67,9 @@ load_ff   = 4.0
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out",
-          "u_bank*/scan_in*", "u_bank*/ring_scan_in"]
+ports  = ["scan_in*", "scan_out*", "ring_scan_in", "ring_scan_out"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement; each partition's chain inputs are then fed by the last top flop of its segment"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
 
 # -----------------------------------------------------------------------------
 # Structure
