@@ -912,25 +912,25 @@ outline for one lane, commit 0abc1bc). The workload run measured
 1,000 beats per kcycle and a hit latency of 17 cycles, and the random run
 960 beats per kcycle. The two-lane figures are given in section 12.
 
-The mutant check of the sign-off command was run on each level's
-configuration after the runs were spread over every bank and lane. Its
-results are given in the following table.
+The mutant check of the sign-off command ran in the whole sign-off runs of
+both levels, the partition's on the sources of commit cc474bd and the top
+level's on those of commit 2f254a9, whose testbench lacked only the
+reset_sweep run. Its results are given in the following table.
 
 =========  ==============================  ==============================
 Level      All mutants caught              Control mutants caught
 =========  ==============================  ==============================
-gcv_top    28 of 30                        16 of 20
-gcv_bank   26 of 30, one more equivalent   16 of 20
+gcv_top    27 of 30                        20 of 20
+gcv_bank   26 of 30, two more equivalent   19 of 20
 =========  ==============================  ==============================
 
 Both levels pass the check's thresholds (85% of all mutants and 70% of
-control mutants). These checks ran on the two-lane RTL, and no mutant run
-with one lane is recorded. A later run of the top's check with other
-mutants caught 27 of 30 and 18 of 20. The four-state simulation of the
-partition's netlist and its equivalence were not run after the paths were
-cut (Leyburn-GCV run record, partition paths cut in the RTL), and no run
-record gives them for one lane. The scan shift simulation through every
-chain is not written yet.
+control mutants). The surviving mutants are listed in the Leyburn-GCV run
+record of the first whole sign-off runs and in the README, and no better
+test has been written for them yet. The four-state gate-level simulation
+and the equivalence of both levels' routed netlists pass in the same runs.
+The scan shift simulation runs through every chain of both routed
+netlists (``make scan-shift``) and passes.
 
 The protocol between bank, fetch unit, map memory and notices, and the bank
 pipeline cycle by cycle, are model-checked before the bank's tag, pending

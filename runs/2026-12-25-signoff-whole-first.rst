@@ -86,11 +86,12 @@ on VSS. Wider M5 straps were tried first; their vias cover the whole M4
 pin and broke rule M4.W.3 (528 markers in one SRAM's area), so the straps
 keep the 0.12 um width.
 
-The three surviving mutants are a high bit of a bank's 32-bit event
-counter stuck at 0, which no run counts far enough to reach, a lane clock
-gate's clock inverted at an order-buffer SRAM's write clock, and a lane
-clock gate's scan enable stuck at 1, which keeps that lane's clock running
-and changes no result. They stand as listed misses.
+The three surviving mutants are bit 13 of a bank's miss counter stuck at
+0, which needs 8,192 misses in one bank to show, a lane clock gate's clock
+inverted at an order-buffer SRAM's write clock, which a simulation without
+delays does not see, and a lane clock gate's scan enable stuck at 1, which
+keeps that lane's clock running and changes no result. They stand as
+listed misses.
 
 3 Not run or not judged
 -----------------------
