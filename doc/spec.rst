@@ -913,9 +913,8 @@ outline for one lane, commit 0abc1bc). The workload run measured
 960 beats per kcycle. The two-lane figures are given in section 12.
 
 The mutant check of the sign-off command ran in the whole sign-off runs of
-both levels, the partition's on the sources of commit cc474bd and the top
-level's on those of commit 2f254a9, whose testbench lacked only the
-reset_sweep run. Its results are given in the following table.
+both levels on the sources of commit cc474bd. Its results are given in the
+following table.
 
 =========  ==============================  ==============================
 Level      All mutants caught              Control mutants caught

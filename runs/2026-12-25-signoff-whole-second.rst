@@ -54,11 +54,10 @@ stand in ``signoff/pending``; stitching each top segment after its
 partition chain instead of ahead of it would remove the difference. The
 run was started again.
 
-The second start ran every check but DRC and mutants to an end within
-48 minutes. At the time of this record the DRC deck had run on 60 of its
-429 windows and the mutant check had not ended, so the run has no verdict
-yet and ``runs/signoff.csv`` holds the top's figures of the first whole
-run. The finished checks printed::
+The second start ran every check but DRC to an end within 56 minutes.
+At the time of this record the DRC deck had run on 178 of its 429
+windows, so the run has no verdict yet and ``runs/signoff.csv`` holds the
+top's figures of the first whole run. The finished checks printed::
 
    PASS  structure    7 of 7 items passed    note: unread inputs that are listed: 8
    PASS  crossings    6 of 6 items passed
@@ -73,6 +72,9 @@ run. The finished checks printed::
    PASS  gatesim      24 of 24 items passed
    PASS  lvs          7 of 7 items passed
    PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed    27 of 30 caught, 20 of 20 control
+                                             mutants; the same three survivors
+                                             as in the first run
    PASS  power, macros, grid, placement, bench, coverage, clocks, sdc,
          constrained, exceptions, corners, parasitics, size, design, lock
 
@@ -86,6 +88,6 @@ short of the 30 ps that the kit update needs.
 3 Not run
 ---------
 
-The top's DRC and mutant checks had not ended when this record was
-written, and the top's verdict is therefore open. ``make signoff`` was not
+The top's DRC check had not ended when this record was written, and the
+top's verdict is therefore open. ``make signoff`` was not
 run as one command.
