@@ -54,10 +54,13 @@ stand in ``signoff/pending``; stitching each top segment after its
 partition chain instead of ahead of it would remove the difference. The
 run was started again.
 
-The second start ran every check but DRC to an end within 56 minutes.
-At the time of this record the DRC deck had run on 178 of its 429
-windows, so the run has no verdict yet and ``runs/signoff.csv`` holds the
-top's figures of the first whole run. The finished checks printed::
+The second start ran whole in 116 minutes, most of them in the DRC deck's
+429 windows running beside the other checks. It wrote the top's figures
+to ``runs/signoff.csv`` and ended::
+
+   SIGNOFF FAIL gcv_top (not signed off): 27 passed; failed: rtl; open: equiv
+
+The checks printed::
 
    PASS  structure    7 of 7 items passed    note: unread inputs that are listed: 8
    PASS  crossings    6 of 6 items passed
@@ -75,6 +78,9 @@ top's figures of the first whole run. The finished checks printed::
    PASS  mutants      2 of 2 items passed    27 of 30 caught, 20 of 20 control
                                              mutants; the same three survivors
                                              as in the first run
+   PASS  drc          3 of 3 items passed    675851 markers in 16 rules that
+                                             stock blocks break too
+   PASS  levels       1 of 1 items passed    (the partition's report says PASS)
    PASS  power, macros, grid, placement, bench, coverage, clocks, sdc,
          constrained, exceptions, corners, parasitics, size, design, lock
 
@@ -88,6 +94,6 @@ short of the 30 ps that the kit update needs.
 3 Not run
 ---------
 
-The top's DRC check had not ended when this record was written, and the
-top's verdict is therefore open. ``make signoff`` was not
-run as one command.
+``make signoff`` was not run as one command; its steps were run one by
+one. The DRC deck ran on 429 of the top's 2,145 windows and 40 of the
+partition's 196, as the command draws them.
