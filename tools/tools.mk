@@ -26,7 +26,12 @@ SYNTH_SDC_DIR   = /opt/signoff
 # -----------------------------------------------------------------------------
 
 # The stock flow runs on this router as its OpenROAD
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)"
+
+# The router's tree builder takes a limit on a tree's skew, in ps, which
+# OpenROAD's clock_tree_synthesis lacks. flow/gcv_top/cts.mk appends it to
+# the top level's CTS_ARGS and gives the reason.
+TREE_SKEW_ARGS   = -max_skew 40
 
 # A session of the router on a script, for the abstract views and the DEF
 # written for the early sign-off run
