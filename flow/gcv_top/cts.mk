@@ -26,7 +26,10 @@ export BRANCH_PITCH           = 4
 
 # The tree builder then builds the top registers' tree below the script's
 # root buffer, and the ring_clk tree. The leaves keep clusters of 24 sinks
-# within 40 um.
+# within 40 um. The ring_clk tree came out with 157 ps of skew and a path
+# depth of 5 to 10 buffers, where the register tree had 18 ps, so both trees
+# get a skew limit of 40 ps, which the tools' settings give as
+# TREE_SKEW_ARGS.
 CTS_LEAF_BUFFERS              = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_ARGS               = -buf_list "$(CTS_LEAF_BUFFERS)" \
                                 -root_buf BUFx24_ASAP7_75t_L \
@@ -34,6 +37,7 @@ export CTS_ARGS               = -buf_list "$(CTS_LEAF_BUFFERS)" \
                                 -distance_between_buffers 100 \
                                 -sink_clustering_size 24 \
                                 -sink_clustering_max_diameter 40 \
+                                $(TREE_SKEW_ARGS) \
                                 -clk_nets "clk_registers_net ring_clk"
 
 # Each SRAM's pair of clock pins gets a leaf buffer of its own

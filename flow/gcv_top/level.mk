@@ -35,7 +35,7 @@ TOP_ROUTE_INPUTS     = flow/gcv_top/route.mk
 TOP_FINAL_INPUTS     = flow/gcv_top/final.mk flow/gcv_top/final_setup.tcl
 
 $(TOP_WORK)/%.stamp: FORCE
-	$(call content_stamp,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS),$(DONT_USE) $(THREADS) $(TOP_BANK_VIEWS))
+	$(call content_stamp,$(TOP_$(shell echo $* | tr a-z A-Z)_INPUTS),$(DONT_USE) $(THREADS) $(TOP_BANK_VIEWS) $(TREE_SKEW_ARGS))
 
 $(TOP_WORK)/floorplan.done: $(TOP_NETLIST) $(TOP_BANK_FILES) $(TOP_WORK)/floorplan.stamp
 	mkdir -p $(TOP_RESULTS)
