@@ -120,9 +120,10 @@ ring_scan_in   in   -       data   ring chain, ring_clk registers only
 ring_scan_out  out  -       data   ring chain
 =============  ===  ======  =====  ==============================================
 
-In shift mode both clocks run at 100 MHz. Core chain 2\ *b* + *c* is a
-segment of top registers followed by chain *c* of ``u_bank<b>``, and the
-ring chain runs through the head and the eight partitions in ring order.
+In shift mode both clocks run at 100 MHz. Core chain 2\ *b* + *c* is
+chain *c* of ``u_bank<b>`` followed by a segment of top registers, and the
+ring chain runs through the eight partitions in ring order and then the
+head.
 No chain mixes clocks. The SRAM arrays are not tested by scan and need the
 chip's memory test.
 

@@ -88,11 +88,12 @@ ring_scan_in     in   1                ring chain input
 ring_scan_out    out  1                ring chain output
 ===============  ===  =====  ========  ============================================================
 
-Core chain 2\ *b* + *c* ends in chain *c* of ``u_bank<b>``. In the RTL,
+Core chain 2\ *b* + *c* starts with chain *c* of ``u_bank<b>``. In the RTL,
 ``scan_in[2b+c]`` and ``scan_out[2b+c]`` connect straight to
 ``u_bank<b>``'s ``scan_in[c]`` and ``scan_out[c]``, and the ring chain runs
 from ``ring_scan_in`` through ``u_bank0`` to ``u_bank7``. The top's own
-registers are stitched into the chains in the layout.
+registers are stitched into the chains in the layout, between the
+partition's scan output and the top level scan output port.
 
 2.2  Ports in reset
 -------------------

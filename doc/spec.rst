@@ -769,16 +769,23 @@ the following table.
 =============  ======  ====================  ===================================================
 Chain          Count   Ports                 Path
 =============  ======  ====================  ===================================================
-core           16      scan_in, scan_out     a segment of top registers, then one of the two core
-                                             chains of one partition (chain 2b + c ends in
-                                             u_bank<b> chain c)
-ring           1       ring_scan_in,         the ring nodes in ring order: head, u_bank0 to
-                       ring_scan_out         u_bank7
+core           16      scan_in, scan_out     one of the two core chains of one partition, then a
+                                             segment of top registers (chain 2b + c starts
+                                             with u_bank<b> chain c)
+ring           1       ring_scan_in,         the ring nodes: u_bank0 to u_bank7 in ring order,
+                       ring_scan_out         then the head
 =============  ======  ====================  ===================================================
 
 No chain mixes clocks. Chains are stitched by location after the first
 global placement, and no chain ends on the first stage of a
 synchronizer. The SRAM arrays are not tested by scan.
+
+The plan puts each top segment ahead of its partition chain. The layout
+puts it behind, so that every partition pin keeps the net that the RTL
+gives it and only the scan output ports are rewired: the sign-off
+comparison of the final netlist with the RTL accepts rewired ports, not
+rewired pins of a hardened partition. The chains' lengths and clocks are
+the same either way.
 
 12  Performance
 ===============

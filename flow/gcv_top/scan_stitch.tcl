@@ -1,12 +1,15 @@
 # -----------------------------------------------------------------------------
-# scan_stitch.tcl  Top level scan segments ahead of the partition chains
+# scan_stitch.tcl  Top level scan segments behind the partition chains
 # -----------------------------------------------------------------------------
 
-# Each of the sixteen core chains runs from scan_in[2b+c] through a segment of
-# top clk flops into u_bank<b>/scan_in[c], and leaves the partition on
-# scan_out[2b+c] as the RTL connects it. The ring_clk flops of the head form
-# the segment ahead of u_bank0/ring_scan_in, and the partitions carry the
-# ring chain on to ring_scan_out. SDFH has only QN, so every stage inverts.
+# Each of the sixteen core chains enters u_bank<b>/scan_in[c] from
+# scan_in[2b+c] as the RTL connects it, leaves the partition on
+# u_bank<b>/scan_out[c], and runs through a segment of top clk flops to
+# scan_out[2b+c]. The ring chain runs from ring_scan_in through the eight
+# partitions in ring order, as the RTL connects them, and through the ring_clk
+# flops of the head to ring_scan_out. Every partition pin thus keeps the RTL's
+# net, and only the scan output ports are rewired. SDFH has only QN, so every
+# stage inverts.
 
 # The flow sources this file inside a procedure, so the procedures below
 # share the database unit through a global.
@@ -76,8 +79,8 @@ proc stitch_pin_centre {iterm} {
 }
 
 # Strips across x, walked alternately down and up. The walk is reversed
-# when that brings its last flop nearer to the partition pin it feeds.
-proc stitch_order {flops strips target} {
+# when that brings its first flop nearer to the partition pin that feeds it.
+proc stitch_order {flops strips source} {
   set xs [lmap inst $flops { lindex [stitch_centre $inst] 0 }]
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [tcl::mathfunc::max {*}$xs]
@@ -91,10 +94,10 @@ proc stitch_order {flops strips target} {
   }
   set chain [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
 
-  lassign $target tx ty
+  lassign $source tx ty
   lassign [stitch_centre [lindex $chain 0]] fx fy
   lassign [stitch_centre [lindex $chain end]] lx ly
-  if {abs($fx - $tx) + abs($fy - $ty) < abs($lx - $tx) + abs($ly - $ty)} {
+  if {abs($lx - $tx) + abs($ly - $ty) < abs($fx - $tx) + abs($fy - $ty)} {
     set chain [lreverse $chain]
   }
   return $chain
@@ -104,8 +107,8 @@ proc stitch_order {flops strips target} {
 # Segments
 # -----------------------------------------------------------------------------
 
-# Partition scan inputs, west to east, each with its top level ports
-set targets {}
+# Partition scan outputs, west to east, each with its top level port
+set sources {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "gcv_bank"} {
     continue
@@ -114,22 +117,22 @@ foreach inst [$block getInsts] {
     error "scan_stitch: partition [$inst getName] has no bank number"
   }
   foreach core {0 1} {
-    set iterm [$inst findITerm "scan_in\[$core\]"]
+    set iterm [$inst findITerm "scan_out\[$core\]"]
     set chain [expr {2 * $bank + $core}]
     lassign [stitch_pin_centre $iterm] x y
-    lappend targets [list $x $y $iterm "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    lappend sources [list $x $y $iterm "scan_out\[$chain\]"]
   }
-  if {$bank == 0} {
-    set ring_target [$inst findITerm ring_scan_in]
+  if {$bank == 7} {
+    set ring_source [$inst findITerm ring_scan_out]
   }
 }
-if {[llength $targets] != 16} {
-  error "scan_stitch: found [llength $targets] partition scan inputs, expected 16"
+if {[llength $sources] != 16} {
+  error "scan_stitch: found [llength $sources] partition scan outputs, expected 16"
 }
-set targets [lsort -real -index 0 $targets]
+set sources [lsort -real -index 0 $sources]
 
 # The clk flops are cut by x into sixteen equal segments, and the westmost
-# segment feeds the westmost partition input.
+# segment follows the westmost partition output.
 set keyed  [lmap inst $core_flops { list [lindex [stitch_centre $inst] 0] $inst }]
 set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
 set count  [llength $sorted]
@@ -138,13 +141,13 @@ set segments {}
 for {set index 0} {$index < 16} {incr index} {
   set first [expr {$index * $count / 16}]
   set last  [expr {($index + 1) * $count / 16 - 1}]
-  lassign [lindex $targets $index] x y iterm scan_in scan_out
+  lassign [lindex $sources $index] x y iterm scan_out
   set chain [stitch_order [lrange $sorted $first $last] 4 [list $x $y]]
-  lappend segments $scan_in $iterm $chain
+  lappend segments $scan_out $iterm $chain
 }
 
-lassign [stitch_pin_centre $ring_target] x y
-lappend segments ring_scan_in $ring_target [stitch_order $ring_flops 2 [list $x $y]]
+lassign [stitch_pin_centre $ring_source] x y
+lappend segments ring_scan_out $ring_source [stitch_order $ring_flops 2 [list $x $y]]
 
 # -----------------------------------------------------------------------------
 # Stitch
@@ -160,25 +163,42 @@ proc stitch_output_net {block inst} {
   return $net
 }
 
-# The port's net reaches the partition pin directly in the netlist. The pin
-# is moved to the end of the segment and the port's net to its first flop.
-foreach {port_name target flops} $segments {
+# The partition pin's net reaches the output port directly in the netlist.
+# That net keeps the port, and takes the last flop's output with all of its
+# loads; the partition pin gets a net of its own to the first flop.
+foreach {port_name source flops} $segments {
   set bterm [$block findBTerm $port_name]
   if {$bterm eq "NULL"} {
     error "scan_stitch: no port $port_name"
   }
-  set previous [$bterm getNet]
-  if {$previous eq "NULL" || [$target getNet] ne $previous} {
-    error "scan_stitch: $port_name does not reach [[$target getInst] getName]/[[$target getMTerm] getName]"
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [$source getNet] ne $port_net} {
+    error "scan_stitch: [[$source getInst] getName]/[[$source getMTerm] getName] does not reach $port_name"
+  }
+  if {[llength [$port_net getITerms]] > 1} {
+    error "scan_stitch: $port_name has loads besides the partition pin"
   }
   if {[llength $flops] == 0} {
-    error "scan_stitch: no flops for the segment from $port_name"
+    error "scan_stitch: no flops for the segment to $port_name"
   }
-  $target disconnect
+  set partition [[$source getInst] getName]
+  set pin [[$source getMTerm] getName]
+  $source disconnect
+  set previous [odb::dbNet_create $block "${partition}_[string map {[ _ ] {}} $pin]_scan"]
+  $source connect $previous
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [stitch_output_net $block $inst]
   }
-  $target connect $previous
-  utl::info FLW 903 "scan_stitch: $port_name through [llength $flops] top flops into [[$target getInst] getName]/[[$target getMTerm] getName]"
+
+  # The last flop's net is merged into the port's net
+  foreach iterm [$previous getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  if {[llength [$previous getBTerms]] > 0} {
+    error "scan_stitch: the last flop ahead of $port_name drives a port already"
+  }
+  odb::dbNet_destroy $previous
+  utl::info FLW 903 "scan_stitch: $partition/$pin through [llength $flops] top flops to $port_name"
 }

@@ -313,7 +313,7 @@ foreach {scan_in scan_out clock} $chains {
   incr count
 
   # Each core chain runs through one partition and the ring chain through
-  # every one, after the head's own ring node (DR-9)
+  # every one, and the head's own ring node follows them (DR-9)
   if {$level eq "gcv_top"} {
     set expected [expr {$clock eq "ring_clk" ? $partitions : 1}]
     if {$hops != $expected || $flops == 0} {
