@@ -19,6 +19,13 @@ failures=()
 threads=${THREADS:-8}
 jobs=${SIGNOFF_JOBS:-8}
 
+# RECORD=1 renews runs/signoff.csv with the figures of these runs, for a
+# change that moves them; the file is then committed with the change.
+record=()
+if [ "${RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
+
 step() {
   local name=$1
   shift
@@ -47,8 +54,8 @@ step build make THREADS="$threads" final-gcv_bank abstract-gcv_bank final-gcv_to
 # Sign-off command, partition first
 # -----------------------------------------------------------------------------
 
-step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs"
-step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs"
+step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${record[@]}"
+step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${record[@]}"
 
 # -----------------------------------------------------------------------------
 # Project checks
