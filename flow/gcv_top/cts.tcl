@@ -88,6 +88,9 @@ while {$arrival < $target && [llength $pads] < $::env(PAD_LIMIT)} {
   set location [list [expr {$root_x / 1000.0 + $index + 1}] [expr {$root_y / 1000.0}]]
   set pad [insert_buffer -buffer_cell $::env(PAD_BUFFER) -net clk_registers_net -location $location \
              -buffer_name clk_pad_$index -net_name clk_pad_${index}_net]
+  if {$pad eq ""} {
+    error "cts: no buffer inserted on clk_registers_net"
+  }
   estimate_parasitics -placement
   set padded [middle_arrival $register_pins]
   if {abs($padded - $target) >= abs($arrival - $target)} {
@@ -101,6 +104,7 @@ while {$arrival < $target && [llength $pads] < $::env(PAD_LIMIT)} {
 set_dont_touch [concat [get_cells clk_registers] $pads]
 utl::info FLW 802 [format "Register tree padded by %d buffers: middle arrival %.1f against %.1f." \
                      [llength $pads] $arrival $target]
+
 global_connect
 
 # -----------------------------------------------------------------------------
