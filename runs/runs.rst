@@ -34,4 +34,6 @@ is one, gives its cause and fix.
 13  gcv_top   H-tree, trial rule on trunk     repaired    -65.7      n/a        -32.6      2         0      n/a         2026-12-25-top-htree
 14  gcv_bank  cc474bd                         repaired    +18.0      0          +10.4      56        0      6,020       2026-12-25-top-htree
 15  gcv_top   cc474bd, H-tree                 repaired    +0.6       0          +4.0       2         0      10,242      2026-12-25-top-htree
+16  gcv_top   restitched, no skew limit       repaired    -4.5       -0.022     +5.2       n/a       0      n/a         2026-12-25-top-restitch
+17  gcv_top   28e95d4                         repaired    +0.1       0          +6.0       1         0      10,264      2026-12-25-top-restitch
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================

@@ -1,0 +1,107 @@
+..
+   ---------------------------------------------------------------------------
+   2026-12-25-top-restitch.rst  Top scan order, ECO check and clock balance
+   ---------------------------------------------------------------------------
+
+Top scan order, ECO check and clock balance
+===========================================
+
+The whole top run of commit cc474bd failed its equivalence and RTL checks
+on 17 partition scan inputs, which the stitched chains fed from the last
+flop of a top segment. The top was rebuilt from placement with each top
+segment stitched behind its partition chain, so that only the scan output
+ports differ from the RTL. The partition was not changed, and its rebuilt
+layout equals that of commit cc474bd (setup +18.0 ps, hold +10.4 ps).
+
+1 First rebuild
+---------------
+
+The first rebuild passed the floorplan check on all 17 chains and the scan
+shift run, but its timing repair stage left the slow corner short::
+
+   Slack of 5_route.def at corner slow
+     setup wns                    -4.5 ps
+   ECO CHECK FAILED: setup is negative at slow on 9 endpoints
+         -4.5  u_front.held_pending[5]$_DFFE_PP_/D
+
+The stage still passed, because its check ran through the flow's logging
+pipe, which dropped the exit status. Sign-off's slack check on the same
+layout agreed (-4.5 ps, 9 of 30,443 endpoints, top registers only). The
+stage now reads the verdict from the check's logs and fails on it, after a
+second round of repair on the first round's routed parasitics when the
+first round leaves a miss.
+
+The same layout clocked u_bank0's ring node about 100 ps before the other
+seven in flat timing (ring_clk spread 127.1 ps against 120). The tree
+builder's own report gave the ring_clk tree 157.5 ps of skew and a path
+depth of 5 to 10 buffers, against 17.6 ps for the register tree. Both of
+the top's trees now get a skew limit of 40 ps.
+
+2 Second rebuild
+----------------
+
+The top of commit 28e95d4 was rebuilt from the floorplan with the skew
+limit. The first round of repair closed it, and the ring_clk tree came out
+with a path depth of 9 to 10.
+
+==================================  ==============  ==============
+Figure                              First rebuild   Commit 28e95d4
+==================================  ==============  ==============
+Setup, slow, repair stage's check   -4.5 ps         +0.1 ps
+Hold, fast, repair stage's check    +5.2 ps         +6.0 ps
+Flat ring_clk spread, slow          127.1 ps        28.2 ps
+Flat clock slew, worst tree pin     79.2 ps         64.6 ps
+Flat setup, slow                    -34.4 ps        -36.1 ps
+Flat hold, fast                     -12.2 ps        -12.5 ps
+Router violations                   0               0
+==================================  ==============  ==============
+
+On the second layout the sign-off command's equivalence and RTL checks
+pass, run alone::
+
+   PASS  equiv        6 of 6 items passed, 111 s
+   PASS  rtl          6 of 6 items passed, 169 s
+           note: outputs not compared: ring_scan_out, scan_out[0], ...
+
+The floorplan check, the scan shift run through all 17 chains, the
+four-state reset run and the layout figures pass. The pending rows on the
+partitions' scan inputs were removed.
+
+3 Flat timing and the trunk's extraction
+----------------------------------------
+
+Flat timing misses setup into the partitions and hold out of them on both
+layouts, where the top passes sign-off timing against the partition's
+views. The paths show the cause. On the layout of commit cc474bd at the
+slow corner, the worst setup path leaves a top register clocked at
+531.5 ps and ends at u_bank4's input register clocked at 411.3 ps on the
+early side. Flat timing puts the partitions' registers at 457 to 496 ps
+and the top's at 511 to 550 ps, so the top is about 50 ps late.
+
+The top's register tree is padded to the partitions by the tree stage's
+wire estimate. That estimate gives the 0.16 um wires of the trunk and
+H-tree the resistance of a default-width wire, and so does sign-off's
+extraction, whose rules hold one width for each layer. The router's
+extraction, which flat timing reads, gives them their width. On the net
+clk_trunk_2_net, sign-off's extraction put 1,958.9 ohm on the 164.7 um
+run of M6 (11.9 ohm/um, the default width's value), and the router's
+extraction 972 ohm on the whole net. The H-tree therefore reaches the
+partition pins about 50 ps sooner by the router's extraction, and the
+stage delays of the trunk and H-tree buffers were 45.7, 36.7 and 29.1 ps
+there against 63.6, 47.0 and 30.6 ps by sign-off's.
+
+A flat session on the same layout with sign-off's extraction of both
+levels in place of the router's missed setup by 0.3 ps at one endpoint
+and passed hold (+9.8 ps at the fast corner), with a spread of 62.5 ps.
+It failed the clock slew limit at the trunk and H-tree buffer inputs
+(107.6 ps against 70), which the router's extraction puts at 50 ps, and
+it found no parasitics on eight unread input ports' nets. That session
+was run once by hand and is not part of ``make flat-timing``.
+
+The balance is thus right by sign-off's extraction and about 50 ps off by
+the router's, which is the more faithful of the two for wide wires. The
+misses stand in ``scripts/flat_timing.open``. Closing them needs the top
+registers balanced against a width-aware estimate of the trunk, which at
+sign-off would then show the partitions about 50 ps late and call for hold
+buffers on the paths into them, or an H-tree of default-width wires that
+both extractions read alike.
