@@ -864,14 +864,19 @@ random         random LBAs with resident segments, every tag bit of every way
                holding both values
 misses         cold segments, duplicate LBAs in a beat, misses of both lanes on one
                segment in one cycle and in consecutive cycles, hits during fills,
-               evictions with waiters
+               evictions with waiters, and 8,192 lookups of ``u_bank5`` in cold
+               segments of their own, each counted once in MISSES
 victim_ends    victims that end at every entry offset while the head waits on a
                miss, with and without live entries at the end, and victims of
                unwritten pages only
-notices        notices before, during and after lookups and fills, and a notice
-               storm on a filling segment
+notices        notices before, during and after lookups and fills, a notice
+               storm on a filling segment, and from reset on every slot of every
+               bank a lookup swept across the release of a stale slot and two
+               notices on a filling slot with a lookup after each
 errors         RRESP errors in mid-burst, injected correctable and uncorrectable
-               ECC errors, unwritten pages
+               ECC errors, unwritten pages, and hits in every other set in the
+               cycles after an uncorrectable read, each taking the 17 cycles of
+               section 4.1
 backpressure   random stalls of m_rel_tready and of the map read channel
 ring           reads and writes of all registers of all nodes
 reset_core     rst_n alone in mid-traffic with reads outstanding, and across ring
@@ -932,11 +937,18 @@ gcv_bank   26 of 30, two more equivalent   19 of 20
 
 Both levels pass the check's thresholds (85% of all mutants and 70% of
 control mutants). The surviving mutants are listed in the Leyburn-GCV run
-record of the first whole sign-off runs and in the README, and no better
-test has been written for them yet. The four-state gate-level simulation
-and the equivalence of both levels' routed netlists pass in the same runs.
-The scan shift simulation runs through every chain of both routed
-netlists (``make scan-shift``) and passes.
+record of the first whole sign-off runs and in the README. The four-state
+gate-level simulation and the equivalence of both levels' routed netlists
+pass in the same runs. The scan shift simulation runs through every chain
+of both routed netlists (``make scan-shift``) and passes.
+
+The cases added since to the misses, notices and errors runs answer the
+four partition survivors that change an output and the top's survivor in a
+miss counter. Each of these mutants, applied by hand to the RTL, fails its
+run. The sign-off has not been run again since. The fifth partition
+survivor inverts the error flag of a slot in the cycle the slot is released.
+It changes no output, because no fill beat reaches a released slot before
+its next allocation or refetch clears the flag.
 
 The protocol between bank, fetch unit, map memory and notices, and the bank
 pipeline cycle by cycle, are model-checked before the bank's tag, pending

@@ -506,8 +506,37 @@ package gcv_sequencer;
       drain(20000);
       for (int victim = 0; victim < plan_base.size(); victim++) push_plan(victim, 0, 0, 0);
       drain(20000);
+      count_misses(5, 8192);
       check_head_counters();
       check_bank_counters(1);
+    endtask
+
+    // Lookups of one bank, each in a cold segment of its own, so that every
+    // lookup allocates and MISSES counts past bit 13 of its low half. Each
+    // miss costs an eight-beat burst on the shared read channel, which is
+    // why a single bank is driven.
+    task automatic count_misses(input int bank, input int lookups);
+      logic [22:0] first;
+      logic [29:0] base;
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      latency_min = 20;
+      latency_max = 40;
+      ring_read(bank + 1, REG_MISSES, start_count);
+      first = take_regions(lookups);
+      for (int beat = 0; beat < lookups / 8; beat++) begin
+        for (int page = 0; page < 8; page++) begin
+          victim_lbas.push_back(lba_of(first + 23'(8 * beat + page), 3'(bank), 6'($urandom_range(63, 0))));
+        end
+        base = take_base(8);
+        make_live(base, 25);
+        push_victim(base, 0, 0, 0);
+      end
+      drain(100000);
+      ring_read(bank + 1, REG_MISSES, end_count);
+      if (end_count - start_count !== 32'(lookups)) begin
+        fail($sformatf("bank %0d: MISSES went from %0d to %0d over %0d cold lookups", bank, start_count, end_count, lookups));
+      end
     endtask
 
     // Victims that end at each offset while the merge head waits on a miss (DR-4)
@@ -587,6 +616,12 @@ package gcv_sequencer;
       logic [31:0] lba;
       int          version;
       int          storm_bank;
+      release_races();
+      core_reset();
+      wait_release();
+      refetch_chains();
+      core_reset();
+      wait_release();
       notice_states();
       resident = take_regions(1);
       for (int offset = 0; offset < 512; offset += 2) begin
@@ -677,9 +712,13 @@ package gcv_sequencer;
 
     // One lookup in a beat of otherwise unwritten pages
     function automatic void push_single(input logic [31:0] lba, input bit gated);
+      push_alone(lba, take_base(8), gated);
+    endfunction
+
+    function automatic void push_alone(input logic [31:0] lba, input logic [29:0] base, input bit gated);
       victim_lbas.push_back(lba);
       for (int page = 1; page < 8; page++) victim_lbas.push_back(UNWRITTEN);
-      push_victim(take_base(8), 0, 0, gated);
+      push_victim(base, 0, 0, gated);
     endfunction
 
     function automatic void expect_fetches(input int fetches, input int expected, input string phase);
@@ -831,6 +870,95 @@ package gcv_sequencer;
       latency_max = 40;
 
       for (int bank = 0; bank < 8; bank++) expect_register(bank + 1, REG_STALE, stale[bank], "STALE");
+    endtask
+
+    // A lookup that meets a stale slot in the cycle its last waiter leaves,
+    // as in the sweep of notice_states, on every slot. From reset the four
+    // fresh segments of a set take ways 0 to 3 in turn. Each bank takes a
+    // different lead of the sweep's window, so that every slot meets every
+    // lead in some bank and every bank meets every lead.
+    task automatic release_races();
+      logic [22:0] first;
+      int          fetches;
+      int          trial;
+      latency_min = 80;
+      latency_max = 80;
+      first = take_regions(64);
+      for (int way = 0; way < 4; way++) begin
+        for (int set = 0; set < 16; set++) begin
+          trial = 16 * way + set;
+          fetches = bursts_requested;
+          for (int bank = 0; bank < 8; bank++) begin
+            automatic int          own = bank;
+            automatic int          lead = 87 + (bank + trial) % 8;
+            automatic logic [22:0] segment = first + 23'(trial);
+            fork
+              sweep_lookup(segment, 3'(own), 12 * own, lead);
+            join_none
+          end
+          wait fork;
+          drain(4000);
+          expect_fetches(fetches, 16, $sformatf("the release race on way %0d of set %0d", way, set));
+        end
+      end
+      latency_min = 20;
+      latency_max = 40;
+    endtask
+
+    task automatic wait_next_fetch(input logic [25:0] key, inout longint last);
+      while (!fetch_cycle.exists(key) || fetch_cycle[key] == last) @(posedge bench_clk);
+      last = fetch_cycle[key];
+    endtask
+
+    // A notice during the fill, a lookup after it, a notice during the
+    // refetch and a lookup after that, on one slot (DR-6)
+    task automatic refetch_chain(input logic [22:0] segment, input logic [2:0] bank);
+      logic [25:0] key;
+      logic [29:0] base_after;
+      logic [29:0] base_last;
+      longint      fetched;
+      key = {segment, bank};
+      fetched = -1;
+      base_after = take_base(8);
+      base_last = take_base(8);
+      notice_on_fetch(lba_of(segment, bank, 6'd2), {2'b00, base_after});
+      notice_on_fetch(lba_of(segment, bank, 6'd3), {2'b00, base_last});
+      push_alone(lba_of(segment, bank, 6'd1), take_base(8), 0);
+      wait_next_fetch(key, fetched);
+      push_alone(lba_of(segment, bank, 6'd2), base_after, 1);
+      wait_next_fetch(key, fetched);
+      push_alone(lba_of(segment, bank, 6'd3), base_last, 1);
+    endtask
+
+    // The refetch chain on every slot, the four ways of one set at a time in
+    // every bank. From reset a slot's three fetches have generations 1, 0
+    // and 1, so each slot drains once with waiters of generation 0 behind
+    // generation 1 and once the other way round. The waiters of the second
+    // drain take the pending entries that the first lookups left, in the
+    // order their fills complete.
+    task automatic refetch_chains();
+      logic [22:0] first;
+      int          fetches;
+      latency_min = 60;
+      latency_max = 60;
+      first = take_regions(64);
+      for (int set = 0; set < 16; set++) begin
+        fetches = bursts_requested;
+        for (int way = 0; way < 4; way++) begin
+          for (int bank = 0; bank < 8; bank++) begin
+            automatic logic [22:0] segment = first + 23'(16 * way + set);
+            automatic logic [2:0]  own = 3'(bank);
+            fork
+              refetch_chain(segment, own);
+            join_none
+          end
+        end
+        wait fork;
+        drain(10000);
+        expect_fetches(fetches, 96, $sformatf("refetch chains in set %0d", set));
+      end
+      latency_min = 20;
+      latency_max = 40;
     endtask
 
     // A segment and its complement in each bank, so that every bit of the
@@ -998,6 +1126,69 @@ package gcv_sequencer;
         end
         uncorrectable[bank] += error_pairs_by_bank[bank] - error_pairs[bank];
         expect_register(bank + 1, REG_UNCORRECTED, uncorrectable[bank], "ECC_UNCORRECTABLE");
+      end
+      check_head_counters();
+      core_reset();
+      wait_release();
+      invalidation_neighbours();
+    endtask
+
+    // A lookup compares again only when its own set changed in the cycle
+    // its copy was read. Each round corrupts word 0 of a segment in every
+    // bank, reads that word in four consecutive beats and then hits the
+    // other fifteen sets one beat each. The invalidations change no other
+    // set, so every entry must take the hit path's cycles. The corrupted set
+    // moves by four each round, which puts every set in the cycles that
+    // follow an invalidation.
+    task automatic invalidation_neighbours();
+      logic [22:0] first;
+      logic [22:0] corrupt[4];
+      int          planned[4];
+      int          position;
+      latency_min = 20;
+      latency_max = 40;
+      first = take_regions(80);
+      for (int round = 0; round < 4; round++) begin
+        corrupt[round] = first + 23'(16 * (round + 1) + 4 * round);
+        for (int entry = 0; entry < 4; entry++) begin
+          for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(corrupt[round], 3'(bank), 6'(entry)));
+        end
+        for (int step = 1; step < 16; step++) begin
+          for (int bank = 0; bank < 8; bank++) begin
+            victim_lbas.push_back(lba_of(first + 23'((4 * round + step) % 16), 3'(bank), 6'($urandom_range(63, 0))));
+          end
+        end
+        planned[round] = plan(100);
+      end
+      warm(first, 16);
+      drain(20000);
+
+      for (int round = 0; round < 4; round++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          position = $urandom_range(126, 0);
+          ring_write(bank + 1, REG_ECC_INJECT, 32'h8003_0000 | (32'($urandom_range(127, position + 1)) << 8) | 32'(position));
+          ecc_watch[bank] = 1;
+          ecc_watch_double[bank] = 1;
+          ecc_target_valid[bank] = 0;
+        end
+        for (int bank = 0; bank < 8; bank++) victim_lbas.push_back(lba_of(corrupt[round], 3'(bank), 6'd8));
+        push_victim(take_base(8), 0, 0, 0);
+        drain(10000);
+        for (int bank = 0; bank < 8; bank++) begin
+          if (!ecc_target_valid[bank] || ecc_target[bank][3:0] != 4'd0) begin
+            fail($sformatf("bank %0d: the injection did not reach the first word of its fill", bank));
+          end
+        end
+        measure_latency_max = 0;
+        push_plan(planned[round], 1, 0, 0);
+        drain(10000);
+        if (measure_latency_max != HIT_PATH_CYCLES) begin
+          fail($sformatf("round %0d: an entry after an uncorrectable read took %0d cycles, expected %0d",
+                         round, measure_latency_max, HIT_PATH_CYCLES));
+        end
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        expect_register(bank + 1, REG_UNCORRECTED, error_pairs_by_bank[bank], "ECC_UNCORRECTABLE");
       end
       check_head_counters();
     endtask

@@ -41,6 +41,9 @@ package gcv_tb_pkg;
   localparam int HIT_LATENCY_LIMIT      = 20;
   localparam int THROUGHPUT_LIMIT       = 995;
 
+  // Hit path from the summary handshake to m_rel_tvalid, with no contention
+  localparam int HIT_PATH_CYCLES        = 17;
+
   // ===========================================================================
   // Encodings
   // ===========================================================================
