@@ -100,8 +100,33 @@ was run once by hand and is not part of ``make flat-timing``.
 
 The balance is thus right by sign-off's extraction and about 50 ps off by
 the router's, which is the more faithful of the two for wide wires. The
-misses stand in ``scripts/flat_timing.open``. Closing them needs the top
-registers balanced against a width-aware estimate of the trunk, which at
-sign-off would then show the partitions about 50 ps late and call for hold
-buffers on the paths into them, or an H-tree of default-width wires that
-both extractions read alike.
+misses stand in ``scripts/flat_timing.open``.
+
+4 Trial without padding
+-----------------------
+
+A trial build of the top, apart from the repository's, set the
+partition's insertion to 155 ps in place of 213, so that the register
+tree got no padding buffer and its registers were clocked about 55 ps
+sooner. The repair stage's check, by sign-off's rules, still passed, and
+flat timing by the router's extraction improved on hold but not on setup:
+
+==================================  ==============  ==============
+Figure                              Commit 28e95d4  Trial, no pad
+==================================  ==============  ==============
+Setup, slow, repair stage's check   +0.1 ps         +3.4 ps
+Hold, fast, repair stage's check    +6.0 ps         +10.5 ps
+Flat top registers, late, slow      513 to 541 ps   455 to 485 ps
+Flat spread clk, slow               83.1 ps         45.7 ps
+Flat setup, slow                    -36.1 ps (254)  -31.7 ps (102)
+Flat hold, fast                     -12.5 ps (230)  +6.9 ps
+==================================  ==============  ==============
+
+The setup misses that stay run from top registers into the partitions'
+input registers (u_bank0/dsp_lba_q[23] at -31.7 ps). By sign-off's
+extraction those paths have about 50 ps more, so the repair left their
+logic as it was. Moving the balance alone therefore trades one set of
+misses for another. The repair has to see the trunk by both extractions,
+for example by timing each corner once with sign-off's parasitics and
+once with the router's, before the balance can hold by both. That trial
+was not committed.
