@@ -925,15 +925,15 @@ outline for one lane, commit 0abc1bc). The workload run measured
 960 beats per kcycle. The two-lane figures are given in section 12.
 
 The mutant check of the sign-off command ran in the whole sign-off runs of
-both levels on the sources of commit cc474bd. Its results are given in the
-following table.
+both levels on the sources of commit cc474bd, and again alone on the
+testbench of commit 7270a2e. Its results are given in the following table.
 
-=========  ==============================  ==============================
-Level      All mutants caught              Control mutants caught
-=========  ==============================  ==============================
-gcv_top    27 of 30                        20 of 20
-gcv_bank   26 of 30, two more equivalent   19 of 20
-=========  ==============================  ==============================
+=========  ==============================  ==============================  ==============================
+Level      All mutants, commit cc474bd     All mutants, commit 7270a2e     Control mutants, 7270a2e
+=========  ==============================  ==============================  ==============================
+gcv_top    27 of 30                        28 of 30                        20 of 20
+gcv_bank   26 of 30, two more equivalent   29 of 30, two more equivalent   20 of 20
+=========  ==============================  ==============================  ==============================
 
 Both levels pass the check's thresholds (85% of all mutants and 70% of
 control mutants). The surviving mutants are listed in the Leyburn-GCV run
@@ -945,7 +945,7 @@ of both routed netlists (``make scan-shift``) and passes.
 The cases added since to the misses, notices and errors runs answer the
 four partition survivors that change an output and the top's survivor in a
 miss counter. Each of these mutants, applied by hand to the RTL, fails its
-run. The sign-off has not been run again since. The fifth partition
+run, and the sign-off's mutant check catches them all. The fifth partition
 survivor inverts the error flag of a slot in the cycle the slot is released.
 It changes no output, because no fill beat reaches a released slot before
 its next allocation or refetch clears the flag.
