@@ -110,10 +110,18 @@ TOP_PRE_ECO       = $(TOP_RESULTS)/5_route_pre_eco.odb
 $(TOP_PRE_ECO): $(TOP_WORK)/route.done
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# The top's repair also times each corner on the router's own extraction,
+# which gives the 0.16 um trunk and H-tree wires their width, where
+# sign-off's extraction prices them at the default width. Repaired by the
+# latter alone, the top missed setup into the partitions by 36 ps in flat
+# timing.
 $(TOP_WORK)/eco.done: $(TOP_PRE_ECO) $(TOP_WORK)/eco.stamp
 	$(call eco_parasitics,$(TOP_FLOW),$(TOP_PRE_ECO),5_4_eco_parasitics)
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics_wide \
+	  ECO_DEF=$(CURDIR)/$(basename $(TOP_PRE_ECO)).def ECO_SPEF=$(CURDIR)/$(basename $(TOP_PRE_ECO))_wide.spef
 	rm -f $(basename $(TOP_PRE_ECO)).def
-	$(call eco_round,$(TOP_FLOW),$(TOP_PRE_ECO),$(basename $(TOP_PRE_ECO)).spef,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,5_4_eco)
+	$(call eco_round,$(TOP_FLOW),$(TOP_PRE_ECO),$(basename $(TOP_PRE_ECO)).spef,$(TOP_SDC),$(TOP_RESULTS)/5_route.odb,5_4_eco) \
+	  ECO_WIDE_SPEF=$(CURDIR)/$(basename $(TOP_PRE_ECO))_wide.spef
 	$(call eco_parasitics,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,5_5_eco_parasitics)
 	$(call eco_check,$(TOP_FLOW),$(TOP_RESULTS)/5_route.odb,$(TOP_SDC),$(TOP_WORK)/logs/asap7/gcv_top/base)
 	if $(call eco_missed,$(TOP_WORK)/logs/asap7/gcv_top/base); then \

@@ -6,11 +6,26 @@
 # Design and timing
 # -----------------------------------------------------------------------------
 
-# Libraries of every corner
-define_corners {*}$::env(CORNERS)
+# Libraries of every corner. With a second extraction, each corner is timed
+# again on it under the name CORNER_wide.
+set wide_corners {}
+if {[info exists ::env(ECO_WIDE_SPEF)]} {
+  set wide_corners [lmap corner $::env(CORNERS) { string cat $corner _wide }]
+}
+define_corners {*}$::env(CORNERS) {*}$wide_corners
 foreach corner $::env(CORNERS) {
   foreach file $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $file
+    if {[llength $wide_corners]} {
+      read_liberty -corner ${corner}_wide $file
+    }
+  }
+}
+
+proc read_parasitics {} {
+  read_spef $::env(ECO_SPEF)
+  foreach corner $::wide_corners {
+    read_spef -corner $corner $::env(ECO_WIDE_SPEF)
   }
 }
 
@@ -22,11 +37,11 @@ set block [ord::get_db_block]
 # measure as they are read, so the parasitics come first. They are read again
 # afterwards, because the timer keeps the loads that it had when the arrival
 # was measured.
-read_spef $::env(ECO_SPEF)
+read_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
+read_parasitics
 
 # Wire estimates for the nets that the repair makes or changes
 source $::env(SET_RC_TCL)
@@ -39,7 +54,7 @@ proc report_slack {title} {
   puts ""
   puts "$title"
   puts [format "  %-8s %10s %10s %10s %10s" corner "setup wns" "setup tns" "hold wns" "hold tns"]
-  foreach corner $::env(CORNERS) {
+  foreach corner [concat $::env(CORNERS) $::wide_corners] {
     puts [format "  %-8s %10.1f %10.1f %10.1f %10.1f" $corner \
       [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
       [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
