@@ -128,5 +128,30 @@ extraction those paths have about 50 ps more, so the repair left their
 logic as it was. Moving the balance alone therefore trades one set of
 misses for another. The repair has to see the trunk by both extractions,
 for example by timing each corner once with sign-off's parasitics and
-once with the router's, before the balance can hold by both. That trial
-was not committed.
+once with the router's, before the balance can hold by both.
+
+5 Repair on both extractions
+----------------------------
+
+The repair stage of the top now times each corner twice, on sign-off's
+extraction and on the router's, and the register tree is left unpadded as
+in the trial. Before the repair the router's extraction read -42.0 ps of
+setup at the slow corner where sign-off's read -4.7 ps. The layout of
+commit b9ffc4a came out as follows:
+
+==================================  ==============  ==============
+Figure                              Commit 28e95d4  Commit b9ffc4a
+==================================  ==============  ==============
+Setup, slow, repair stage's check   +0.1 ps         +4.3 ps
+Hold, fast, repair stage's check    +6.0 ps         +10.2 ps
+Flat spread clk, slow               83.1 ps         45.6 ps
+Flat setup, slow                    -36.1 ps (254)  -2.9 ps (31)
+Flat hold, slow                     -3.2 ps (3)     +31.5 ps
+Flat hold, fast                     -12.5 ps (230)  +10.7 ps
+==================================  ==============  ==============
+
+The 31 setup misses left in flat timing all start at the map read port
+(30 at m_map_rdata and one at m_map_rid) and end at u_fetch's input
+registers. Their budget counts from the mean clock arrival, which flat
+timing takes over the partitions' registers too. They stand in
+``scripts/flat_timing.open``.

@@ -110,6 +110,13 @@ modes  = ["func"]
 reason = "both reset pins enter two-flop reset synchronizers, and each half of the head's ring node takes the other domain's reset through one more (Leyburn-GCV specification, section 3.3)"
 
 [[crossing]]
+scheme = "other"
+from   = ["scan_in", "ring_scan_in"]
+to     = ["u_bank*.scan_in", "u_bank0.ring_scan_in"]
+modes  = ["func"]
+reason = "scan data into each partition's first scan flop, which takes it only while scan_en is 1; scan_en is 0 in functional mode, and the partition's own run checks its inside (Leyburn-GCV specification, section 11)"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_top_regs.u_ring_node.read_data", "u_top_regs.u_ring_node.request_write",
           "u_top_regs.u_ring_node.request_data", "u_top_regs.u_ring_node.request_register"]
