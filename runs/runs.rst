@@ -36,4 +36,7 @@ is one, gives its cause and fix.
 15  gcv_top   cc474bd, H-tree                 repaired    +0.6       0          +4.0       2         0      10,242      2026-12-25-top-htree
 16  gcv_top   restitched, no skew limit       repaired    -4.5       -0.022     +5.2       n/a       0      n/a         2026-12-25-top-restitch
 17  gcv_top   28e95d4                         repaired    +0.1       0          +6.0       1         0      10,264      2026-12-25-top-restitch
+18  gcv_bank  28e95d4, make signoff           routed      +18.0      0          +10.4      n/a       0      6,020       2026-12-26-signoff-whole-third
+19  gcv_top   28e95d4, make signoff           routed      +0.1       0          +6.0       1         0      10,264      2026-12-26-signoff-whole-third
+20  gcv_top   b9ffc4a, both extractions       repaired    +4.3       0          +10.2      1         0      10,664      2026-12-25-top-restitch
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================

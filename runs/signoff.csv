@@ -102,16 +102,16 @@ gcv_top,bench_sweep_first_dropped,7
 gcv_top,bench_sweep_first_served,0
 gcv_top,bench_sweep_node_time_ps,22514
 gcv_top,bench_sweep_points,51
-gcv_top,cell_area_um2,10241.7
+gcv_top,cell_area_um2,10264
 gcv_top,core_area_um2,208166
 gcv_top,die_area_um2,210576
 gcv_top,excepted_endpoints,370
 gcv_top,exceptions,24
-gcv_top,hold_slack_ns,0.003975
+gcv_top,hold_slack_ns,0.006009
 gcv_top,max_delays_ns,10.7407
 gcv_top,period_ns,0.7407
-gcv_top,power_mw,687.096
-gcv_top,setup_slack_ns,0.000571
+gcv_top,power_mw,686.828
+gcv_top,setup_slack_ns,8.5e-05
 gcv_top,synth_cells,52374
 gcv_top,timed_endpoints,62320
-gcv_top,wire_length_um,1.19421e+06
+gcv_top,wire_length_um,1.19701e+06
