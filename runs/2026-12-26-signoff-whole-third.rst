@@ -76,11 +76,27 @@ still held the rows of the layouts of commit cc474bd: the layout's misses
 restitched top. The layout figures, the scan shift run through all 17
 chains, the four-state reset run and the floorplan check passed.
 
-4 Not covered
--------------
+4 Current top layout
+--------------------
 
 The top's layout has changed since (commit b9ffc4a, the repair on both
-extractions). Its whole run is still to be made. On that layout the
-sign-off command's placement, grid, macros, equivalence, RTL, routing,
-slack, clocks, electrical and crossings checks were run alone, as given in
-the README.
+extractions). On that layout, with the sources of commit 4d2340e, the
+sign-off command ran every check but DRC, levels and record, in 65
+minutes::
+
+   PASS  crossings    7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  slack        42 of 42 items passed   (setup +4.3 ps, hold +10.2 ps)
+   PASS  ir           2 of 2 items passed     (1.27% on VDD, 1.36% on VSS)
+   PASS  mutants      2 of 2 items passed     (28 of 30, 20 of 20 control)
+   SIGNOFF PARTIAL gcv_top (not signed off): 27 passed; not applicable:
+                   frozen, antenna, rebuilt, faults; not run: drc, levels,
+                   record
+
+Levels was left out because the partition's last whole run was made on
+the GDS of another build of the same layout, and DRC because it alone
+takes two hours. The worst setup path now runs from m_map_rdata[141] into
+u_fetch. The power check gave 160 mW, against 686.8 mW in the whole run
+above, about the partitions' eight times 65.9 mW less; the cause was not
+looked into. The cell area was 10,664 um2.
