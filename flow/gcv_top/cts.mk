@@ -48,7 +48,7 @@ export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 # with the partitions' registers. The partition's registers lie 186 to 215 ps
 # behind its clock pin in flat timing at the slow corner. The tree stage's
 # estimate prices the 0.16 um trunk and H-tree wires at the default width's
-# resistance, and so puts the partition pins about 50 ps later than the
+# resistance, and so puts the partition pins about 70 ps later than the
 # router's extraction of the routed trunk does. The partition's insertion is
 # therefore entered as 155 ps, which leaves the register tree unpadded and
 # its routed registers about 15 ps ahead of the partitions' in flat timing.
