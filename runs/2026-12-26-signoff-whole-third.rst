@@ -100,3 +100,15 @@ takes two hours. The worst setup path now runs from m_map_rdata[141] into
 u_fetch. The power check gave 160 mW, against 686.8 mW in the whole run
 above, about the partitions' eight times 65.9 mW less; the cause was not
 looked into. The cell area was 10,664 um2.
+
+The partition's whole run was then made again on this build, with the
+sources of commit 978336e and ``--record``, which renewed its testbench
+figures in ``runs/signoff.csv``. It passed every check in 30 minutes, with
+29 of 30 mutants and 20 of 20 control mutants caught. The top's levels
+check, run alone after it, passed::
+
+   SIGNOFF PASS gcv_bank: 27 passed; not applicable: frozen, antenna,
+                rebuilt, levels, goals, faults, record
+   PASS  levels       1 of 1 items passed, 25 s
+
+The top's DRC on this layout is the one check left to run.

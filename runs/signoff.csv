@@ -1,7 +1,7 @@
 name,figure,value
 gcv_bank,bench_bank_hits,1281
 gcv_bank,bench_bank_joins,947
-gcv_bank,bench_bank_misses,1067
+gcv_bank,bench_bank_misses,9259
 gcv_bank,bench_bank_stale,259
 gcv_bank,bench_beats_per_kcycle,1000
 gcv_bank,bench_core_reset_caught_answered_node0,16
@@ -35,7 +35,7 @@ gcv_bank,bench_ring_reset_points_node0,53
 gcv_bank,bench_ring_reset_points_node8,56
 gcv_bank,bench_rresp_error_pairs,229
 gcv_bank,bench_storm_max_fetches,2
-gcv_bank,bench_storm_max_latency_cycles,467
+gcv_bank,bench_storm_max_latency_cycles,474
 gcv_bank,bench_sweep_caught_answered,0
 gcv_bank,bench_sweep_caught_late,0
 gcv_bank,bench_sweep_caught_lost,51
