@@ -49,11 +49,15 @@ export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 # behind its clock pin in flat timing at the slow corner. The tree stage's
 # estimate prices the 0.16 um trunk and H-tree wires at the default width's
 # resistance, and so puts the partition pins about 70 ps later than the
-# router's extraction of the routed trunk does. The partition's insertion is
-# therefore entered as 155 ps, which leaves the register tree unpadded and
-# its routed registers about 15 ps ahead of the partitions' in flat timing.
-export PARTITION_CLOCK_INSERTION = 155
-export PAD_BUFFER             = BUFx4_ASAP7_75t_L
+# router's extraction of the routed trunk does. Entered as 155 ps, the
+# partition's insertion left the register tree unpadded and its routed
+# registers about 15 ps ahead of the partitions' in flat timing, where the
+# map read port's paths then missed setup by 2.9 ps. Entered as 170 ps, it
+# takes one pad. The pad is a strong buffer, so that the one step stays
+# near the 15 ps wanted: a BUFx16f added 20.5 ps by the estimate, where a
+# BUFx4 added 37.
+export PARTITION_CLOCK_INSERTION = 170
+export PAD_BUFFER             = BUFx16f_ASAP7_75t_L
 export PAD_LIMIT              = 16
 
 # Setup is repaired to 20 ps at the tree. With the trunk built by the script
