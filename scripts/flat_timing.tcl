@@ -183,10 +183,17 @@ foreach group $groups {
 }
 set endpoint_count 0
 array set violators {setup {} hold {}}
+set unit_worst {}
 foreach pin [sta::endpoints] {
   incr endpoint_count
   set name [get_full_name $pin]
   set group [instance_group $name]
+  # The top's endpoints are also sorted by the RTL unit that holds them,
+  # whose instance name leads the flat cell name (u_merge.entry...)
+  set unit ""
+  if {$group eq "top" && [regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit_name]} {
+    set unit $unit_name
+  }
   foreach check {setup hold} property {slack_max slack_min} {
     set slack [get_property $pin $property]
     if {$slack eq "" || $slack > 1e20} {
@@ -194,6 +201,10 @@ foreach pin [sta::endpoints] {
     }
     if {$slack < [dict get $worst $group $check]} {
       dict set worst $group $check $slack
+    }
+    if {$unit ne "" && (![dict exists $unit_worst $unit $check]
+                        || $slack < [dict get $unit_worst $unit $check])} {
+      dict set unit_worst $unit $check $slack
     }
     if {$slack < 0} {
       dict set violations $group $check [expr {[dict get $violations $group $check] + 1}]
@@ -244,6 +255,18 @@ foreach bank $banks {
       "inside [ps $inside] ps ($inside_count violating), leaving [ps $out] ps ($out_count violating)"
   }
 }
+# Worst slack into each of the top's RTL units, for information: the
+# partition checks above and the whole-design checks judge them
+foreach unit [lsort [dict keys $unit_worst]] {
+  set text {}
+  foreach check {setup hold} {
+    if {[dict exists $unit_worst $unit $check]} {
+      lappend text "$check [ps [dict get $unit_worst $unit $check]] ps"
+    }
+  }
+  result INFO "unit $unit" [join $text ", "]
+}
+
 # Top level and worst endpoints
 foreach check {setup hold} {
   detail [format "%-8s top worst %s ps, %d violating endpoints" $check \
