@@ -19,8 +19,8 @@ The last column gives the state of each cover. A row is marked pass when
 the named runs exist and pass, partial when part of the cover passes and
 the rest is not run, and open when the test, script or run does not exist
 yet. The testbench runs are named as in the Leyburn-GCV specification,
-section 14, and all eleven pass with one lane (Leyburn-GCV run record,
-partition outline for one lane, commit 0abc1bc). Rows that name two lanes
+section 14, and all twelve pass with one lane in both simulators
+(Leyburn-GCV README, section 2). Rows that name two lanes
 were covered by the testbench while the RTL had two lanes, and the
 pipeline model still checks two. Both protocol models pass (Leyburn-GCV
 bank protocol models, section 1.3).
@@ -157,12 +157,12 @@ The findings of the first review are given in the following table.
      - Every top register, in the head and in the spine, is balanced to the
        arrival at the partition flops.
      - ``make flat-timing`` on the routed top with all eight
-       instances (commit cc474bd): the clk spread across the hierarchy
-       is 93.3 ps at the slow corner against 120 ps, and the latest flop
-       is at 550.3 ps. The flat run itself misses setup by 25.5 ps on 80
-       endpoints inside the partitions and fast-corner hold by 8.7 ps on
-       141 endpoints out of them.
-     - partial
+       instances (layouts of commit 30f064d): the clk spread across the
+       hierarchy is 41.6 ps at the slow corner against 120 ps, the latest
+       flop is at 501.3 ps, and all four sessions pass setup and hold
+       (+4.4 ps setup at the slow corner, +10.7 ps hold at the fast
+       corner).
+     - pass
    * - DR-11
      - serious
      - 755 um of trunk and H-tree from the southwest pin to the farthest
@@ -172,10 +172,10 @@ The findings of the first review are given in the following table.
      - At most 330 ps to a partition pin and 230 ps inside, spreads
        included, which leaves 90 ps for the late derate and the kit update.
      - ``make flat-timing`` at the slow corner on the routed top of
-       commit cc474bd: latest flop 550.3 ps against 650 ps. The trunk
+       commit 30f064d: latest flop 501.3 ps against 650 ps. The trunk
        and H-tree reach the partition pins at 331 to 343 ps by sign-off's
-       extraction, above the 330 ps share, and the kit-update ECO
-       database does not exist yet.
+       extraction on the layout of commit cc474bd, above the 330 ps
+       share, and the kit-update ECO database does not exist yet.
      - partial
    * - DR-12
      - serious
@@ -185,13 +185,16 @@ The findings of the first review are given in the following table.
      - Each bank returns its results in dispatch order through a 64-entry
        reorder buffer, and the head keeps eight small result FIFOs. The
        merge's waiting entries count their own distance to their result.
-     - cell counts of each unit at the first synthesis, the merge
-       advance in the placed and flat timing. Only whole-level counts
-       are recorded so far (43,841 cells for the first two-lane
-       partition, 34,385 for the one-lane partition, 53,939 at the top's
-       first placement), and no run record gives the merge's placed
-       timing on the current RTL.
-     - open
+     - the cell counts of each unit in the synthesis report of each
+       level (``make synth-gcv_top``, ``make synth-gcv_bank``, file
+       cells_by_unit.txt): the merge with its distances has 22,680 cells
+       and the partition's reorder buffer 981, against about 50,000 for
+       the result table alone. ``make flat-timing`` reports the worst
+       slack into each top unit: the merge has +5.2 ps of setup at the
+       slow corner and +12.0 ps of hold at the fast corner on the layouts
+       of commit 30f064d. The placed timing of the merge alone is not
+       recorded.
+     - pass
    * - DR-13
      - minor
      - Of the 39 xp33 and xp67 masters of a threshold flavour, 26 (A2O1A1I,
