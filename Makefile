@@ -186,21 +186,21 @@ BANK_VIEW     = VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_
 $(BANK_VIEW_SDC): constraints/gcv_bank_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(BANK_RESULTS)/gcv_bank_slow.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/gcv_bank/abstract.tcl
+$(BANK_RESULTS)/gcv_bank_slow.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
 	$(BANK_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
-	  VIEW_LEF=$(BANK_RESULTS)/gcv_bank.lef $(LAYOUT_SCRIPT) flow/gcv_bank/abstract.tcl
+	  VIEW_LEF=$(BANK_RESULTS)/gcv_bank.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/gcv_bank/abstract.tcl
+$(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
 	$(BANK_VIEW) VIEW_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
-	  $(LAYOUT_SCRIPT) flow/gcv_bank/abstract.tcl
+	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
 # The LEF is written in the slow view's session
 $(BANK_RESULTS)/gcv_bank.lef: $(BANK_RESULTS)/gcv_bank_slow.lib
 	test -s $@
 
-$(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/gcv_bank/abstract.tcl
+$(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
 	$(BANK_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
-	  $(LAYOUT_SCRIPT) flow/gcv_bank/abstract.tcl
+	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
 .PHONY: abstract-gcv_bank
 abstract-gcv_bank: $(BANK_RESULTS)/gcv_bank_slow.lib $(BANK_RESULTS)/gcv_bank_fast.lib \
@@ -224,6 +224,67 @@ timing-gcv_bank:
 	$(BANK_REPORT) REPORT_CORNER=fast REPORT_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" \
 	  $(LAYOUT_SCRIPT) flow/common/report_timing.tcl > $(BANK_WORK)/timing_$(STAGE)_fast.txt 2>&1
 	grep -h -A4 '^corner' $(BANK_WORK)/timing_$(STAGE)_slow.txt $(BANK_WORK)/timing_$(STAGE)_fast.txt
+
+# -----------------------------------------------------------------------------
+# Top views and hand-off
+# -----------------------------------------------------------------------------
+
+# The top's timing views, one corner a session as the partition's, each
+# with the partition's view of the same corner
+TOP_VIEW_SDC  = $(TOP_WORK)/abstract.sdc
+TOP_VIEW      = VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+                VIEW_SDC=$(TOP_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+TOP_VIEW_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_VIEWS)/gcv_bank_$(1).lib
+
+$(TOP_VIEW_SDC): constraints/gcv_top_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_RESULTS)/gcv_top_slow.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+	$(TOP_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(call TOP_VIEW_LIBS,slow)" VIEW_LIB=$@ \
+	  VIEW_LEF=$(TOP_RESULTS)/gcv_top.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
+
+$(TOP_RESULTS)/gcv_top_fast.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+	$(TOP_VIEW) VIEW_LIBS="$(FAST_CELLS) $(call TOP_VIEW_LIBS,fast)" VIEW_LIB=$@ \
+	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
+
+$(TOP_RESULTS)/gcv_top_typical.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+	$(TOP_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(call TOP_VIEW_LIBS,typical)" VIEW_LIB=$@ \
+	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
+
+$(TOP_RESULTS)/gcv_top.lef: $(TOP_RESULTS)/gcv_top_slow.lib
+	test -s $@
+
+.PHONY: abstract-gcv_top
+abstract-gcv_top: $(TOP_RESULTS)/gcv_top_slow.lib $(TOP_RESULTS)/gcv_top_fast.lib \
+                  $(TOP_RESULTS)/gcv_top_typical.lib
+
+# Each level's routed database, GDS, DEF, netlist, SPEF, LEF, Liberty at
+# three corners, pin order, and its constraints of both modes as read on
+# the routed layout at the slow corner, under build/handoff/LEVEL
+HANDOFF       = build/handoff
+HANDOFF_LIBS_gcv_bank = $(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib
+HANDOFF_LIBS_gcv_top  = $(SLOW_CELLS) $(call TOP_VIEW_LIBS,slow)
+
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef; do \
+	  cp $(2)/$$file $(HANDOFF)/$(1)/$(1).$${file#6_final.} || exit 1; \
+	done
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	DB=$(2)/6_final.odb OUT=$(HANDOFF)/$(1)/$(1)_pins.csv $(LAYOUT_SCRIPT) flow/common/pin_order.tcl
+	for mode in func shift; do \
+	  env -u SCAN_FREE VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_LIBS="$(HANDOFF_LIBS_$(1))" VIEW_SDC=constraints/$(1)_$$mode.sdc \
+	    VIEW_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc $(LAYOUT_SCRIPT) flow/common/write_sdc.tcl || exit 1; \
+	done
+	cd $(HANDOFF)/$(1) && sha256sum $(1)* > manifest.sha256
+endef
+
+.PHONY: handoff
+handoff: final-gcv_bank abstract-gcv_bank final-gcv_top abstract-gcv_top
+	$(call handoff_level,gcv_bank,$(BANK_RESULTS))
+	$(call handoff_level,gcv_top,$(TOP_RESULTS))
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration

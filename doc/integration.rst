@@ -138,24 +138,41 @@ M8 and M9 bump sites over the block without adding to that budget.
 8  Hand-off views
 =================
 
-The block is handed over as GDS, LEF, Liberty, netlist, SPEF and SDC views
-of both levels, from the signed-off database and again from the database
-after the kit-update ECO, with the pin order of each level. The make
-targets that collect these views do not exist yet. The views that the
-Makefile builds today are given in the following table.
+``make handoff`` rebuilds both levels where their sources changed and
+collects the views of each level under ``build/handoff/<level>``. The
+files of a level are given in the following table.
 
-==========================  ========  ==================================================
-Command                     Level     Views
-==========================  ========  ==================================================
-``make final-gcv_bank``     gcv_bank  GDS of the routed partition
-``make abstract-gcv_bank``  gcv_bank  LEF, and Liberty at the slow, fast and typical
-                                      corners
-==========================  ========  ==================================================
+=========================  ==================================================
+File                       Contents
+=========================  ==================================================
+<level>.odb                routed database after fill
+<level>.gds                layout, the partition's merged into the top's
+<level>.def                routed DEF
+<level>.v                  routed netlist
+<level>.spef               parasitics of the routed layout
+<level>.lef                abstract
+<level>_slow.lib           timing model at the slow corner
+<level>_typical.lib        timing model at the typical corner
+<level>_fast.lib           timing model at the fast corner
+<level>_func.sdc           functional constraints as read on the layout
+<level>_shift.sdc          scan shift constraints as read on the layout
+<level>_pins.csv           signal pins by edge, in order along the edge
+manifest.sha256            checksums of the files above
+=========================  ==================================================
 
-The top level has been taken through clock tree synthesis and global
-routing, and its GDS target (final-gcv_top), which merges the partition's
-layout, needs a routed top. Neither level is signed off, and no ECO
-database exists yet. The repository holds none of these files.
+Each timing model is written in a session of its own, from the functional
+constraints without their driving cells, and the top's model reads the
+partition's model of the same corner. The constraints are the committed
+ones, read once on the routed layout at the slow corner and written back
+with the port delays' reference pins named. Each pin row gives the edge,
+the position along it (west to east on the north and south edges, south to
+north on the west and east edges), the layer and the pin's centre in um.
+The supplies are left out of that list, since they are straps over the
+whole level.
+
+The views come from the current routed databases. The design is signed
+off only as the README states, and the database after the kit-update ECO
+does not exist yet. The repository holds none of these files.
 
 9  Estimates
 ============

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# abstract.tcl  Timing view of the partition at one corner
+# abstract.tcl  Timing view and abstract of a level at one corner
 # -----------------------------------------------------------------------------
 
 # One corner a session: with several loaded, every view takes the slow
