@@ -172,10 +172,13 @@ The findings of the first review are given in the following table.
      - At most 330 ps to a partition pin and 230 ps inside, spreads
        included, which leaves 90 ps for the late derate and the kit update.
      - ``make flat-timing`` at the slow corner on the routed top of
-       commit 30f064d: latest flop 501.3 ps against 650 ps. The trunk
-       and H-tree reach the partition pins at 331 to 343 ps by sign-off's
-       extraction on the layout of commit cc474bd, above the 330 ps
-       share, and the kit-update ECO database does not exist yet.
+       commit 30f064d: latest flop 501.3 ps against 650 ps, partition
+       pins at 273.7 to 281.7 ps against 330 ps, and at most 215.8 ps
+       from a partition pin to its latest flop against 230 ps, by the
+       router's extraction. Sign-off's extraction, which prices the
+       trunk's wide wires at the default width, put the partition pins
+       at 331 to 343 ps on the layout of commit cc474bd. The kit-update
+       ECO database does not exist yet.
      - partial
    * - DR-12
      - serious

@@ -22,6 +22,12 @@ FLAT_LIB_DIR        = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_INSERTION_MAX ?= 650
 FLAT_SPREAD_MAX    ?= 120
 
+# Shares of clk's insertion: the top's tree to each partition pin, and the
+# partition's own tree, spreads included (DR-11)
+FLAT_BUDGET_CLOCK  ?= clk
+FLAT_PIN_MAX       ?= 330
+FLAT_INSIDE_MAX    ?= 230
+
 FLAT_LEFS           = $(FLAT_LEF_DIR)/asap7_tech_1x_201209.lef \
                       $(FLAT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
                       $(FLAT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -53,7 +59,8 @@ env -u SCAN_FREE FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(4) FLAT_SDC=$(3) \
   FLAT_LEFS="$(FLAT_LEFS)" FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_THREADS=$(FLAT_THREADS) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/6_final.spef \
   FLAT_BANK_NETLIST=$(FLAT_BANK_DIR)/6_final.v FLAT_BANK_SPEF=$(FLAT_BANK_DIR)/6_final.spef \
-  FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SPREAD_MAX=$(FLAT_SPREAD_MAX) $(5) \
+  FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SPREAD_MAX=$(FLAT_SPREAD_MAX) \
+  FLAT_BUDGET_CLOCK=$(FLAT_BUDGET_CLOCK) FLAT_PIN_MAX=$(FLAT_PIN_MAX) FLAT_INSIDE_MAX=$(FLAT_INSIDE_MAX) $(5) \
   $(LAYOUT_SCRIPT) scripts/flat_timing.tcl > $(4).log 2>&1; \
 if test -f $(4)/summary.txt; then cat $(4)/summary.txt; \
   else echo "FAIL   $(1) $(2): no summary, last lines of $(4).log:"; tail -n 5 $(4).log; status=1; fi; \
@@ -84,16 +91,17 @@ flat-timing:
 # One slow functional session in which every check must fail. The case's
 # constraints raise the clock uncertainty, set a clock slew limit that no
 # tree meets and stop the ring clock at its port. The partition's
-# parasitics are left empty, and the insertion and spread limits are
-# tightened.
+# parasitics are left empty, and the insertion, spread and partition
+# budget limits are tightened.
 FLAT_CASE_OUT    = $(FLAT_OUT)/case
 FLAT_CASE_CHECKS = parasitics setup hold "setup u_bank0" "hold u_bank7" "insertion clk" \
-                   "spread clk" "clocked flops" "clock slew clk"
+                   "spread clk" "partition pin clk" "partition tree clk" "clocked flops" "clock slew clk"
 
 flat-timing-case:
 	@status=0; \
 	$(call flat_session,slow,func,tests/cases/flat_tight.sdc,$(FLAT_CASE_OUT), \
-	  FLAT_BANK_SPEF=tests/cases/flat_empty.spef FLAT_INSERTION_MAX=300 FLAT_SPREAD_MAX=20) \
+	  FLAT_BANK_SPEF=tests/cases/flat_empty.spef FLAT_INSERTION_MAX=300 FLAT_SPREAD_MAX=20 \
+	  FLAT_PIN_MAX=200 FLAT_INSIDE_MAX=100) \
 	test $$status -eq 1 || { echo "FAIL   the case passed"; exit 1; }; \
 	for check in $(FLAT_CASE_CHECKS); do \
 	  grep -q "^FAIL   $$check " $(FLAT_CASE_OUT)/summary.txt \

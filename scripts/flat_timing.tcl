@@ -10,6 +10,9 @@ set mode          $::env(FLAT_MODE)
 set out_dir       $::env(FLAT_OUT)
 set insertion_max $::env(FLAT_INSERTION_MAX)
 set spread_max    $::env(FLAT_SPREAD_MAX)
+set budget_clock  $::env(FLAT_BUDGET_CLOCK)
+set pin_max       $::env(FLAT_PIN_MAX)
+set inside_max    $::env(FLAT_INSIDE_MAX)
 file mkdir $out_dir
 
 set_thread_count $::env(FLAT_THREADS)
@@ -386,6 +389,36 @@ foreach clock [lmap object [all_clocks] { get_full_name $object }] {
   foreach group [lsort -dictionary [dict keys $by_group]] {
     lassign [dict get $by_group $group] low high
     detail [format "latency  %-9s %-9s late %7s to %7s ps" $clock $group [ps $low] [ps $high]]
+  }
+
+  # The insertion is shared out between the top's tree to each partition
+  # pin and the tree inside the partition, spreads included
+  if {$clock eq $budget_clock} {
+    set pin_worst {-1e30 ""}
+    set inside_worst {-1e30 ""}
+    foreach bank $banks {
+      set pin_latency [flop_latency [get_pins $bank/$clock] $clock ^ [lindex [dict get $source "$clock ^"] 1]]
+      if {$pin_latency eq "" || ![dict exists $by_group $bank]} {
+        result FAIL "partition pin $clock" "no arrival at $bank/$clock or at its flops"
+        set pin_worst {1e30 ""}
+        break
+      }
+      set pin_late [lindex $pin_latency 1]
+      set inside [expr {[lindex [dict get $by_group $bank] 1] - $pin_late}]
+      detail [format "partition %-9s %-9s pin %7s ps, inside %7s ps" $clock $bank [ps $pin_late] [ps $inside]]
+      if {$pin_late > [lindex $pin_worst 0]} {
+        set pin_worst [list $pin_late $bank]
+      }
+      if {$inside > [lindex $inside_worst 0]} {
+        set inside_worst [list $inside $bank]
+      }
+    }
+    if {[lindex $pin_worst 0] < 1e30} {
+      result [verdict [expr {[lindex $pin_worst 0] <= $pin_max}]] "partition pin $clock" \
+        "latest [ps [lindex $pin_worst 0]] ps (late, derated) at [lindex $pin_worst 1]/$clock, limit [ps $pin_max] ps"
+      result [verdict [expr {[lindex $inside_worst 0] <= $inside_max}]] "partition tree $clock" \
+        "[ps [lindex $inside_worst 0]] ps from the pin to the latest flop of [lindex $inside_worst 1], limit [ps $inside_max] ps"
+    }
   }
 
   # Launch and capture pairs, crosstalk-free and with reconvergence credit
