@@ -146,7 +146,7 @@ The findings of the first review are given in the following table.
      - ``make scan-shift``, which shifts 256 bits through every chain of
        both routed netlists, the ring chain through all nine nodes
        included (1,197 flops at the top), and passes on the layouts of
-       commit cc474bd
+       commit 30f064d in make signoff
      - pass
    * - DR-10
      - serious

@@ -40,4 +40,7 @@ is one, gives its cause and fix.
 19  gcv_top   28e95d4, make signoff           routed      +0.1       0          +6.0       1         0      10,264      2026-12-26-signoff-whole-third
 20  gcv_top   b9ffc4a, both extractions       repaired    +4.3       0          +10.2      1         0      10,664      2026-12-25-top-restitch
 21  gcv_top   4d2340e, sign-off without DRC   routed      +4.3       0          +10.2      1         0      10,664      2026-12-26-signoff-whole-third
+22  gcv_top   30f064d, one pad                repaired    +5.4       0          +10.0      1         0      10,511      2026-12-26-top-pad-whole-fourth
+23  gcv_bank  30f064d, make signoff           routed      +18.0      0          +10.4      n/a       0      6,020       2026-12-26-top-pad-whole-fourth
+24  gcv_top   30f064d, make signoff           routed      +5.4       0          +10.0      1         0      10,511      2026-12-26-top-pad-whole-fourth
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================

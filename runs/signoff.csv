@@ -59,7 +59,7 @@ gcv_bank,timed_endpoints,33208
 gcv_bank,wire_length_um,327851
 gcv_top,bench_bank_hits,1281
 gcv_top,bench_bank_joins,947
-gcv_top,bench_bank_misses,1067
+gcv_top,bench_bank_misses,9259
 gcv_top,bench_bank_stale,259
 gcv_top,bench_beats_per_kcycle,1000
 gcv_top,bench_core_reset_caught_answered_node0,16
@@ -93,7 +93,7 @@ gcv_top,bench_ring_reset_points_node0,53
 gcv_top,bench_ring_reset_points_node8,56
 gcv_top,bench_rresp_error_pairs,229
 gcv_top,bench_storm_max_fetches,2
-gcv_top,bench_storm_max_latency_cycles,467
+gcv_top,bench_storm_max_latency_cycles,474
 gcv_top,bench_sweep_caught_answered,0
 gcv_top,bench_sweep_caught_late,0
 gcv_top,bench_sweep_caught_lost,51
@@ -102,16 +102,16 @@ gcv_top,bench_sweep_first_dropped,7
 gcv_top,bench_sweep_first_served,0
 gcv_top,bench_sweep_node_time_ps,22514
 gcv_top,bench_sweep_points,51
-gcv_top,cell_area_um2,10264
+gcv_top,cell_area_um2,10511.3
 gcv_top,core_area_um2,208166
 gcv_top,die_area_um2,210576
 gcv_top,excepted_endpoints,370
 gcv_top,exceptions,24
-gcv_top,hold_slack_ns,0.006009
+gcv_top,hold_slack_ns,0.009997
 gcv_top,max_delays_ns,10.7407
 gcv_top,period_ns,0.7407
-gcv_top,power_mw,686.828
-gcv_top,setup_slack_ns,8.5e-05
+gcv_top,power_mw,686.862
+gcv_top,setup_slack_ns,0.00541
 gcv_top,synth_cells,52374
 gcv_top,timed_endpoints,62320
-gcv_top,wire_length_um,1.19701e+06
+gcv_top,wire_length_um,1.19817e+06
