@@ -202,6 +202,19 @@ $(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) f
 	$(BANK_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
+# The routed partition as signed off, committed under runs/
+BANK_IMAGE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+runs/gcv_bank_routed.png: $(BANK_WORK)/final.done flow/common/save_image.tcl
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(BANK_IMAGE_LEFS)" \
+	  ADDITIONAL_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef QT_QPA_PLATFORM=offscreen \
+	  IMAGE_DEF=$(BANK_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=560 IMAGE_WIRES=1 \
+	  openroad -exit -no_splash -gui flow/common/save_image.tcl > $(BANK_WORK)/image_final.log 2>&1
+	test -s $@
+
+.PHONY: picture-final-gcv_bank
+picture-final-gcv_bank: runs/gcv_bank_routed.png
+
 .PHONY: abstract-gcv_bank
 abstract-gcv_bank: $(BANK_RESULTS)/gcv_bank_slow.lib $(BANK_RESULTS)/gcv_bank_fast.lib \
                    $(BANK_RESULTS)/gcv_bank_typical.lib

@@ -126,3 +126,8 @@ run on the same layouts in the working tree (commit 306cab9) and passed.
 
 The setup slack stays below the 30 ps that the specification keeps for
 the kit-update ECO, at both levels (+18.0 and +5.4 ps).
+
+The routed layouts are drawn in ``runs/gcv_bank_routed.png`` and
+``runs/gcv_top_routed.png`` (``make picture-final-gcv_bank`` and
+``make picture-final-gcv_top``, commit of this record), from the final
+DEFs of the working tree's build of the same layouts.

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# save_image.tcl  Picture of a top level DEF
+# save_image.tcl  Picture of a level's DEF
 # -----------------------------------------------------------------------------
 
 read_lef $::env(TECH_LEF)
