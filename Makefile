@@ -273,31 +273,41 @@ abstract-gcv_top: $(TOP_RESULTS)/gcv_top_slow.lib $(TOP_RESULTS)/gcv_top_fast.li
 
 # Each level's routed database, GDS, DEF, netlist, SPEF, LEF, Liberty at
 # three corners, pin order, and its constraints of both modes as read on
-# the routed layout at the slow corner, under build/handoff/LEVEL
+# the routed layout at the slow corner: the signed-off layouts under
+# build/handoff/base/LEVEL, and those after the kit update under
+# build/handoff/kit/LEVEL
 HANDOFF       = build/handoff
-HANDOFF_LIBS_gcv_bank = $(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib
-HANDOFF_LIBS_gcv_top  = $(SLOW_CELLS) $(call TOP_VIEW_LIBS,slow)
 
+# $(call handoff_level,LEVEL,RESULTS,DESTINATION,SLOW_LIBS)
 define handoff_level
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
+	rm -rf $(3)
+	mkdir -p $(3)
 	for file in 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef; do \
-	  cp $(2)/$$file $(HANDOFF)/$(1)/$(1).$${file#6_final.} || exit 1; \
+	  cp $(2)/$$file $(3)/$(1).$${file#6_final.} || exit 1; \
 	done
-	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(HANDOFF)/$(1)/
-	DB=$(2)/6_final.odb OUT=$(HANDOFF)/$(1)/$(1)_pins.csv $(LAYOUT_SCRIPT) flow/common/pin_order.tcl
+	cp $(2)/$(1).lef $(2)/$(1)_slow.lib $(2)/$(1)_typical.lib $(2)/$(1)_fast.lib $(3)/
+	DB=$(2)/6_final.odb OUT=$(3)/$(1)_pins.csv $(LAYOUT_SCRIPT) flow/common/pin_order.tcl
 	for mode in func shift; do \
 	  env -u SCAN_FREE VIEW_DB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
-	    VIEW_LIBS="$(HANDOFF_LIBS_$(1))" VIEW_SDC=constraints/$(1)_$$mode.sdc \
-	    VIEW_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc $(LAYOUT_SCRIPT) flow/common/write_sdc.tcl || exit 1; \
+	    VIEW_LIBS="$(4)" VIEW_SDC=constraints/$(1)_$$mode.sdc \
+	    VIEW_SDC_OUT=$(3)/$(1)_$$mode.sdc $(LAYOUT_SCRIPT) flow/common/write_sdc.tcl || exit 1; \
 	done
-	cd $(HANDOFF)/$(1) && sha256sum $(1)* > manifest.sha256
+	cd $(3) && sha256sum $(1)* > manifest.sha256
 endef
 
-.PHONY: handoff
-handoff: final-gcv_bank abstract-gcv_bank final-gcv_top abstract-gcv_top
-	$(call handoff_level,gcv_bank,$(BANK_RESULTS))
-	$(call handoff_level,gcv_top,$(TOP_RESULTS))
+.PHONY: handoff handoff-base
+handoff-base: final-gcv_bank abstract-gcv_bank final-gcv_top abstract-gcv_top
+	$(call handoff_level,gcv_bank,$(BANK_RESULTS),$(HANDOFF)/base/gcv_bank,$(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib)
+	$(call handoff_level,gcv_top,$(TOP_RESULTS),$(HANDOFF)/base/gcv_top,$(SLOW_CELLS) $(call TOP_VIEW_LIBS,slow))
+
+# The layouts before and after the kit update
+handoff: handoff-base handoff-kit
+
+# -----------------------------------------------------------------------------
+# Kit-update ECO
+# -----------------------------------------------------------------------------
+
+include eco/kit.mk
 
 # -----------------------------------------------------------------------------
 # Testbench and continuous integration

@@ -138,9 +138,11 @@ M8 and M9 bump sites over the block without adding to that budget.
 8  Hand-off views
 =================
 
-``make handoff`` rebuilds both levels where their sources changed and
-collects the views of each level under ``build/handoff/<level>``. The
-files of a level are given in the following table.
+``make handoff`` rebuilds both levels where their sources changed, takes
+both through the kit-update ECO, and collects the views of each level
+twice: as signed off under ``build/handoff/base/<level>``, and after the
+kit update under ``build/handoff/kit/<level>``. The files of a level are
+given in the following table.
 
 =========================  ==================================================
 File                       Contents
@@ -170,9 +172,12 @@ north on the west and east edges), the layer and the pin's centre in um.
 The supplies are left out of that list, since they are straps over the
 whole level.
 
-The views come from the current routed databases. The design is signed
-off only as the README states, and the database after the kit-update ECO
-does not exist yet. The repository holds none of these files.
+The views come from the current routed databases. The kit-update views
+are written with the updated extraction rules, and the updated top's
+models read the updated partition's. The outline, the macro placement and
+the pins are the same in both sets, so the pin order files are equal. The
+design is signed off only as the README states. The repository holds none
+of these files.
 
 9  Estimates
 ============

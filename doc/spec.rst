@@ -837,14 +837,48 @@ installed libraries have 39 banned names in each threshold flavour, 33
 sequential masters in the SLVT sequential library and 9 more SLVT
 flip-flops in the additional flip-flop libraries.
 
-A banned instance is resized to a legal master of the same function where
-one exists. Where none exists, as for A2O1A1I, the AOI and OAI 31 to 333
-family and the hold buffers HB1 to HB4, its cone is remapped to legal
-cells, and hold is repaired again with legal cells. To leave room for this,
-the signed-off layouts keep 30 ps of setup slack and 5% free area. The ECO
-keeps the outline, the macro placement and the partition pins, and is met
-when no level holds a banned instance and each level meets the same
-targets at the new capacitance.
+The layout flow's cell bar has kept every banned master out of synthesis
+and repair from the first synthesis on, so the signed-off layouts hold no
+banned instance. The ECO round still looks for them. A banned instance is
+swapped to the allowed master of the same function with the same pins, an
+SLVT sequential cell to its LVT twin and a fractional drive to the
+smallest whole drive of its flavour. Where no such master exists (A2O1A1I,
+the AOI and OAI 31 to 333 family, the hold buffers HB1 to HB4) the round
+stops with an error, and the cone would have to be remapped by hand.
+
+To leave room for the higher capacitance, the signed-off layouts keep
+30 ps of setup slack and 5% free area.
+
+The update is applied as follows.
+
+========================  ====================================================
+Step                      Action
+========================  ====================================================
+Kit                       ``make kit`` writes the banned list, the extraction
+                          rules with the capacitance of M1 to M7 scaled by
+                          1.10, and the layer RC settings with the same
+                          scaling, from the installed kit's files
+Start                     Each level's signed-off database is copied into the
+                          flow variant ``kit`` and extracted with the new rules
+Round                     Banned instances are swapped. Electrical limits,
+                          setup (10 ps margin) and hold (10 ps margin) are
+                          repaired with the banned cells barred. Unchanged
+                          cells are locked, new and resized cells are
+                          legalized, and their nets are routed again
+Second round              Run only where the first leaves a negative slack
+Final                     Fill, final report and GDS merge of the variant; the
+                          top merges the updated partition's GDS and is timed
+                          against its updated views
+========================  ====================================================
+
+The ECO keeps the outline, the macro placement and the partition pins. It is
+met when no level holds a banned instance and each level meets the same
+targets at the new capacitance. The ECO has its own sign-off
+configuration for each level, with the same limits, every corner extracted
+with the updated rules, and a frozen-layout table that holds the ports,
+pins, pin order, outline, logic and clock tree to the signed-off layout.
+A project check holds the banned list, the outline, the macro placement and
+the pin shapes to the signed-off layout.
 
 14  Verification
 ================

@@ -3,8 +3,9 @@
 # signoff.sh  Whole sign-off of both levels
 # -----------------------------------------------------------------------------
 # Every level is rebuilt to GDS first. The sign-off command then runs whole
-# on the partition and on the top, one after the other, followed by the
-# project's own checks. Every step runs whether or not an earlier one
+# on the partition and on the top, one after the other. The kit-update ECO
+# follows on both signed-off layouts, with its own sign-off runs, and the
+# project's own checks come last. Every step runs whether or not an earlier one
 # failed. A sign-off run exits non-zero only on a failure that
 # signoff/pending does not list.
 
@@ -58,6 +59,14 @@ step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${record[@]}
 step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${record[@]}"
 
 # -----------------------------------------------------------------------------
+# Kit-update ECO and its sign-off, partition first
+# -----------------------------------------------------------------------------
+
+step build_kit make THREADS="$threads" kit-eco-gcv_bank kit-abstract-gcv_bank kit-eco-gcv_top kit-abstract-gcv_top
+step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${record[@]}"
+step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${record[@]}"
+
+# -----------------------------------------------------------------------------
 # Project checks
 # -----------------------------------------------------------------------------
 
@@ -66,6 +75,10 @@ step layout_figures make layout-figures
 step scan_shift make scan-shift
 step reset_x make reset-x
 step floorplan make check-floorplan
+step kit_check make kit-check
+step flat_timing_kit make flat-timing-kit
+step layout_figures_kit make layout-figures-kit
+step scan_shift_kit make scan-shift-kit
 
 echo
 if [ "$failed" -gt 0 ]; then
