@@ -34,7 +34,9 @@ KIT_HOLD_MARGIN  = 10
 KIT_SETTINGS     = ECO_HOLD_MARGIN=$(KIT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(KIT_SETUP_MARGIN) \
                    ECO_DELAY_CELL=$(ECO_DELAY_CELL)
 
-KIT_SCRIPTS      = eco/kit.mk eco/kit_eco.tcl flow/common/eco_parasitics.tcl flow/common/eco_check.tcl
+# A round is run again when these scripts or the settings change. This file
+# is left out, so that a new target here does not redo a finished round.
+KIT_SCRIPTS      = eco/kit_eco.tcl flow/common/eco_parasitics.tcl flow/common/eco_check.tcl
 
 # The kit's banned cells join the frozen design's cell bar. The list is read
 # when the recipe runs, after the kit step has written it.
@@ -68,7 +70,7 @@ BANK_KIT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 BANK_KIT_INPUTS  = $(KIT_SCRIPTS) constraints/gcv_bank_func.sdc
 
 $(BANK_WORK)/kit_eco.stamp: FORCE
-	$(call content_stamp,$(BANK_KIT_INPUTS),$(DONT_USE) $(THREADS))
+	$(call content_stamp,$(BANK_KIT_INPUTS),$(DONT_USE) $(THREADS) $(KIT_SETTINGS))
 
 # The signed-off layout timed on the updated kit, then one round, and a
 # second where the first leaves a negative slack
@@ -133,12 +135,13 @@ TOP_KIT_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      DESIGN_CONFIG=$(CURDIR)/flow/gcv_top/config.mk \
                      WORK_HOME=$(CURDIR)/$(TOP_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=kit \
                      NUM_CORES=$(THREADS) $(KIT_DONT_USE) $(KIT_RC) \
-                     BANK_VIEW_DIR=$(CURDIR)/$(BANK_KIT) $(LAYOUT_FLOW_ARGS)
-TOP_KIT_INPUTS   = $(KIT_SCRIPTS) $(TOP_SDC)
+                     BANK_VIEW_DIR=$(CURDIR)/$(BANK_KIT) ECO_REPAIR_TCL=$(LAYOUT_REPAIR_TCL) \
+                     $(LAYOUT_FLOW_ARGS)
+TOP_KIT_INPUTS   = $(KIT_SCRIPTS) $(TOP_SDC) $(LAYOUT_REPAIR_TCL)
 TOP_KIT_BANK     = $(addprefix $(BANK_KIT)/,gcv_bank.lef gcv_bank_slow.lib gcv_bank_fast.lib)
 
 $(TOP_WORK)/kit_eco.stamp: FORCE
-	$(call content_stamp,$(TOP_KIT_INPUTS),$(DONT_USE) $(THREADS))
+	$(call content_stamp,$(TOP_KIT_INPUTS),$(DONT_USE) $(THREADS) $(KIT_SETTINGS))
 
 # As in the repair stage, each corner is also timed on the router's own
 # extraction, which gives the trunk and H-tree wires their width.
@@ -178,15 +181,15 @@ TOP_KIT_VIEW     = VIEW_DB=$(TOP_KIT)/6_final.odb VIEW_SPEF=$(TOP_KIT)/6_final.s
                    VIEW_SDC=$(TOP_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 TOP_KIT_LIBS     = $(LIB_DIR)/fakeregfile_128x64.lib $(BANK_KIT)/gcv_bank_$(1).lib
 
-$(TOP_KIT)/gcv_top_slow.lib: $(TOP_WORK)/kit_eco.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_KIT)/gcv_top_slow.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_slow.lib $(TOP_VIEW_SDC) flow/common/abstract.tcl
 	$(TOP_KIT_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(call TOP_KIT_LIBS,slow)" VIEW_LIB=$@ \
 	  VIEW_LEF=$(TOP_KIT)/gcv_top.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(TOP_KIT)/gcv_top_fast.lib: $(TOP_WORK)/kit_eco.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_KIT)/gcv_top_fast.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_fast.lib $(TOP_VIEW_SDC) flow/common/abstract.tcl
 	$(TOP_KIT_VIEW) VIEW_LIBS="$(FAST_CELLS) $(call TOP_KIT_LIBS,fast)" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(TOP_KIT)/gcv_top_typical.lib: $(TOP_WORK)/kit_eco.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_KIT)/gcv_top_typical.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_typical.lib $(TOP_VIEW_SDC) flow/common/abstract.tcl
 	$(TOP_KIT_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(call TOP_KIT_LIBS,typical)" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 

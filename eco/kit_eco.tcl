@@ -164,6 +164,14 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 remove_fillers
 global_route -start_incremental
 
+# The top level's round also reads the repair settings that the make
+# include of the layout program gives it, since the trunk's wide wires
+# leave the dispatch paths into the partitions 20 ps short on the router's
+# extraction
+if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
+  source $::env(ECO_REPAIR_TCL)
+}
+
 # The higher wire capacitance slows every wire-heavy path and slew, so
 # electrical limits and setup come first, and hold last within the setup
 # margin.
@@ -171,9 +179,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Hold repair can stop short of the margin at some endpoints (RSZ-0064).
-# Each gets a delay cell in front of its pin, one a round, taken out again
-# where it costs the endpoint the setup margin.
+# Hold repair can leave endpoints with negative slack (RSZ-0064). Each gets
+# a delay cell in front of its pin, one a round, taken out again where it
+# makes setup negative.
 set mended 0
 set refused {}
 for {set round 1} {$round <= 4} {incr round} {
