@@ -33,7 +33,7 @@ LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) TREE_SKEW_ARGS="$(TREE_SKEW_ARGS)"
 # the top level's CTS_ARGS and gives the reason.
 TREE_SKEW_ARGS   = -max_skew 40
 
-# Settings that the top level's kit-update ECO round sources before repair
+# Settings that the kit-update ECO rounds source before repair
 LAYOUT_REPAIR_TCL = $(CURDIR)/tools/repair_settings.tcl
 
 # A session of the router on a script, for the abstract views and the DEF
