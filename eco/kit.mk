@@ -66,23 +66,29 @@ BANK_KIT_LOGS    = $(BANK_WORK)/logs/asap7/gcv_bank/kit
 BANK_KIT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      DESIGN_CONFIG=$(CURDIR)/flow/gcv_bank/config.mk \
                      WORK_HOME=$(CURDIR)/$(BANK_WORK) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=kit \
-                     NUM_CORES=$(THREADS) $(KIT_DONT_USE) $(KIT_RC) $(LAYOUT_FLOW_ARGS)
-BANK_KIT_INPUTS  = $(KIT_SCRIPTS) constraints/gcv_bank_func.sdc
+                     NUM_CORES=$(THREADS) $(KIT_DONT_USE) $(KIT_RC) ECO_REPAIR_TCL=$(LAYOUT_REPAIR_TCL) \
+                     $(LAYOUT_FLOW_ARGS)
+BANK_KIT_INPUTS  = $(KIT_SCRIPTS) constraints/gcv_bank_func.sdc $(LAYOUT_REPAIR_TCL)
 
 $(BANK_WORK)/kit_eco.stamp: FORCE
 	$(call content_stamp,$(BANK_KIT_INPUTS),$(DONT_USE) $(THREADS) $(KIT_SETTINGS))
 
 # The signed-off layout timed on the updated kit, then one round, and a
-# second where the first leaves a negative slack
+# second where the first leaves a negative slack. The round also times each
+# corner on the router's own extraction, by which flat timing reads the
+# partition: on it a tag path of the partition was 23 ps worse than on
+# sign-off's extraction after the update.
 $(BANK_WORK)/kit_eco.done: $(BANK_WORK)/final.done $(KIT_DIR)/kit.done $(BANK_WORK)/kit_eco.stamp
 	rm -rf $(BANK_KIT) $(BANK_KIT_LOGS) $(BANK_WORK)/reports/asap7/gcv_bank/kit
 	mkdir -p $(BANK_KIT) $(BANK_KIT_LOGS)
 	cp $(BANK_RESULTS)/6_final.odb $(BANK_KIT)/5_route_start.odb
 	cp $(BANK_RESULTS)/5_route.sdc $(BANK_KIT)/5_route.sdc
 	$(call eco_parasitics,$(BANK_KIT_FLOW),$(BANK_KIT)/5_route_start.odb,5_4_kit_parasitics)
+	$(BANK_KIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_kit_parasitics_wide \
+	  ECO_DEF=$(CURDIR)/$(BANK_KIT)/5_route_start.def ECO_SPEF=$(CURDIR)/$(BANK_KIT)/5_route_start_wide.spef
 	$(call eco_check,$(BANK_KIT_FLOW),$(BANK_KIT)/5_route_start.odb,constraints/gcv_bank_func.sdc,$(BANK_KIT_LOGS))
 	$(call kit_keep_check,$(BANK_KIT_LOGS),start)
-	$(call kit_round,$(BANK_KIT_FLOW),$(BANK_KIT)/5_route_start.odb,$(BANK_KIT)/5_route_start.spef,constraints/gcv_bank_func.sdc,$(BANK_KIT)/5_route.odb,5_4_kit_eco)
+	$(call kit_round,$(BANK_KIT_FLOW),$(BANK_KIT)/5_route_start.odb,$(BANK_KIT)/5_route_start.spef,constraints/gcv_bank_func.sdc,$(BANK_KIT)/5_route.odb,5_4_kit_eco,$(BANK_KIT)/5_route_start_wide.spef)
 	$(call eco_parasitics,$(BANK_KIT_FLOW),$(BANK_KIT)/5_route.odb,5_5_kit_parasitics)
 	$(call eco_check,$(BANK_KIT_FLOW),$(BANK_KIT)/5_route.odb,constraints/gcv_bank_func.sdc,$(BANK_KIT_LOGS))
 	if $(call eco_missed,$(BANK_KIT_LOGS)); then \

@@ -164,19 +164,19 @@ if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
 remove_fillers
 global_route -start_incremental
 
-# The top level's round also reads the repair settings that the make
-# include of the layout program gives it, since the trunk's wide wires
-# leave the dispatch paths into the partitions 20 ps short on the router's
-# extraction
+# Repair settings from the make include of the layout program. Without
+# them the repair left paths 17 to 20 ps short on the router's extraction
+# at both levels, weighing the area that further steps cost.
 if {[info exists ::env(ECO_REPAIR_TCL)] && $::env(ECO_REPAIR_TCL) ne ""} {
   source $::env(ECO_REPAIR_TCL)
 }
 
 # The higher wire capacitance slows every wire-heavy path and slew, so
 # electrical limits and setup come first, and hold last within the setup
-# margin.
+# margin. Setup repair may size, buffer, clone and swap like pins, which
+# the frozen logic allows, but rebuilds no cone.
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Hold repair can leave endpoints with negative slack (RSZ-0064). Each gets
