@@ -259,11 +259,12 @@ kit-check-case: $(KIT_DIR)/kit.done
 # -----------------------------------------------------------------------------
 
 # Flat timing, the scan shift run and the final layout figures, as on the
-# signed-off layouts, each with its own output folder
+# signed-off layouts, each with its own output folder. Flat timing has an
+# open list of its own.
 .PHONY: flat-timing-kit scan-shift-kit layout-figures-kit
 flat-timing-kit:
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT=build/flow/flat_kit \
-	  FLAT_TOP_DIR=$(TOP_KIT) FLAT_BANK_DIR=$(BANK_KIT)
+	  FLAT_TOP_DIR=$(TOP_KIT) FLAT_BANK_DIR=$(BANK_KIT) FLAT_OPEN=scripts/flat_timing_kit.open
 
 scan-shift-kit:
 	$(MAKE) --no-print-directory scan-shift SCAN_WORK=build/flow/scan_kit \

@@ -78,6 +78,10 @@ step layout_gcv_top signoff run signoff/gcv_top.toml -j 6 \
 step floorplan make check-floorplan
 step floorplan_case make check-floorplan-case
 
+# The kit-update ECO itself runs in make signoff. Here the kit check is
+# seen to fail on a banned cell in use and on a moved macro.
+step kit_check_case make kit-check-case
+
 # -----------------------------------------------------------------------------
 # Project sign-off scripts and their failing cases
 # -----------------------------------------------------------------------------
