@@ -177,8 +177,10 @@ The findings of the first review are given in the following table.
        from a partition pin to its latest flop against 230 ps, by the
        router's extraction. Sign-off's extraction, which prices the
        trunk's wide wires at the default width, put the partition pins
-       at 331 to 343 ps on the layout of commit cc474bd. The kit-update
-       ECO database does not exist yet.
+       at 331 to 343 ps on the layout of commit cc474bd. After the kit
+       update (``make flat-timing-kit``, layouts of commit c044757) the
+       latest flop is at 516.9 ps, the partition pins at 293.1 ps at
+       most, and 223.0 ps at most inside a partition.
      - partial
    * - DR-12
      - serious

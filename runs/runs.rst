@@ -43,4 +43,10 @@ is one, gives its cause and fix.
 22  gcv_top   30f064d, one pad                repaired    +5.4       0          +10.0      1         0      10,511      2026-12-26-top-pad-whole-fourth
 23  gcv_bank  30f064d, make signoff           routed      +18.0      0          +10.4      n/a       0      6,020       2026-12-26-top-pad-whole-fourth
 24  gcv_top   30f064d, make signoff           routed      +5.4       0          +10.0      1         0      10,511      2026-12-26-top-pad-whole-fourth
+25  gcv_bank  2a755cf, kit round, new RC      repaired    +6.5       0          +10.6      n/a       0      6,022       2026-12-26-kit-update-eco
+26  gcv_top   2a755cf, kit round, new RC      repaired    +1.8       0          +9.5       n/a       0      n/a         2026-12-26-kit-update-eco
+27  gcv_bank  c044757, kit round, both RC     repaired    +18.8      0          +10.6      n/a       0      6,037       2026-12-26-kit-update-eco
+28  gcv_top   c044757, kit round, both RC     repaired    +1.6       0          +10.0      n/a       0      10,624      2026-12-26-kit-update-eco
+29  gcv_bank  c044757, ECO sign-off           routed      +18.8      0          +10.6      n/a       0      6,037       2026-12-26-kit-update-eco
+30  gcv_top   c044757, ECO sign-off           routed      +1.6       0          +10.0      n/a       0      10,624      2026-12-26-kit-update-eco
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
