@@ -175,7 +175,24 @@ The top's DRC ran its deck on 429 of the die's 2,145 windows, as the
 command draws them, and the levels check read the updated partition's
 report as PASS.
 
-6 Not met or not run
+6 Probe of the dispatch paths
+-----------------------------
+
+A scratch session of the router on the updated top (not committed), with
+the router's extraction as its only parasitics and cone rebuilding
+allowed, brought the worst dispatch path from -24.4 to -12.1 ps by its
+own estimate, without routing. What remains of that path, u_tap4's
+entry_bank[23] to u_bank4/dsp_lba[17], is about 510 ps from the tap's
+clock pin to the partition pin, most of it strong buffers on the wire
+from the spine tap to the partition's edge. The tap's register is clocked
+at 504.3 ps, near the late end of the register tree, but the paths into
+the taps from u_front have no slack to give (-5.7 ps in flat timing), so
+clocking the taps earlier would move the miss rather than remove it. The
+hit latency is 17 of the 20 cycles allowed, so one more register stage in
+the dispatch would fit the plan, but that is an RTL change after freeze,
+to be taken as a functional ECO with its patch in ``eco/``.
+
+7 Not met or not run
 --------------------
 
 * Flat timing after the update misses setup at the slow corner in the
