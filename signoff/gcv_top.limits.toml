@@ -72,3 +72,7 @@ min = 995
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 210576
