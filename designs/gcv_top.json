@@ -5,6 +5,7 @@
   "rtl/gcv_top.sv",
   "rtl/gcv_front.sv",
   "rtl/gcv_tap.sv",
+  "rtl/gcv_repeater.sv",
   "rtl/gcv_order.sv",
   "rtl/gcv_merge.sv",
   "rtl/gcv_fetch.sv",

@@ -59,9 +59,10 @@ module gcv_merge
 
   logic [BANKS-1:0][RESULT_INDEX-1:0] write_count;
   logic [BANKS-1:0][1:0]              arrivals;
-  logic [BANKS-1:0][1:0]              arrivals_previous;
   logic [BANKS-1:0][RESULT_DEPTH-1:0] fifo_live;
   logic [BANKS-1:0][RESULT_DEPTH-1:0] fifo_error;
+  logic [BANKS-1:0][RESULT_DEPTH-1:0] fifo_live_next;
+  logic [BANKS-1:0][RESULT_DEPTH-1:0] fifo_error_next;
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -74,26 +75,31 @@ module gcv_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_count       <= '0;
-      arrivals_previous <= '0;
+      write_count <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         write_count[bank] <= write_count[bank] + RESULT_INDEX'(arrivals[bank]);
       end
-      arrivals_previous <= arrivals;
     end
   end
 
   // The result numbered s sits at FIFO index s modulo the depth
-  always_ff @(posedge clk) begin
+  always_comb begin
+    fifo_live_next  = fifo_live;
+    fifo_error_next = fifo_error;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
         if (capture_valid[bank][lane]) begin
-          fifo_live[bank][write_count[bank] + RESULT_INDEX'(lane)]  <= capture_live[bank][lane];
-          fifo_error[bank][write_count[bank] + RESULT_INDEX'(lane)] <= capture_error[bank][lane];
+          fifo_live_next[bank][write_count[bank] + RESULT_INDEX'(lane)]  = capture_live[bank][lane];
+          fifo_error_next[bank][write_count[bank] + RESULT_INDEX'(lane)] = capture_error[bank][lane];
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fifo_live  <= fifo_live_next;
+    fifo_error <= fifo_error_next;
   end
 
   // ---------------------------------------------------------------------------
@@ -321,11 +327,24 @@ module gcv_merge
     end
   end
 
+  // Each entry's row of its bank's FIFO and its bank's last arrivals are
+  // selected a cycle ahead, from the FIFO's next state, so that the landing
+  // step reads its verdicts by index alone. Read by bank and index in one
+  // cycle, the 256 verdicts under each entry took most of the cycle.
+  logic [ENTRIES-1:0][RESULT_DEPTH-1:0]  fresh_row_live;
+  logic [ENTRIES-1:0][RESULT_DEPTH-1:0]  fresh_row_error;
+  logic [ENTRIES-1:0][1:0]               fresh_written;
+
   always_ff @(posedge clk) begin
     fresh_slot     <= write_slot;
     fresh_bank     <= ahead_bank;
     fresh_index    <= ahead_index;
     fresh_distance <= ahead_distance;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      fresh_row_live[entry]  <= fifo_live_next[ahead_bank[entry]];
+      fresh_row_error[entry] <= fifo_error_next[ahead_bank[entry]];
+      fresh_written[entry]   <= arrivals[ahead_bank[entry]];
+    end
   end
 
   always_comb begin
@@ -333,13 +352,13 @@ module gcv_merge
       logic [2:0]              bank;
       logic [RESULT_INDEX-1:0] written;
       bank                       = fresh_bank[entry];
-      written                    = RESULT_INDEX'(arrivals_previous[bank]);
+      written                    = RESULT_INDEX'(fresh_written[entry]);
       fresh_stored[entry]        = fresh_distance[entry][DISTANCE_BITS-1] || (fresh_distance[entry][RESULT_INDEX-1:0] < written);
       fresh_remaining[entry]     = fresh_distance[entry][RESULT_INDEX-1:0] - written;
       fresh_distance_next[entry] = fresh_remaining[entry] - RESULT_INDEX'(arrivals[bank]);
       fresh_arriving[entry]      = 1'b0;
-      fresh_live[entry]          = fifo_live[bank][fresh_index[entry]];
-      fresh_error[entry]         = fifo_error[bank][fresh_index[entry]];
+      fresh_live[entry]          = fresh_row_live[entry][fresh_index[entry]];
+      fresh_error[entry]         = fresh_row_error[entry][fresh_index[entry]];
       for (int lane = 0; lane < LANES_PER_BANK; lane++) begin
         if (!fresh_stored[entry] && (fresh_remaining[entry] == RESULT_INDEX'(lane)) && capture_valid[bank][lane]) begin
           fresh_arriving[entry] = 1'b1;

@@ -44,8 +44,9 @@ module gcv_notice
   assign arrival     = port_valid && port_ready;
   assign notice_bank = bank_of(port_lba);
 
-  // The notice leaves two cycles after the handshake, still one cycle ahead
-  // of a summary entry accepted with it, so later entries always see it.
+  // The notice leaves two cycles after the handshake, two cycles ahead of a
+  // summary entry accepted with it at the bank's pins, so later entries
+  // always see it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s_upd_ready     <= 1'b0;

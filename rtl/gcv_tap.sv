@@ -128,19 +128,30 @@ module gcv_tap
     end
   end
 
-  // Slot k takes this bank's entry of rank k. The front gives ranks in page
-  // order and at most four per bank, so the slots come out packed.
+  // Slot k takes this bank's entry of rank k. The front gives each entry of
+  // a bank its own rank in page order, at most four, so at most one entry
+  // matches a slot and the slots come out packed. An entry's rank never
+  // exceeds its position. The select is an AND-OR of the one-hot matches, as
+  // a chain of priority muxes took most of the dispatch crossing's cycle.
+  logic [DSP_SLOTS-1:0][ENTRIES-1:0] match;
+
   always_comb begin
     for (int slot = 0; slot < DSP_SLOTS; slot++) begin
-      dsp_valid[slot]                       = 1'b0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        match[slot][entry] = (entry >= slot) && entry_valid[entry] && (entry_bank[entry] == bank_id)
+                             && (entry_rank[entry] == 2'(slot));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < DSP_SLOTS; slot++) begin
+      dsp_valid[slot]                       = |match[slot];
       dsp_lba[LBA_BITS * slot +: LBA_BITS]  = '0;
       dsp_ppa[PPA_BITS * slot +: PPA_BITS]  = '0;
-      for (int entry = slot; entry < ENTRIES; entry++) begin
-        if (entry_valid[entry] && (entry_bank[entry] == bank_id) && (entry_rank[entry] == 2'(slot))) begin
-          dsp_valid[slot]                      = 1'b1;
-          dsp_lba[LBA_BITS * slot +: LBA_BITS] = entry_lba[entry];
-          dsp_ppa[PPA_BITS * slot +: PPA_BITS] = entry_ppa[entry];
-        end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        dsp_lba[LBA_BITS * slot +: LBA_BITS] = dsp_lba[LBA_BITS * slot +: LBA_BITS] | ({LBA_BITS{match[slot][entry]}} & entry_lba[entry]);
+        dsp_ppa[PPA_BITS * slot +: PPA_BITS] = dsp_ppa[PPA_BITS * slot +: PPA_BITS] | ({PPA_BITS{match[slot][entry]}} & entry_ppa[entry]);
       end
     end
   end

@@ -12,6 +12,7 @@ module gcv_ref_model (
   input  logic [31:0]  s_sum_tuser,
   input  logic         s_upd_valid,
   input  logic         s_upd_ready,
+  input  logic [31:0]  s_upd_lba,
   input  logic         m_rel_tvalid,
   input  logic         m_rel_tready,
   input  logic [511:0] m_rel_tdata,
@@ -33,6 +34,8 @@ module gcv_ref_model (
   int          opened;
   bit          taken_since_reset;
   bit          fault_done;
+  longint      notice_seen[bit [25:0]];
+  longint      entry_seen[bit [25:0]][$];
 
   initial begin
     expected.delete();
@@ -89,6 +92,26 @@ module gcv_ref_model (
     end
   endfunction
 
+  // Verdict of a lead probe by its offset from the probe's notice
+  function automatic void note_probe(input entry_t entry, input bit live);
+    int unsigned key;
+    int          offset;
+    key = entry.lba;
+    if (entry.unwritten || !lead_probe.exists(key)) return;
+    if (!lead_notice_cycle.exists(key)) begin
+      fail($sformatf("probe LBA %h accepted @%0d judged before its notice", entry.lba, entry.accepted));
+      return;
+    end
+    offset = int'(entry.accepted - lead_notice_cycle[key]);
+    if (live) begin
+      if (lead_live.exists(offset)) lead_live[offset]++;
+      else lead_live[offset] = 1;
+    end else begin
+      if (lead_dead.exists(offset)) lead_dead[offset]++;
+      else lead_dead[offset] = 1;
+    end
+  endfunction
+
   function automatic string describe(input entry_t entry);
     bit live_ok;
     bit dead_ok;
@@ -101,6 +124,40 @@ module gcv_ref_model (
   function automatic void lose(input string message);
     fail(message);
     model_lost = 1;
+  endfunction
+
+  // ===========================================================================
+  // Notices against entries of their segment
+  // ===========================================================================
+
+  function automatic void count_pair(input int offset);
+    if (notice_pairs.exists(offset)) notice_pairs[offset]++;
+    else notice_pairs[offset] = 1;
+  endfunction
+
+  // Called before the beat of the same edge, which then counts offset 0
+  function automatic void accept_notice(input logic [31:0] lba);
+    bit [25:0] key;
+    key = {segment_of(lba), bank_of(lba)};
+    notice_seen[key] = cycle;
+    if (lead_probe.exists(lba)) lead_notice_cycle[lba] = cycle;
+    if (entry_seen.exists(key)) begin
+      foreach (entry_seen[key][index]) begin
+        if (cycle - entry_seen[key][index] <= 2) count_pair(-int'(cycle - entry_seen[key][index]));
+      end
+    end
+  endfunction
+
+  function automatic void note_entry(input logic [31:0] lba);
+    bit [25:0] key;
+    key = {segment_of(lba), bank_of(lba)};
+    if (notice_seen.exists(key) && cycle - notice_seen[key] <= 2) count_pair(int'(cycle - notice_seen[key]));
+    if (!entry_seen.exists(key)) begin
+      entry_seen[key].push_back(cycle);
+      return;
+    end
+    while (entry_seen[key].size() > 0 && cycle - entry_seen[key][0] > 1) void'(entry_seen[key].pop_front());
+    if (entry_seen[key].size() == 0 || entry_seen[key][$] != cycle) entry_seen[key].push_back(cycle);
   endfunction
 
   // ===========================================================================
@@ -127,6 +184,7 @@ module gcv_ref_model (
       entry.min_version = min_version(entry.lba, cycle);
       entry.rlasts = rlasts_of(entry.lba);
       if (!entry.unwritten) begin
+        note_entry(entry.lba);
         lookups_by_bank[bank_of(entry.lba)]++;
         if (lookups_by_word.exists({segment_of(entry.lba), bank_of(entry.lba), entry.lba[8:5]})) begin
           lookups_by_word[{segment_of(entry.lba), bank_of(entry.lba), entry.lba[8:5]}]++;
@@ -175,6 +233,7 @@ module gcv_ref_model (
       if (!entry.unwritten && entry.lba == lba && entry.ppa == ppa && (error ? error_ok : live_ok)) begin
         void'(expected.pop_front());
         count_entry(entry, live_ok, dead_ok, error_ok);
+        note_probe(entry, !error);
         latency = int'(present_cycle - entry.accepted);
         if (latency > latency_max_all) latency_max_all = latency;
         if (entry.measure && latency > measure_latency_max) measure_latency_max = latency;
@@ -188,6 +247,7 @@ module gcv_ref_model (
       end
       void'(expected.pop_front());
       count_entry(entry, live_ok, dead_ok, error_ok);
+      note_probe(entry, 0);
     end
   endfunction
 
@@ -205,6 +265,7 @@ module gcv_ref_model (
       entry = expected.pop_front();
       judge(entry, live_ok, dead_ok, error_ok);
       count_entry(entry, live_ok, dead_ok, error_ok);
+      note_probe(entry, 0);
       if (!dead_ok) begin
         lose($sformatf("tlast sent before live page %s", describe(entry)));
         return;
@@ -270,6 +331,8 @@ module gcv_ref_model (
         fail("s_upd_ready not 0 while rst_n is low");
       end
       expected.delete();
+      notice_seen.delete();
+      entry_seen.delete();
       entries_outstanding = 0;
       in_victim = 0;
       presenting = 0;
@@ -300,6 +363,10 @@ module gcv_ref_model (
         if (!model_lost) check_beat();
         presenting = 0;
         last_progress = cycle;
+      end
+
+      if (s_upd_valid && s_upd_ready === 1'b1) begin
+        accept_notice(s_upd_lba);
       end
 
       if (s_sum_tvalid && s_sum_tready === 1'b1) begin

@@ -506,9 +506,59 @@ package gcv_sequencer;
       drain(20000);
       for (int victim = 0; victim < plan_base.size(); victim++) push_plan(victim, 0, 0, 0);
       drain(20000);
+      for (int bank = 0; bank < 8; bank++) replay_age(3'(bank));
+      notice_lead(1);
       count_misses(5, 8192);
+      check_notice_pairs();
       check_head_counters();
       check_bank_counters(1);
+    endtask
+
+    // Pending entries 6 and 7 of one bank made ready by the same RLAST, with
+    // entry 7 the older. Six lookups hold entries 0 to 5 on a slow fill, a
+    // fast fill frees entry 6 after entry 7 has been taken, and a lookup of
+    // entry 7's segment then takes entry 6 again. The replays must keep that
+    // age order, or the pick of the oldest ready entry is not one-hot.
+    task automatic replay_age(input logic [2:0] bank);
+      logic [22:0] first;
+      logic [31:0] lba[9];
+      logic [29:0] base[9];
+      longint      fetched;
+      first = take_regions(3);
+      base[0] = take_base(8);
+      for (int index = 0; index < 9; index++) begin
+        if (index < 6) lba[index] = lba_of(first, bank, 6'(index));
+        else if (index == 6) lba[index] = lba_of(first + 23'd1, bank, 6'd0);
+        else lba[index] = lba_of(first + 23'd2, bank, 6'(index - 7));
+        base[index] = (index < 6) ? base[0] + 30'(index) : take_base(8);
+        set_map(lba[index], {2'b00, base[index]});
+      end
+
+      latency_min = 250;
+      latency_max = 250;
+      for (int page = 0; page < 8; page++) victim_lbas.push_back((page < 6) ? lba[page] : UNWRITTEN);
+      fetched = -1;
+      push_victim(base[0], 0, 0, 0);
+      wait_next_fetch({first, bank}, fetched);
+
+      latency_min = 20;
+      latency_max = 20;
+      fetched = -1;
+      push_alone(lba[6], base[6], 0);
+      wait_next_fetch({first + 23'd1, bank}, fetched);
+
+      latency_min = 120;
+      latency_max = 120;
+      fetched = -1;
+      push_alone(lba[7], base[7], 0);
+      wait_next_fetch({first + 23'd2, bank}, fetched);
+
+      while (rlasts_of(lba[6]) == 0) @(posedge bench_clk);
+      wait_cycles(16);
+      push_alone(lba[8], base[8], 0);
+      drain(4000);
+      latency_min = 30;
+      latency_max = 120;
     endtask
 
     // Lookups of one bank, each in a cold segment of its own, so that every
@@ -688,6 +738,8 @@ package gcv_sequencer;
       latency_min = 20;
       latency_max = 40;
       notice_every_bit();
+      notice_lead(0);
+      check_notice_pairs();
       check_head_counters();
       check_bank_counters(1);
     endtask
@@ -845,7 +897,7 @@ package gcv_sequencer;
       // last waiter leaves must wait for the refetch. The lookup is swept
       // across the end of the fill, in all banks at once, with the fills
       // spread so that their beats don't interleave. At the present pipeline
-      // depth the release falls on a lookup accepted 91 cycles after the fetch.
+      // depth the release falls on a lookup accepted 90 cycles after the fetch.
       latency_min = 80;
       latency_max = 80;
       early_percent = 50;
@@ -858,13 +910,13 @@ package gcv_sequencer;
           automatic int          delay = offset;
           automatic logic [22:0] own_segment = segment;
           fork
-            sweep_lookup(own_segment, 3'(own), 12 * own, 88 + delay);
+            sweep_lookup(own_segment, 3'(own), 12 * own, 87 + delay);
           join_none
           stale[bank]++;
         end
         wait fork;
         drain(4000);
-        expect_fetches(fetches, 16, $sformatf("lookups %0d cycles after a stale fetch", 88 + offset));
+        expect_fetches(fetches, 16, $sformatf("lookups %0d cycles after a stale fetch", 87 + offset));
       end
       latency_min = 20;
       latency_max = 40;
@@ -890,7 +942,7 @@ package gcv_sequencer;
           fetches = bursts_requested;
           for (int bank = 0; bank < 8; bank++) begin
             automatic int          own = bank;
-            automatic int          lead = 87 + (bank + trial) % 8;
+            automatic int          lead = 86 + (bank + trial) % 8;
             automatic logic [22:0] segment = first + 23'(trial);
             fork
               sweep_lookup(segment, 3'(own), 12 * own, lead);
@@ -990,6 +1042,113 @@ package gcv_sequencer;
         drain(10000);
       end
     endtask
+
+    // A notice to one LBA and seven lookups of it in consecutive beats, from
+    // three edges before the notice to three after it (the notice one edge
+    // later on odd trials). Only the map after the notice makes the lookups
+    // live. On a filling segment the notice comes while the fill of an
+    // earlier lookup is in flight, and that fill returns the map as it was
+    // at its AR.
+    task automatic lead_trial(input logic [22:0] segment, input logic [2:0] bank, input int trial, input bit filling);
+      logic [25:0] key;
+      logic [31:0] lba;
+      logic [29:0] base;
+      longint      fetched;
+      key = {segment, bank};
+      if (filling) begin
+        fetched = fetch_cycle.exists(key) ? fetch_cycle[key] : -1;
+        push_single(lba_of(segment, bank, 6'd0), 0);
+        wait_next_fetch(key, fetched);
+      end
+      lba = lba_of(segment, bank, 6'(1 + trial % 63));
+      base = take_base(8);
+      lead_probe[lba] = 1;
+      push_notice(lba, map_write(lba, {2'b00, base}, 0), 3 + trial % 2);
+      for (int probe = 0; probe < 7; probe++) push_alone(lba, base, 0);
+      drain(4000);
+    endtask
+
+    // Lead trials in every bank, on resident or on filling segments. Each
+    // resident trial refetches once, and each filling trial fetches twice
+    // and marks its slot stale.
+    task automatic notice_lead(input bit filling);
+      logic [22:0] first;
+      logic [31:0] stale_before[8];
+      logic [31:0] stale_after;
+      int          fetches;
+      int          stale_trials[8];
+      int          boundary;
+      int          earliest;
+      string       phase;
+      phase = filling ? "filling" : "resident";
+      latency_min = 60;
+      latency_max = 60;
+      early_percent = 100;
+      first = take_regions(16);
+      if (!filling) begin
+        warm(first, 1);
+        drain(20000);
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        ring_read(bank + 1, REG_STALE, stale_before[bank]);
+        stale_trials[bank] = 0;
+      end
+      lead_live.delete();
+      lead_dead.delete();
+      fetches = bursts_requested;
+      for (int trial = 0; trial < 16; trial++) begin
+        lead_trial(filling ? first + 23'(trial) : first, 3'(trial % 8), trial, filling);
+        if (filling) stale_trials[trial % 8]++;
+      end
+      expect_fetches(fetches, filling ? 32 : 16, $sformatf("notice lead trials on %s segments", phase));
+      for (int bank = 0; bank < 8; bank++) begin
+        ring_read(bank + 1, REG_STALE, stale_after);
+        if (stale_after - stale_before[bank] !== 32'(stale_trials[bank])) begin
+          fail($sformatf("bank %0d: STALE rose by %0d over %0d notice lead trials on %s segments",
+                         bank, stale_after - stale_before[bank], stale_trials[bank], phase));
+        end
+      end
+
+      // First live offset, minus the lead
+      boundary = -NOTICE_LEAD_CYCLES;
+      earliest = 1000;
+      foreach (lead_live[offset]) begin
+        if (offset < earliest) earliest = offset;
+        if (offset < boundary) begin
+          fail($sformatf("%s segments: %0d lookups accepted %0d edges from their notice saw the new mapping, expected only from %0d",
+                         phase, lead_live[offset], offset, boundary));
+        end
+      end
+      foreach (lead_dead[offset]) begin
+        if (offset >= boundary) begin
+          fail($sformatf("%s segments: %0d lookups accepted %0d edges from their notice missed the new mapping, expected it from %0d",
+                         phase, lead_dead[offset], offset, boundary));
+        end
+      end
+      if (!lead_live.exists(boundary) || !lead_dead.exists(boundary - 1)) begin
+        fail($sformatf("%s segments: the lead trials gave no dead lookup at offset %0d or no live one at %0d", phase, boundary - 1, boundary));
+      end
+      $display("FIGURE %s_first_live_offset %0d", phase, earliest);
+      lead_probe.delete();
+      lead_notice_cycle.delete();
+      latency_min = 20;
+      latency_max = 40;
+      early_percent = 50;
+    endtask
+
+    // Entries of a notice's segment accepted at its edge, whose verdict is
+    // free, and one and two edges after it, where the new mapping is due
+    function automatic void check_notice_pairs();
+      string name;
+      for (int offset = -2; offset <= 2; offset++) begin
+        if (offset < 0) name = $sformatf("minus%0d", -offset);
+        else name = $sformatf("%0d", offset);
+        $display("FIGURE notice_pairs_at_%s %0d", name, notice_pairs.exists(offset) ? notice_pairs[offset] : 0);
+      end
+      for (int offset = 0; offset <= 2; offset++) begin
+        if (!notice_pairs.exists(offset)) fail($sformatf("no entry accepted %0d edges after a notice to its segment", offset));
+      end
+    endfunction
 
     // RRESP errors in mid-burst, then ECC errors injected in every bank
     task automatic run_errors();
@@ -1563,6 +1722,8 @@ package gcv_sequencer;
       int          outcomes[4];
       int          first_served;
       int          first_dropped;
+      int          flowing;
+      logic [29:0] base;
       latency_min = 20;
       latency_max = 60;
 
@@ -1608,7 +1769,17 @@ package gcv_sequencer;
         @(posedge bench_ring_clk);
         start = $realtime;
         @(posedge bench_ring_clk);
-        repeat (point) @(posedge bench_clk);
+
+        // eight beats sent back to back from a few cycles before the resets,
+        // so that they meet entries in the front end, the repeater stage and
+        // the taps
+        flowing = (point < 6) ? point : 6;
+        repeat (point - flowing) @(posedge bench_clk);
+        random_lbas(64, 10, 5);
+        base = take_base(64);
+        make_live(base, 60);
+        push_victim(base, 0, 0, 0);
+        repeat (flowing) @(posedge bench_clk);
         #(clk_half_ps * 1ps);
         off_edge();
         delay_ps = int'(($realtime - start) / 1ps);

@@ -202,6 +202,7 @@ module gcv_tb;
     .s_sum_tuser  (s_sum_tuser),
     .s_upd_valid  (s_upd_valid),
     .s_upd_ready  (s_upd_ready),
+    .s_upd_lba    (s_upd_lba),
     .m_rel_tvalid (m_rel_tvalid),
     .m_rel_tready (m_rel_tready),
     .m_rel_tdata  (m_rel_tdata),

@@ -37,12 +37,19 @@ package gcv_tb_pkg;
 
   // Cycles from a summary handshake to the tag compare of its entries, with
   // margin. An RLAST in that time ends a fetch that the lookup did not join.
-  localparam int JOIN_CYCLES            = 8;
+  localparam int JOIN_CYCLES            = 9;
   localparam int HIT_LATENCY_LIMIT      = 20;
   localparam int THROUGHPUT_LIMIT       = 995;
 
   // Hit path from the summary handshake to m_rel_tvalid, with no contention
-  localparam int HIT_PATH_CYCLES        = 17;
+  localparam int HIT_PATH_CYCLES        = 18;
+
+  // A notice reaches the partition pins this many cycles ahead of an entry
+  // accepted at the same edge. An idle bank therefore gives the new mapping
+  // to entries accepted up to this many edges before the notice, because a
+  // lookup that read its set in the cycle the notice changed it compares
+  // again.
+  localparam int NOTICE_LEAD_CYCLES     = 2;
 
   // ===========================================================================
   // Encodings
@@ -171,6 +178,16 @@ package gcv_tb_pkg;
   planned_t     fetch_notices[bit [25:0]][$];
   int           fetch_notices_pushed;
   longint       fetch_cycle[bit [25:0]];
+
+  // Entries of a segment accepted at -2 to 2 edges from a notice to it
+  int           notice_pairs[int];
+
+  // Lookups whose verdict shows the notice lead: the accepting cycle of
+  // each probe LBA's notice, and the verdicts by offset from it
+  bit           lead_probe[int unsigned];
+  longint       lead_notice_cycle[int unsigned];
+  int           lead_live[int];
+  int           lead_dead[int];
 
   // ECC injection: words that may read uncorrectable, by {seg, bank, word}
   bit           ecc_suspect[bit [29:0]];
