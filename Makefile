@@ -326,7 +326,8 @@ ci:
 # Project sign-off scripts
 # -----------------------------------------------------------------------------
 
-include scripts/flat.mk scripts/figures.mk scripts/scan.mk tests/reset_x.mk
+include scripts/flat.mk scripts/figures.mk scripts/scan.mk tests/reset_x.mk \
+        tests/two_lanes.mk tests/clock_checks.mk
 
 # Every level rebuilt to GDS, the sign-off command on each, partition first,
 # and the project's own checks after it
