@@ -188,14 +188,16 @@ $(BANK_VIEW_SDC): constraints/gcv_bank_func.sdc
 
 $(BANK_RESULTS)/gcv_bank_slow.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
 	$(BANK_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
-	  VIEW_LEF=$(BANK_RESULTS)/gcv_bank.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
+	  VIEW_LEF=$(BANK_RESULTS)/gcv_bank.lef VIEW_INSERTION=$(BANK_RESULTS)/gcv_bank_insertion.txt \
+	  VIEW_INSERTION_CLOCK=clk $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
 $(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
 	$(BANK_VIEW) VIEW_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-# The LEF is written in the slow view's session
-$(BANK_RESULTS)/gcv_bank.lef: $(BANK_RESULTS)/gcv_bank_slow.lib
+# The LEF and the registers' clock arrival are written in the slow view's
+# session
+$(BANK_RESULTS)/gcv_bank.lef $(BANK_RESULTS)/gcv_bank_insertion.txt: $(BANK_RESULTS)/gcv_bank_slow.lib
 	test -s $@
 
 $(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl

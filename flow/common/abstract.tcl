@@ -26,6 +26,22 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model $::env(VIEW_LIB)
+
+# Clock arrival at the level's own registers, which a parent level balances
+# its registers to
+if {[info exists ::env(VIEW_INSERTION)]} {
+  set arrivals {}
+  foreach pin [all_registers -clock [get_clocks $::env(VIEW_INSERTION_CLOCK)] -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "abstract: no register of clock $::env(VIEW_INSERTION_CLOCK)"
+  }
+  set channel [open $::env(VIEW_INSERTION) w]
+  puts $channel [format "clock %s registers %d min %.1f max %.1f" $::env(VIEW_INSERTION_CLOCK) \
+                   [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  close $channel
+}
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }

@@ -166,7 +166,10 @@ foreach net [build_branch clk_htree $partition_pins $center_x $root_y $pitch $tr
 # -----------------------------------------------------------------------------
 
 # The top registers' tree hangs from the trunk buffer nearest to the
-# registers' centre, through a root buffer of its own at that centre.
+# registers' centre, through a root buffer of its own beside that trunk
+# buffer. Placed at the registers' centre, the root's input pin and its wire
+# loaded the trunk net that feeds the H-tree, whose far end then read 70 ps
+# of slew. The tree builder starts the register tree from the root.
 set sum_x 0.0
 set sum_y 0.0
 set register_pins {}
@@ -195,7 +198,10 @@ foreach index [array names trunk_points] {
 }
 set tap_net [[[$block findInst clk_trunk_$nearest] findITerm Y] getNet]
 
-set register_net [add_clock_buffer clk_registers $trunk_master $register_x $register_y $tap_net]
+lassign $trunk_points($nearest) root_x root_y
+set root_master [[ord::get_db] findMaster $::env(REGISTER_ROOT_BUFFER)]
+set register_net [add_clock_buffer clk_registers $root_master [expr {$root_x + $::env(REGISTER_ROOT_OFFSET)}] \
+                    $root_y $tap_net]
 foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $register_net

@@ -85,6 +85,15 @@ export PLACE_PINS_ARGS               = -min_distance 3 -min_distance_in_tracks
 
 export PLACE_DENSITY                 = 0.60
 
+# Each tap is held in a band of the spine along its partition, the
+# broadcast repeater in a box at the middle of the broadcast's run, and the
+# front end's launch registers in a band at the head's east edge. A tap
+# takes about 250 um2 of cells, a seventh of its band.
+export TAP_BAND_DEPTH                = 12
+export REPEATER_BOX_WIDTH            = 40
+export REPEATER_BOX_HEIGHT           = 20
+export LAUNCH_BAND_DEPTH             = 12
+
 # Timing-driven placement keeps no buffers of its own. Kept, they pile up
 # as chains of rebuffers on the north and west port paths, a new set in
 # each of its rounds.

@@ -24,6 +24,11 @@ export TRUNK_STEP             = 180
 export TRUNK_INSET            = 3
 export BRANCH_PITCH           = 4
 
+# The register tree's root buffer stands beside the trunk buffer that it
+# hangs from, and is smaller, to keep its load off the trunk
+export REGISTER_ROOT_BUFFER   = BUFx12f_ASAP7_75t_SL
+export REGISTER_ROOT_OFFSET   = 3
+
 # The tree builder then builds the top registers' tree below the script's
 # root buffer, and the ring_clk tree. The leaves keep clusters of 24 sinks
 # within 40 um. The ring_clk tree came out with 157 ps of skew and a path
@@ -45,18 +50,20 @@ export SRAM_CLOCK_PINS        = rclk wclk
 export SRAM_CLOCK_BUFFER      = BUFx12f_ASAP7_75t_L
 
 # The register tree's root is padded until the top registers are clocked
-# with the partitions' registers. The partition's registers lie 186 to 215 ps
-# behind its clock pin in flat timing at the slow corner. The tree stage's
-# estimate prices the 0.16 um trunk and H-tree wires at the default width's
-# resistance, and so puts the partition pins about 70 ps later than the
-# router's extraction of the routed trunk does. Entered as 155 ps, the
-# partition's insertion left the register tree unpadded and its routed
-# registers about 15 ps ahead of the partitions' in flat timing, where the
-# map read port's paths then missed setup by 2.9 ps. Entered as 170 ps, it
-# takes one pad. The pad is a strong buffer, so that the one step stays
-# near the 15 ps wanted: a BUFx16f added 20.5 ps by the estimate, where a
-# BUFx4 added 37.
-export PARTITION_CLOCK_INSERTION = 170
+# with the partitions' registers, whose arrival behind their clock pin is
+# read from the routed partition's slow view session. Clock wires are
+# priced at the plain figures of M6 and M7, which the register tree is built
+# with. The trunk and H-tree are built 0.16 um wide, so the partition pins
+# are timed for the padding with the wide wire's resistance and capacitance
+# per micron. Those are the means over the trunk and H-tree
+# nets of the signed-off top in the router's extraction (3.6 to 5.0 ohm/um
+# and 0.20 to 0.28 fF/um, vias and pin stubs included); the layers' sheet
+# figures give 2.4 ohm/um at that width. The pad is a strong buffer, so
+# that one step stays small.
+export PARTITION_INSERTION_FILE = $(BANK_VIEW_DIR)/gcv_bank_insertion.txt
+export TRUNK_WIRE_LAYERS      = M6 M7
+export TRUNK_WIRE_RES         = 3.9e-3
+export TRUNK_WIRE_CAP         = 0.24
 export PAD_BUFFER             = BUFx16f_ASAP7_75t_L
 export PAD_LIMIT              = 16
 

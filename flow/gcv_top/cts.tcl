@@ -75,11 +75,36 @@ foreach inst [$block getInsts] {
   }
 }
 
+set channel [open $::env(PARTITION_INSERTION_FILE)]
+set insertion_line [gets $channel]
+close $channel
+if {![regexp {min ([-0-9.]+) max ([-0-9.]+)} $insertion_line -> insertion_min insertion_max]} {
+  error "cts: no insertion in $::env(PARTITION_INSERTION_FILE): $insertion_line"
+}
+set partition_insertion [expr {($insertion_min + $insertion_max) / 2.0}]
+
+# The trunk and H-tree at their built width, for the partition pins and for
+# the register tree's root pin. The placement estimate prices clock wires by
+# the clock layers' own figures, so those are set to the wide wire's.
 set_propagated_clock [all_clocks]
+set root_pin [get_pins clk_registers/A]
+foreach layer $::env(TRUNK_WIRE_LAYERS) {
+  set_layer_rc -layer $layer -resistance $::env(TRUNK_WIRE_RES) -capacitance $::env(TRUNK_WIRE_CAP)
+}
 estimate_parasitics -placement
-set target  [expr {[middle_arrival $partition_pins] + $::env(PARTITION_CLOCK_INSERTION)}]
-set arrival [middle_arrival $register_pins]
-set pads    {}
+set pin_arrival [middle_arrival $partition_pins]
+set target      [expr {$pin_arrival + $partition_insertion}]
+set root_wide   [get_property $root_pin arrival_max_rise]
+
+# The register tree at the plain width. Its arrivals are moved by the
+# trunk's difference up to the root pin.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set root_offset [expr {[get_property $root_pin arrival_max_rise] - $root_wide}]
+set arrival     [expr {[middle_arrival $register_pins] - $root_offset}]
+set pads        {}
+utl::info FLW 803 [format "Partition pins %.1f, partition insertion %.1f (%.1f to %.1f), trunk offset %.1f, registers %.1f." \
+                     $pin_arrival $partition_insertion $insertion_min $insertion_max $root_offset $arrival]
 
 # A buffer stays only where it brings the registers nearer to the target
 lassign [[$block findInst clk_registers] getLocation] root_x root_y
@@ -92,7 +117,7 @@ while {$arrival < $target && [llength $pads] < $::env(PAD_LIMIT)} {
     error "cts: no buffer inserted on clk_registers_net"
   }
   estimate_parasitics -placement
-  set padded [middle_arrival $register_pins]
+  set padded [expr {[middle_arrival $register_pins] - $root_offset}]
   if {abs($padded - $target) >= abs($arrival - $target)} {
     remove_buffers $pad
     estimate_parasitics -placement
@@ -112,13 +137,29 @@ global_connect
 # -----------------------------------------------------------------------------
 
 # The port budgets count from the mean arrival of the built tree, so the
-# constraints are read again before repair.
+# constraints are read again before repair. Repair first sees the trunk at
+# the plain width, as sign-off's extraction prices it (see the
+# specification's clocking section), where the partitions' registers are
+# clocked later than the top's.
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+# The same repair with the trunk at its built width, where the partitions'
+# registers are clocked earlier: setup into the partitions and hold out of
+# them bind there. Hold is then repaired again at the plain width, in case
+# the setup repair took a hold buffer.
+foreach layer $::env(TRUNK_WIRE_LAYERS) {
+  set_layer_rc -layer $layer -resistance $::env(TRUNK_WIRE_RES) -capacitance $::env(TRUNK_WIRE_CAP)
+}
+estimate_parasitics -placement
+repair_timing_helper
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 

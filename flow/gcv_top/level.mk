@@ -29,8 +29,9 @@ TOP_FLOORPLAN_INPUTS = flow/gcv_top/config.mk flow/gcv_top/floorplan_setup.tcl f
                        flow/gcv_top/fastroute.tcl flow/common/scan_swap.tcl $(TOP_SDC) $(TOP_BANK_FILES)
 TOP_PLACE_INPUTS     = flow/gcv_top/place_setup.tcl flow/gcv_top/place_release.tcl flow/gcv_top/pins.tcl \
                        flow/gcv_top/scan_stitch.tcl
+TOP_BANK_INSERTION   = $(TOP_BANK_VIEWS)/gcv_bank_insertion.txt
 TOP_CTS_INPUTS       = flow/gcv_top/cts.mk flow/gcv_top/cts_setup.tcl flow/gcv_top/cts.tcl \
-                       flow/gcv_top/clock_trunk.tcl
+                       flow/gcv_top/clock_trunk.tcl $(TOP_BANK_INSERTION)
 TOP_ROUTE_INPUTS     = flow/gcv_top/route.mk
 TOP_FINAL_INPUTS     = flow/gcv_top/final.mk flow/gcv_top/final_setup.tcl
 
@@ -48,7 +49,9 @@ $(TOP_WORK)/place.done: $(TOP_WORK)/floorplan.done $(TOP_WORK)/place.stamp
 	$(TOP_FLOW) do-place
 	touch $@
 
-$(TOP_WORK)/cts.done: $(TOP_WORK)/place.done $(TOP_WORK)/cts.stamp
+$(TOP_WORK)/cts.stamp: $(TOP_BANK_INSERTION)
+
+$(TOP_WORK)/cts.done: $(TOP_WORK)/place.done $(TOP_BANK_INSERTION) $(TOP_WORK)/cts.stamp
 	$(TOP_FLOW) do-cts
 	touch $@
 

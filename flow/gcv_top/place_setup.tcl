@@ -118,3 +118,117 @@ create_blockage -region [list $spine_start $spine_bottom [expr {$spine_start + 8
   -max_density 35
 create_blockage -region [list [expr {$spine_start - 30.0}] [expr {$spine_bottom - 20.0}] \
   $spine_start [expr {$spine_top + 20.0}]] -max_density 45
+
+# -----------------------------------------------------------------------------
+# Spine taps and broadcast repeater
+# -----------------------------------------------------------------------------
+
+# Each tap drives its partition's dsp_, fil_ and upd_ pins, which lie along
+# the whole spine edge of the partition. Placed by wirelength alone, a tap's
+# entry registers were pulled toward the head by the broadcast, and its
+# select drove up to 500 um of wire to the partition. Each tap is held in a
+# band of the spine along its own partition's edge.
+set tap_depth [expr {int($::env(TAP_BAND_DEPTH) * $dbu)}]
+set tap_groups {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gcv_bank"} {
+    continue
+  }
+  regexp {u_bank([0-7])$} [$inst getName] -> index
+  set box [$inst getBBox]
+  if {[$box yMax] <= $spine_bottom * $dbu} {
+    set band [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $tap_depth}]]
+  } else {
+    set band [list [$box xMin] [expr {[$box yMin] - $tap_depth}] [$box xMax] [$box yMin]]
+  }
+  set region [odb::dbRegion_create $block tap_$index]
+  odb::dbBox_create $region {*}$band
+  $region setRegionType INCLUSIVE
+  dict set tap_groups u_tap$index [odb::dbGroup_create $region tap_$index]
+}
+
+# The repeater stands at the middle of the broadcast's run, between the
+# front end at the head's east edge and the centre of the farthest tap
+set far_centre 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gcv_bank"} {
+    set box [$inst getBBox]
+    set far_centre [expr {max($far_centre, ([$box xMin] + [$box xMax]) / 2)}]
+  }
+}
+set repeater_x [expr {($head_right + $far_centre) / 2}]
+set repeater_y [expr {int(($spine_bottom + $spine_top) / 2.0 * $dbu)}]
+set half_width [expr {int($::env(REPEATER_BOX_WIDTH) * $dbu / 2)}]
+set half_height [expr {int($::env(REPEATER_BOX_HEIGHT) * $dbu / 2)}]
+set region [odb::dbRegion_create $block repeater]
+odb::dbBox_create $region [expr {$repeater_x - $half_width}] [expr {$repeater_y - $half_height}] \
+  [expr {$repeater_x + $half_width}] [expr {$repeater_y + $half_height}]
+$region setRegionType INCLUSIVE
+dict set tap_groups u_repeater [odb::dbGroup_create $region repeater]
+
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_tap[0-7]|u_repeater)\.} [$inst getName] -> unit] && [$inst getGroup] eq "NULL"} {
+    [dict get $tap_groups $unit] addInst $inst
+    incr held
+  }
+}
+
+# Synthesis names the select's gates apart from their tap, so the logic
+# that drives each partition's dsp_ pins is found backward from the pins,
+# as far as the tap's registers, and joins the tap's group.
+set select_cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "gcv_bank"} {
+    continue
+  }
+  regexp {u_bank([0-7])$} [$inst getName] -> index
+  set group [dict get $tap_groups u_tap$index]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match dsp_* [[$iterm getMTerm] getName]] && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match TIE* [$master getName]]
+          || [$cell getGroup] ne "NULL"} {
+        continue
+      }
+      $group addInst $cell
+      incr select_cells
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 905 "place_setup: $held tap and repeater cells and $select_cells select cells held in their regions"
+
+# The front end's launch registers stand at the head's east edge on the
+# spine, where the broadcast leaves for the repeater. Placed by wirelength
+# they spread 150 um north and south of the spine.
+set launch_depth [expr {int($::env(LAUNCH_BAND_DEPTH) * $dbu)}]
+set region [odb::dbRegion_create $block launch]
+odb::dbBox_create $region [expr {$head_right - $launch_depth}] [expr {int($spine_bottom * $dbu)}] \
+  $head_right [expr {int($spine_top * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region launch]
+set launch_registers 0
+foreach inst [$block getInsts] {
+  if {[string match u_front.launch_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $group addInst $inst
+    incr launch_registers
+  }
+}
+utl::info FLW 906 "place_setup: $launch_registers launch registers held at the head's east edge"
