@@ -33,6 +33,7 @@ TOP_BANK_INSERTION   = $(TOP_BANK_VIEWS)/gcv_bank_insertion.txt
 TOP_CTS_INPUTS       = flow/gcv_top/cts.mk flow/gcv_top/cts_setup.tcl flow/gcv_top/cts.tcl \
                        flow/gcv_top/clock_trunk.tcl $(TOP_BANK_INSERTION)
 TOP_ROUTE_INPUTS     = flow/gcv_top/route.mk
+TOP_SLEW_INPUTS      = flow/gcv_top/eco_slew.tcl flow/gcv_top/level.mk
 TOP_FINAL_INPUTS     = flow/gcv_top/final.mk flow/gcv_top/final_setup.tcl
 
 $(TOP_WORK)/%.stamp: FORCE
@@ -63,6 +64,25 @@ $(TOP_WORK)/grt.done: $(TOP_WORK)/cts.done $(TOP_WORK)/route.stamp
 $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
+
+# After the timing repair, the drivers of data nets over the slew limit by
+# sign-off's extraction are made stronger. The cells' Liberty limit is
+# 320 ps; the stage aims at 300 ps. One repeater on the broadcast to the
+# western taps read 333 ps on the first routed top with the repeater stage.
+TOP_SLEW_TARGET = 300
+
+$(TOP_WORK)/slew.done: $(TOP_WORK)/eco.done $(TOP_WORK)/slew.stamp
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/gcv_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew \
+	  ECO_DB=$(CURDIR)/$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_route.spef \
+	  ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_OUT=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+	  ECO_SLEW_TARGET=$(TOP_SLEW_TARGET)
+	grep -h '^Drivers resized' $(TOP_WORK)/logs/asap7/gcv_top/base/5_6_eco_slew.log
+	touch $@
+
+$(TOP_WORK)/final.done: $(TOP_WORK)/slew.done
+
+.PHONY: slew-gcv_top
+slew-gcv_top: $(TOP_WORK)/slew.done
 
 # The final stage merges the partition's own layout, from the folder of
 # the views that the top was placed against, into the top's GDS
