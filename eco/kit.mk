@@ -163,9 +163,10 @@ $(TOP_WORK)/kit_eco.done: $(TOP_WORK)/final.done $(TOP_KIT_BANK) $(KIT_DIR)/kit.
 	$(call kit_keep_check,$(TOP_KIT_LOGS),start)
 	$(call kit_round,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route_start.odb,$(TOP_KIT)/5_route_start.spef,$(TOP_SDC),$(TOP_KIT)/5_route.odb,5_4_kit_eco,$(TOP_KIT)/5_route_start_wide.spef)
 	$(call eco_parasitics,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,5_5_kit_parasitics)
+	$(TOP_KIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_5_kit_parasitics_wide \
+	  ECO_DEF=$(CURDIR)/$(TOP_KIT)/5_route.def ECO_SPEF=$(CURDIR)/$(TOP_KIT)/5_route_wide.spef
 	$(call eco_check,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_SDC),$(TOP_KIT_LOGS))
-	if $(call eco_missed,$(TOP_KIT_LOGS)); then \
-	  $(MAKE) --no-print-directory kit-eco-second-gcv_top; fi
+	$(MAKE) --no-print-directory kit-eco-second-gcv_top
 	! $(call eco_missed,$(TOP_KIT_LOGS))
 	$(TOP_KIT_FLOW) BANK_GDS=$(CURDIR)/$(BANK_KIT)/6_final.gds do-finish do-gds
 	touch $@
@@ -173,11 +174,15 @@ $(TOP_WORK)/kit_eco.done: $(TOP_WORK)/final.done $(TOP_KIT_BANK) $(KIT_DIR)/kit.
 .PHONY: kit-eco-gcv_top
 kit-eco-gcv_top: $(TOP_WORK)/kit_eco.done
 
-# A second round, on the parasitics of the first round's routing
+# A second round, on both extractions of the first round's routing. The
+# check after a round reads sign-off's extraction only, and the routed
+# first round of the revised top passed it with +3.3 ps while flat timing,
+# on the router's extraction, missed setup by 9.2 ps on two broadcast paths
+# to u_tap0. The top therefore always takes the second round.
 .PHONY: kit-eco-second-gcv_top
 kit-eco-second-gcv_top:
 	$(call kit_keep_check,$(TOP_KIT_LOGS),first)
-	$(call kit_round,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_KIT)/5_route.spef,$(TOP_SDC),$(TOP_KIT)/5_route.odb,5_4_kit_eco_second)
+	$(call kit_round,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_KIT)/5_route.spef,$(TOP_SDC),$(TOP_KIT)/5_route.odb,5_4_kit_eco_second,$(TOP_KIT)/5_route_wide.spef)
 	$(call eco_parasitics,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,5_5_kit_parasitics_second)
 	$(call eco_check,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_SDC),$(TOP_KIT_LOGS))
 
