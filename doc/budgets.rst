@@ -109,7 +109,9 @@ and the spine wire to the capturing register at the top, the context and that
 register's setup share the remaining 570 ps. The longest of these paths is
 the result return (res\_) from the partition to its result FIFO in the head,
 which crosses the spine in one cycle (Leyburn-GCV specification, section 4.1,
-stage 13).
+cycle 14). On the dispatch inputs (dsp\_) the outside share also holds the
+tap's select between its registers and the pin, which is why each tap is
+placed beside its own partition (Leyburn-GCV specification, section 8.5).
 
 For hold, the top level guarantees that an input changes no earlier than
 40 ps after the partition's mean clock arrival. The pin register's own hold
@@ -167,3 +169,136 @@ pins, and the top level's M7 straps land on them. The M5 straps also cross
 the SRAMs and drop onto their M4 supply rails. The M5 pitch is half that of
 the platform's grid, because the partition may take only 1% of static drop
 (2% is the top level's), with each SRAM taken at 9 mW.
+
+6 Top-level cells
+-----------------
+
+The top level is synthesized for layout with the partitions as black boxes
+(``make synth-gcv_top``). That run on the sources of commit 9c6532e, from
+which the routed top of commit 9d1fda7 was built, gave 52,493 cells,
+13,494 of them registers. At RTL freeze (commit b4a23b7) the top gave
+52,390 cells and 12,647 registers. Both totals include the eight partition
+instances and the eight order-buffer macros. Commit 9c6532e added the
+broadcast repeater (``u_repeater``), made the taps' dispatch select an
+AND-OR of one-hot matches, and made the merge select each landing entry's
+result-FIFO row one cycle ahead (Leyburn-GCV specification, section 15.2).
+
+Synthesis optimizes logic across the borders of the units and then groups
+the cells back into them. The 14,063 cells that the run of commit 9c6532e
+left at the level, most of them the taps' dispatch selects in front of the
+partition pins, are counted here with the unit whose registers or ports
+they feed, or with the unit whose registers drive them where they feed
+several. Registers are counted by their names. The RTL freeze columns are
+counted by the same rule on a synthesis of the sources of commit b6d75f9,
+whose RTL is that of RTL freeze and which gives the same totals. A second
+synthesis of the sources of commit 9c6532e that keeps every unit's
+borders, so that no logic crosses them, gave 53,142 cells, and its counts
+stand in the last column for comparison. The cells of each unit are given
+in the following table.
+
+============  =========  =========  ======  =======  =======  ==========================================
+Unit          Registers  Registers  Cells   Cells    Borders  Contents
+              RTL        9c6532e    RTL     9c6532e  kept
+              freeze                freeze
+============  =========  =========  ======  =======  =======  ==========================================
+u_merge       4,070      4,582      23,354  22,939   22,981   result capture and FIFOs, row select,
+                                                              read-ahead, entry ring, head advance,
+                                                              compaction, output
+u_front       1,821      1,821      6,783   6,571    6,800    summary port registers, hash, ranks, eight
+                                                              credit counters, launch and order-buffer
+                                                              write registers
+u_tap0 to 7   5,332      5,332      18,234  17,887   18,744   entry registers, expected PPAs, four-slot
+                                                              select, fill, notice, return and credit
+                                                              registers (2,194 to 2,283 cells a tap)
+u_fetch       925        925        2,292   2,316    2,088    round-robin arbiter, AR and R port
+                                                              registers, fill launch
+u_top_regs    426        426        1,540   1,601    1,647    ring node 0, head counters, MAP_BASE
+u_repeater    0          335        0       995      678      334 broadcast bits and the reset copy,
+                                                              with the drivers of the eight taps
+u_notice      61         61         136     137      147      notice port register, hash, notice to one
+                                                              bank
+u_reset_pipe  12         12         33      29       29       reset synchronizers, copies, port enable
+macros        0          0          16      16       16       eight partitions, eight order-buffer SRAMs
+constants     0          0          2       2        12       tie cells, with borders kept also two
+                                                              inverters and the ties of the order
+                                                              buffer's wrappers
+total         12,647     13,494     52,390  52,493   53,142
+============  =========  =========  ======  =======  =======  ==========================================
+
+The repeater's registers drive all eight taps. The flops that synthesis
+may use have only an inverted output, so each bit takes an inverter behind
+its flop and a buffer tree for its eight loads, which make up the rest of
+the unit's cells. With borders kept those buffers count with the taps. At
+RTL freeze the same drivers stood behind the front end's launch registers,
+which is why the front end now has about 200 cells fewer. The taps have
+about 350 cells fewer since their select became an AND-OR. The RTL of the
+fetch unit, the head's registers and the notice unit did not change, and
+their counts moved by up to 61 cells, which is the spread that the grouping
+of cells over the borders gives.
+
+The merge gained the 512 row registers (``fresh_row_live`` and
+``fresh_row_error``) and the 16 bank arrivals of its landing entries
+(``fresh_written``), and lost the 16 last arrivals of its banks
+(``arrivals_previous``). The merge is one module. Its cells were split
+into its parts by the same rule, each register by its name and each gate by
+the registers that it feeds, as given in the following table.
+
+=======================  =========  =========  ======  =======  ==========================================
+Part                     Registers  Registers  Cells   Cells    Contents
+                         RTL        9c6532e    RTL     9c6532e
+                         freeze                freeze
+=======================  =========  =========  ======  =======  ==========================================
+result capture           24         24         72      77       valid, live and error of the eight banks'
+                                                                results, registered before any logic
+result FIFOs             568        552        2,331   1,032    32 live and 32 error bits per bank (512),
+                                                                write counts (40), and at RTL freeze the
+                                                                last arrivals (16) and the write decodes
+row select               0          528        0       2,728    the FIFO row of each of the eight entries
+                                                                read ahead (512), selected by bank from
+                                                                the FIFOs' next state, and the arrivals
+                                                                of its bank (16)
+order-buffer read-ahead  61         61         307     446      read and write pointers, beat count, the
+                                                                macros' address copy, bank hash of the
+                                                                read beat (24 registers with fan-out
+                                                                copies)
+numbers and distances    203        203        1,643   1,544    sequence and outstanding counts per bank
+                                                                (88), the landing beat's bank, index and
+                                                                distance registers (115), and the ranks
+                                                                of eight entries
+entry ring, payload      1,284      1,284      3,890   3,868    LBAs (1,024) and base PPAs (120) of four
+                                                                beats, bank numbers, flags, slot pointers,
+                                                                with their load selects
+entry ring, state        256        256        5,653   2,619    ready, live, error and distance of 32
+                                                                entries, the count-down by arrivals, and
+                                                                the verdict read of the landing beat
+head advance             11         11         135     136      head and select pointers, the one-cycle
+                                                                advance loop, the order buffer's free flag
+group register           590        590        3,529   3,530    LBAs (256) and PPAs (240) of the eight
+                                                                advanced entries, picked from two of the
+                                                                four beats, their flags, and the result
+                                                                credits per bank (32)
+compaction and output    1,073      1,073      5,671   5,669    the compaction select (each of eight lanes
+                                                                picks one of eight pairs), the output
+                                                                register and its skid entry (2 x 512 bits
+                                                                of pairs), keep, error, last, counts
+shared between parts     0          0          123     1,290    gates that feed registers of several
+                                                                parts, the FIFOs' next state (1,166 since
+                                                                commit 9c6532e) and pointer decodes
+total                    4,070      4,582      23,354  22,939
+=======================  =========  =========  ======  =======  ==========================================
+
+At RTL freeze each of the eight landing entries picked its verdict by bank
+and index from the 256 verdicts of all eight FIFOs, and that read was most
+of the state part. Since commit 9c6532e each entry's row of 32 live and
+32 error bits is registered a cycle earlier, selected by bank alone, and
+the landing step picks from those 32 bits by index. The state part fell by
+about 3,000 cells, and the row select took 2,728 cells besides its 528
+registers. The write decodes form the FIFOs' next state, which now feeds
+the row registers as well as the FIFOs, so by the rule its 1,166 cells are
+shared. The merge as a whole has 415 cells fewer than at RTL freeze.
+
+The largest parts hold the data that the merge must keep or move in one
+cycle, which are four beats of LBAs and PPAs in the ring, a group of eight
+pairs, two output beats of 512 bits, and the eight FIFO rows. The
+distances, which replace a result table that would have needed about
+50,000 cells (DR-12), take 1,544 cells and the state part's count-down.

@@ -13,7 +13,14 @@ Before design work the plan was reviewed by reviewers who had no part in
 it and saw only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and every finding came with a
 failing case. The plan was then changed as listed. A second review of the
-changed plan found four more cases, listed as DR-14 to DR-17.
+changed plan found four more cases, listed as DR-14 to DR-17. After the
+kit update, the plan to add a register stage to the dispatch was reviewed
+in the same way, against the requirements, the specification, the
+interface, the RTL of the taps, the front end and the top, and the run
+record of the kit update. Its four cases are DR-18 to DR-21. The change
+as built was then reviewed by a reviewer who saw only the requirements,
+the changed specification and the change itself, and who worked its
+cases in simulation. The four faults shown are DR-22 to DR-25.
 
 The last column gives the state of each cover. A row is marked pass when
 the named runs exist and pass, partial when part of the cover passes and
@@ -94,11 +101,11 @@ The findings of the first review are given in the following table.
      - The queue depth follows the final loop. The 32-entry queue and 32
        credits cover it (Leyburn-GCV specification, section 5.3).
      - workload, which checks at least 995 beats per kcycle and
-       measured 1,000 with one lane (commit 0abc1bc). The loop of
-       10 cycles with every spare stage spent is covered by the
-       arithmetic of the specification only, since no repeater stage
-       exists yet.
-     - pass
+       measured 1,000 with one lane (commit 0abc1bc). The repeater stage
+       of the dispatch revision makes the dispatch loop 8 cycles, which
+       the arithmetic of the specification covers, and the workload run
+       has yet to measure it on the revised RTL.
+     - partial
    * - DR-6
      - serious
      - Map latency of 200 cycles and a notice to the filling segment every
@@ -211,9 +218,13 @@ The findings of the first review are given in the following table.
        and SLVT sequential cells. The ECO remaps cones and repairs hold
        again with legal cells, and the signed-off layouts keep 30 ps of
        setup slack and 5% free area.
-     - the ECO's banned-instance count at every level, sign-off of the
-       ECO databases. No ECO exists yet.
-     - open
+     - ``make kit-check``, which counts no banned instance at either
+       level, and the sign-off runs of both ECO databases, which pass
+       (layouts of commit c044757). The signed-off layouts kept +18.0
+       and +5.4 ps of setup slack, not 30 ps, and flat timing after the
+       update misses setup by 24.5 ps, which led to the dispatch revision
+       (DR-18 to DR-21).
+     - partial
 
 The findings of the second review are given in the following table.
 
@@ -278,6 +289,111 @@ The findings of the second review are given in the following table.
        of commit 25fd3bb. With one lane the single lane, not the split,
        limits random victims.
      - pass, limit open
+
+The findings of the review of the dispatch revision are given in the
+following table. The revision itself changes no outcome that the
+interface fixes. A notice now leads a summary entry accepted on the same
+edge by two cycles at the partition's pins instead of one, fills follow
+only the bank's own fetch, and the merge counts results rather than
+cycles, so none of them depends on the added cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 18 6
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-18
+     - serious
+     - A register added after the tap's select, at the partition's
+       ``dsp_`` pins, still leaves the select and about 510 ps of
+       buffered wire from the tap's registers in one cycle. The crossing
+       would gain only the path from the pin to the partition's register
+       and the difference of the two clock arrivals.
+     - Each tap is held by a placement region beside its own partition,
+       and the repeater stage is put in the broadcast, so that the run
+       from the front end to the far taps is cut into two hops
+       (Leyburn-GCV specification, sections 8.5 and 15.2).
+     - flat timing before and after the kit update on the revised
+       layouts, with the length and slack of each hop in the run record
+     - open
+   * - DR-19
+     - serious
+     - The paths into the merge's beat window (fresh_bank and
+       fresh_index to ring_live and ring_error, -9.1 ps) and the
+       broadcast from ``u_front`` into ``u_tap3`` (-5.7 ps) also failed
+       after the kit update, and neither is on the dispatch, so the tap
+       regions do not reach them.
+     - Each is closed at its own cause. The repeater stage halves the
+       run of the second.
+     - flat timing after the kit update on the revised layouts
+     - open
+   * - DR-20
+     - serious
+     - Taken inside the kit-update ECO, the new flops would fail the
+       ECO's frozen logic and clock tree checks, get no scan stitch, and
+       break the equivalence with the frozen RTL.
+     - The change is made in the frozen design, for a reason from the
+       flat timing report, and signed off again. The kit update is then
+       taken again as an ECO on the revised layouts.
+     - ``make signoff`` from a clean checkout, the ECO included
+     - open
+   * - DR-21
+     - minor
+     - The errors run checks the hit path at exactly 17 cycles, so a
+       correct design of 18 cycles fails it.
+     - The testbench's constant changes with the specification's pipeline
+       table, latency figures and credit loops.
+     - the errors and workload runs on the revised RTL, the latter
+       printing FIGURE hit_latency_cycles
+     - open
+   * - DR-22
+     - serious
+     - The tree stage balanced the registers with the trunk at its built
+       width, but repaired timing with the trunk at the plain width, where
+       the partitions' registers came out 23 ps later than the top's
+       instead of 10.6 ps earlier. Repair thus counted 33.7 ps of capture
+       clock on the paths into the partitions that the router's
+       extraction does not give, more than the 20 ps setup margin.
+     - Timing is repaired at both widths, and hold again at the plain
+       width (commit 9d1fda7).
+     - flat timing of the routed top: the paths into the partitions
+       +15.0 ps at the slow corner (run record of the broadcast repeater,
+       section 4)
+     - pass
+   * - DR-23
+     - minor
+     - The tap regions held the cells named after the tap, but synthesis
+       names the gates of the dispatch select apart from their tap, so
+       none of the 252 drivers of a partition's ``dsp_`` pins was held.
+     - The logic is found backward from each partition's ``dsp_`` pins up
+       to the tap's registers and joins the tap's group, 9,971 cells in
+       all.
+     - the placement log of the top, and the hop table of the run record
+     - pass
+   * - DR-24
+     - minor
+     - The specification's change note gave the cell and register counts
+       of synthesis with the repeater alone, before the merge's row
+       registers (512 flops) were added.
+     - The counts are measured again on the revised sources.
+     - ``make synth-gcv_top``
+     - pass
+   * - DR-25
+     - minor
+     - The hops were stated as about 255 um each, but the launch
+       registers were held nowhere (up to 346 um to the repeater) and a
+       tap's band reaches its partition's far end (up to 322 um from the
+       repeater).
+     - The launch registers are held at the head's east edge, and the
+       hops are stated as measured on the routed top.
+     - the hop table of the run record: 248 um to the repeater, 108 to
+       269 um on to the taps
+     - pass
 
 2  Open limitation
 ==================

@@ -16,8 +16,23 @@ southwest corner. It routes signals on M1 to M7 and takes its supply on M8
 and M9 at the bump sites. Its ports, protocols and registers are given in
 the Leyburn-GCV interface document.
 
+The current design is the dispatch revision of the Leyburn-GCV
+specification, section 15.2, which adds a register stage to the dispatch
+broadcast and places the taps beside their partitions. A hit is planned
+at 18 cycles from the summary handshake to ``m_rel_tvalid``, one more than
+before. The ports, their
+protocols and their outcomes are those of the design signed off at commit
+30f064d, and the partition is unchanged. The revised layouts are being
+built, so the measured figures in these notes come from the signed-off
+design (commit 30f064d) and from its kit update (commit c044757), each
+naming its run, and they will change with the revision. Where a figure of
+the revised design is known only by derivation, it is marked so.
+
 2  Clocks
 =========
+
+2.1  Sources
+------------
 
 The block takes two asynchronous clocks and one test clock rate. Their
 sources and pins are given in the following table.
@@ -30,21 +45,98 @@ ring_clk   200 MHz     the register ring host's clock               south edge, 
 shift      100 MHz     the test controller, on both clock ports     as above
 =========  ==========  ===========================================  ================================
 
-The clk tree is built to balance with the buffer manager. Its insertion
-cap and skew limit, and their shares between the levels, are given in the
-Leyburn-GCV specification, section 9.2, and the ring_clk tree keeps the
-same cap. Every crossing between the two clocks is inside the block,
-and no path between them needs timing at chip level.
+Every crossing between the two clocks is inside the block, and no path
+between them needs timing at chip level. The insertion cap and skew limit,
+and their shares between the levels, are given in the Leyburn-GCV
+specification, section 9.2.
+
+2.2  Insertion at the clock pins
+--------------------------------
+
+The buffer manager is balanced against the arrival of clk at the block's
+flops, measured from the clk pin. The figures of the following table come
+from flat timing of the top with all eight partitions on the router's
+extraction, with 5% OCV. The minimum is the earliest flop with the early
+derate and the maximum the latest flop with the late derate.
+
+==========  ======  ========================  ========================  ===========
+Clock       Corner  Signed off, 30f064d       Kit update, c044757       Limit
+==========  ======  ========================  ========================  ===========
+clk         slow    404.4 to 501.3 ps         419.0 to 516.9 ps         650 ps
+clk         fast    259.9 to 331.4 ps         269.1 to 341.2 ps         650 ps
+ring_clk    slow    317.8 to 391.1 ps         328.1 to 403.7 ps         650 ps
+ring_clk    fast    203.1 to 255.4 ps         209.3 to 263.4 ps         650 ps
+==========  ======  ========================  ========================  ===========
+
+The runs are ``make flat-timing`` on the layouts of commit 30f064d and
+``make flat-timing-kit`` on those of commit c044757, one session for each
+corner in the functional mode. The late arrivals alone span 459.7 to
+501.3 ps at the slow corner and 294.2 to 331.4 ps at the fast corner on
+the signed-off layouts, a spread of 41.6 and 37.2 ps against the 120 ps
+limit.
+
+The revised design balances the top's registers against the partition's
+insertion read from its own routed layout, and its tree stage prices the
+wide trunk wires at their width (Leyburn-GCV specification, section 9.1).
+Both can move the insertion, so the buffer manager must be balanced
+against the revised design's figures once its flat timing has run.
+
+2.3  Arrival at the partition pins
+----------------------------------
+
+Each partition receives clk at the clock pin in the middle of its spine
+edge. The window that the partition master is timed for, and the arrivals
+measured at the eight pins, are given in the following table.
+
+====================================  ==========  ==================================================
+Quantity                              Budget      Measured
+====================================  ==========  ==================================================
+clk pin to any partition pin, slow    330 ps      273.7 to 281.7 ps (``make flat-timing``, 306cab9)
+spread between the eight pins         30 ps       8.0 ps (same run)
+partition pin to its latest flop      230 ps      215.8 ps (same run)
+latest partition pin, kit update      330 ps      293.1 ps slow, 204.9 ps fast
+                                                  (``make flat-timing-kit``, c044757)
+====================================  ==========  ==================================================
+
+The layouts of commit 306cab9 are those of commit 30f064d, whose flat
+checks that commit extended. The fast corner's pin arrivals on the
+signed-off layouts are not recorded. Relative to the mean arrival inside
+one instance, a top register that talks to it is clocked at most 40 ps
+early or late, which the partition's port budgets cover in all eight
+contexts (Leyburn-GCV partition budgets, section 3).
 
 3  Resets
 =========
 
 ``rst_n`` resets the clk domain and ``ring_rst_n`` the ring_clk domain.
 Each may be asserted alone, asynchronously, and each is deasserted inside
-the block through synchronizers. The minimum lengths cover the
-synchronizers, the reset pipeline to the partitions and every handshake
-between the domains. They are given in the Leyburn-GCV specification,
-section 3.3, and come to 30 ns for each reset at the nominal clocks.
+the block through synchronizers. The lengths and order that the chip must
+keep are given in the following table.
+
+=============================  =======================================================
+Rule                           Value
+=============================  =======================================================
+rst_n, minimum length          32 clk cycles and 6 ring_clk cycles, which come to
+                               30 ns at the nominal clocks
+ring_rst_n, minimum length     32 clk cycles and 6 ring_clk cycles, which come to
+                               30 ns at the nominal clocks
+order of assertion             free, and either reset may be asserted alone
+order of release               free
+clocks during reset            both running, so the synchronizers can clear
+port to synchronizer           within one clk period (740.7 ps), with no hold
+                               relation
+ports ready again              s_upd_ready and m_map_rready within 24 clk cycles
+                               after rst_n rises, s_sum_tready too while the
+                               summary path is empty
+ring requests served again     from 16 ring_clk cycles after the later reset rises
+=============================  =======================================================
+
+The minimum lengths cover the synchronizers, the reset pipeline to the
+partitions and every handshake between the domains (Leyburn-GCV
+specification, section 3.3). The repeater stage of the revision takes its
+reset from the spine's reset copy and releases with the taps, so these
+rules stay as they were, and the testbench's reset runs on the revised
+RTL are to show it.
 
 No port accepts a transfer while the logic behind it is in reset. In reset
 ``s_sum_tready``, ``s_upd_ready``, ``m_map_rready``, ``m_rel_tvalid`` and
@@ -58,7 +150,8 @@ drop every read owed to the block when ``rst_n`` is asserted, because the
 block reuses the same ARIDs after the reset and would write the late data
 into a new segment. The relocation sink and the map interconnect should
 take the same ``rst_n``, so that a beat presented at the clock edge at
-which the reset is asserted is discarded on both sides.
+which the reset is asserted is discarded on both sides. In shift mode
+``test_mode`` bypasses the reset synchronizers.
 
 4  System assumptions
 =====================
@@ -79,13 +172,14 @@ The block relies on the following behaviour of its surroundings.
 - Summary pages are written in page order, and each victim's base PPA is
   on its first beat.
 
-5  Pins
-=======
+5  Pins and port budgets
+========================
+
+5.1  Pin edges
+--------------
 
 The pin edges are given in the following table. They follow the data flow
-from west to east inside the block. The external delays that the chip must
-meet at each interface are the budgets of the Leyburn-GCV interface,
-section 1.
+from west to east inside the block.
 
 ==============================  ======================================  =========
 Interface                       Prefix or port                          Edge
@@ -101,7 +195,39 @@ resets and scan                 rst_n, ring_rst_n, scan\_, test_mode    south
 
 The north and south pins lie within 60 um of the west edge, over the head,
 because east of it the partitions leave only a 2 um strip to the die edge.
-The pin order of each edge is set by the floorplan scripts.
+The pin order of each edge is set by the floorplan scripts and written
+with the hand-off views (section 8).
+
+5.2  Port budgets
+-----------------
+
+Each budget is the share of the clock period that the chip takes outside
+the block. An input must arrive within the maximum after the clock edge
+and must not change before the minimum after it. An output is valid no
+later than the period less the maximum after the edge, and changes no
+earlier than the minimum after it. The edge is the clock's arrival at the
+block's register nearest the mean arrival of its registers, so the chip's
+own clock arrival at the sending or receiving register counts against the
+budget. The budgets are given in the following table.
+
+========================  ======================================  ========  ========  =========
+Interface                 Ports                                   Clock     Max (ps)  Min (ps)
+========================  ======================================  ========  ========  =========
+summary in                s_sum\_ inputs and s_sum_tready         clk       300       0
+relocation out            m_rel\_ outputs and m_rel_tready        clk       300       0
+map read master           m_map\_ inputs and outputs              clk       405       0
+update notices            s_upd\_ inputs and s_upd_ready          clk       335       0
+register ring             ring_in\_, ring_out\_                   ring_clk  2,250     0
+scan data                 scan_in, scan_out, ring_scan_in,        shift     3,000     0
+                          ring_scan_out
+========================  ======================================  ========  ========  =========
+
+The clk period is 740.7 ps and the ring_clk period 5 ns. Scan data is
+moved only in shift mode, at the 10 ns shift period. ``scan_en`` and
+``test_mode`` are constant in each mode and change only with the clocks
+stopped. The resets are asynchronous and bounded as in section 3. The
+block was timed with a BUFx4 driving every input and a 4 fF load on every
+output.
 
 6  Test
 =======
@@ -123,17 +249,70 @@ ring_scan_out  out  -       data   ring chain
 In shift mode both clocks run at 100 MHz. Core chain 2\ *b* + *c* is
 chain *c* of ``u_bank<b>`` followed by a segment of top registers, and the
 ring chain runs through the eight partitions in ring order and then the
-head.
-No chain mixes clocks. The SRAM arrays are not tested by scan and need the
-chip's memory test.
+head. No chain mixes clocks. The chain lengths are given in the following
+table.
+
+==========  ======  ======================================  =====================
+Chain       Count   Signed-off design                       Revised design
+==========  ======  ======================================  =====================
+core        16      4,708 to 4,710 flops: 3,925 or 3,926    4,761 to 4,763 flops:
+                    in the partition, 783 or 784 at the     836 or 837 at the top
+                    top
+ring        1       1,197 flops: 137 in each partition,     unchanged
+                    101 at the top
+==========  ======  ======================================  =====================
+
+The signed-off figures are those of the scan stitch on the placed layouts
+of both levels that commit 30f064d signed off. The revised figures are
+those of the stitch of the top of commit 9d1fda7, which adds the
+repeater's 335 flops and the merge's 512 row registers to the top's
+segments (13,389 top flops in the core chains). The scan shift run
+(``make scan-shift``) passes through all 17 chains of both. At 100 MHz the
+longest chain takes about 48 us to load.
+The four flops of the top's reset synchronizers stay out of the chains,
+and the SRAM arrays are not tested by scan and need the chip's memory
+test.
 
 7  Power
 ========
 
-The block has one supply and one ground. The static IR drop inside the
-block is held to the budget of the Leyburn-GCV specification, section 10.
-The chip grid must deliver the supply at the
-M8 and M9 bump sites over the block without adding to that budget.
+The block has one supply and one ground. The grid of each level is given
+in the following table, with strap widths and pitches in um.
+
+=========  =====  ===========================  =====  =====  ===================================
+Level      Layer  Use                          Width  Pitch  Extent
+=========  =====  ===========================  =====  =====  ===================================
+partition  M1 M2  rails                        0.018  0.54   every row
+partition  M5     straps                       0.12   2.7    whole partition, over the SRAMs
+partition  M6     straps, supply pins          0.288  5.4    whole partition
+top        M1 M2  rails                        0.018  0.54   every row of the head and spine
+top        M5     straps                       0.12   5.4    head and spine
+top        M6     straps                       0.288  5.4    head and spine
+top        M7     straps                       0.544  5.4    whole die, onto the partitions' M6
+top        M8     straps                       1.6    5.4    whole die
+top        M9     straps, supply pins          1.6    10.8   whole die
+=========  =====  ===========================  =====  =====  ===================================
+
+The chip grid must deliver the supply to the M9 straps at the bump sites
+over the block, which the top's grid was sized for at a spacing of 50 um.
+The static IR drop of the two levels adds, and the specification shares
+the 3% per rail between them as given in the following table, with each
+SRAM macro taken at 9 mW (14.3 mA at 0.63 V).
+
+=========  ======  =========  ==================================  ===================================
+Level      Share   At 0.63 V  Path                                Measured, VDD and VSS
+=========  ======  =========  ==================================  ===================================
+top        2%      12.6 mV    bumps to the partitions' M6 pins    1.27% and 1.37% (``make signoff``,
+                                                                  30f064d)
+partition  1%      6.3 mV     M6 pins to cells and macros         0.44% and 0.38% (sign-off of the
+                                                                  kit update, c044757)
+total      3%      18.9 mV
+=========  ======  =========  ==================================  ===================================
+
+The chip's own drop to the bumps is not part of these shares and must be
+held by the chip grid. The top's power check gave 686.9 mW on the
+signed-off layouts, counting each partition at the 65.87 mW of its own
+run (``make signoff``, 30f064d).
 
 8  Hand-off views
 =================
@@ -176,17 +355,77 @@ The views come from the current routed databases. The kit-update views
 are written with the updated extraction rules, and the updated top's
 models read the updated partition's. The outline, the macro placement and
 the pins are the same in both sets, so the pin order files are equal. The
-design is signed off only as the README states. The repository holds none
-of these files.
+views of the revised design come from its own rebuild, and its top-level
+timing models change with the repeater stage. The design is signed off
+only as the README states. The repository holds none of these files.
 
-9  Estimates
-============
+9  Kit update
+=============
 
-The SRAM macros of both kinds have only a typical timing view. Every
-timing figure of a path that starts or ends at a macro, and the block's
-Liberty model where such paths reach a port, are estimates at the slow and
-fast corners. The partition's Liberty model is written from its routed
-layout and is the model by which the top was timed. The power figures use
-9 mW per macro and the activity of the testbench's sustained workload run.
-Figures that have not been measured are left out of the README's results
-table and marked there as targets.
+After sign-off the kit owner banned every fractional-drive cell (names
+that hold xp33 or xp67, 156 masters) and every SLVT sequential cell (42
+masters), and raised the wire capacitance of M1 to M7 by 10%. The update
+was applied by script to the installed kit's cell lists and extraction
+rules, and taken as an ECO on the signed-off layouts of both levels. The
+outline, the macro placement and the pins did not change. The figures
+before and after the update are given in the following table.
+
+=====================================  ==================  ==================  ==================================
+Figure                                 Signed off          Kit update          Runs
+=====================================  ==================  ==================  ==================================
+banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``
+partition setup, slow                  +18.0 ps            +18.8 ps            sign-off, 30f064d and c044757
+partition hold, fast                   +10.4 ps            +10.6 ps            sign-off, 30f064d and c044757
+top setup, slow                        +5.4 ps             +1.6 ps             sign-off, 30f064d and c044757
+top hold, fast                         +10.0 ps            +10.0 ps            sign-off, 30f064d and c044757
+flat setup, slow, all 8 partitions     +4.4 ps             -24.5 ps            ``make flat-timing``,
+                                                                               ``make flat-timing-kit``
+flat hold, fast, all 8 partitions      +10.7 ps            +12.1 ps            as above
+latest clk flop, slow                  501.3 ps            516.9 ps            as above
+latest partition clock pin, slow       281.7 ps            293.1 ps            as above, 306cab9 and c044757
+partition pin to latest flop, slow     215.8 ps            223.0 ps            as above, 306cab9 and c044757
+top IR drop, VDD and VSS               1.27% and 1.37%     1.27% and 1.38%     sign-off, 30f064d and c044757
+power, top with partitions             686.9 mW            688.3 mW            sign-off, 30f064d and c044757
+cell area, partition and top           6,020 and           6,037 and           sign-off, 30f064d and c044757
+                                       10,511 um2          10,624 um2
+cells changed, partition and top       none                343 and 2,820       ECO rounds, c044757
+=====================================  ==================  ==================  ==================================
+
+The sign-off runs named are ``make signoff`` from a clean checkout of
+commit 30f064d and the sign-off runs of both ECO databases on the layouts
+of commit c044757 (Leyburn-GCV run record of the kit-update ECO). Flat
+setup after the update misses by 24.5 ps on 192 endpoints, most of them
+dispatch paths into the partitions, so the updated design is not signed
+off. That miss, and the 30 ps setup reserve that the signed-off layouts
+did not keep, are the reasons for the dispatch revision. The kit update
+is taken again as an ECO on the revised layouts.
+
+10  Estimates and unchecked figures
+===================================
+
+The following figures are estimates or were not checked, and the chip
+team should treat them as such.
+
+- The SRAM macros of both kinds have only a typical timing view. Every
+  timing figure of a path that starts or ends at a macro, and the block's
+  timing models where such paths reach a port, are estimates at the slow
+  and fast corners.
+- The top was timed against the partition's abstract views in sign-off.
+  Flat timing of all eight partitions is the project's own check on the
+  router's extraction, and the insertion, partition pin and spread figures
+  of section 2 come from it. Sign-off's extraction gives the trunk's wide
+  wires the resistance of default-width wires, and put the partition pins
+  at 331 to 343 ps on an earlier layout (commit cc474bd).
+- The power figures use 9 mW per macro and the activity of the
+  testbench's sustained workload run.
+- The DRC check of the top ran its deck on 429 of the die's 2,145
+  windows, and ASAP7 has no LVS deck, so LVS traced the GDS's metal and
+  vias to the cells' pins without extracting devices.
+- ``make signoff`` with the kit-update ECO has not run from a clean
+  checkout.
+- Every figure of the revised design is unmeasured until its layouts are
+  built, among them the insertion and partition pin arrivals, flat timing
+  before and after the kit update, the chain lengths, the IR drop and the
+  power. The
+  hit latency of 18 cycles is a plan figure until the testbench's
+  workload run on the revised RTL prints it.

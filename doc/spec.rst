@@ -46,8 +46,10 @@ cache and its lookup lanes.
 
 The data flow runs from west to east. A summary beat enters the front end
 in the head at the west end of the die. The front end writes the beat into
-the order buffer and broadcasts its entries along the spine, where each
-bank's tap picks up to four entries for its partition. The partition's
+the order buffer and broadcasts its entries along the spine. The broadcast
+is registered once by a repeater stage near the middle of the spine, and
+from there each bank's tap, placed beside its own partition, picks up to
+four entries for that partition. The partition's
 lanes look the entries up and return results in dispatch order
 to a result FIFO at the head. The merge reads the order buffer in page
 order, waits until the results of the next entries are present, and packs
@@ -95,6 +97,7 @@ The units of the top level are listed in the following table.
 Unit              Place                 Function
 ================  ====================  ==============================================
 gcv_front         head                  input register, hash, expected PPA, order-buffer write, credits, dispatch launch
+gcv_repeater      spine, middle         registers the broadcast once between the front end and the taps
 gcv_tap           spine, one per bank   picks up to four entries of its bank from the broadcast
 gcv_order         head                  order buffer, eight gcv_sram_order macros
 gcv_merge         head                  result capture, eight result FIFOs, read-ahead, head advance, compaction, relocation output
@@ -191,7 +194,7 @@ The effect of each reset alone is given in the following table.
 Reset                       Effect
 ==========================  ===============================================================
 rst_n alone                 Clears the clk-domain registers: order buffer pointers, credits,
-                            tags (all ways invalid), pending tables, reorder buffers, result
+                            the spine's valid bits, tags (all ways invalid), pending tables, reorder buffers, result
                             FIFOs, MAP_BASE, ECC_INJECT and the counters of all nodes. Beats
                             accepted before the reset produce no output, and the first beat
                             after it starts a new victim. Map reads still owed are dropped by
@@ -212,6 +215,14 @@ synchronizer, so its registers are cleared at the second clk edge at which
 taken at the first or the second such edge is discarded with the rest of
 the traffic in flight. After the reset the ports open a few cycles after
 the head leaves reset, once every partition takes transfers again.
+
+The spine's registers take the head's spine copy of the core reset through
+one local copy register each. The taps reset their valid bits from their
+copy, which also drives the partition's ``rst_n``, and the repeater stage
+resets its eight valid bits from a copy of its own, loaded from the same
+spine copy in the same cycle, so the stage and the taps that it feeds leave
+reset together. The repeater's bank, rank, LBA and base registers have no
+reset, and ``ring_rst_n`` does not reach the stage.
 
 Each partition registers its ``rst_n`` and ``ring_rst_n`` pins like every
 other input and resets all its registers, the pin registers included, from
@@ -254,40 +265,49 @@ cycle of the summary handshake, a value is in cycle *n* when a register
 loaded at the end of cycle *n* - 1 holds it, and an entry counts as out in
 the cycle in which ``m_rel_tvalid`` first presents it.
 
-=======  ==========  ============================================================
-Cycle    Unit        Work
-=======  ==========  ============================================================
-0        port        handshake, summary port registers loaded
-1        gcv_front   bank hash and unwritten test of each LBA, base PPA, working
-                     beat register loaded
-2        gcv_front   per-bank counts, credit check, rank of each entry in its bank,
-                     order-buffer write, launch register loaded
-3        spine       broadcast along the spine into the tap registers
-4        gcv_tap     slot *k* takes the bank's entry of rank *k*, expected PPA,
-                     partition pin registers loaded
-5        gcv_bank    queue bypass or queue write, set read, tag stage loaded
-6        gcv_lane    stage 6: tag compare, SRAM grant, way allocation
-7        gcv_lane    stage 7: SRAM read
-8        gcv_lane    stage 8: SRAM output register loaded
-9        gcv_lane    stage 9: syndrome and parity, selected entry XOR expected PPA
-10       gcv_lane    stage 10: compare, result register loaded
-11       gcv_rob     reorder-buffer write, in-order retire into the ``res_``
-                     registers
-12       spine       tap result register loaded
-13       spine       return along the spine into the head's capture register
-14       gcv_merge   result FIFO write, write count, ready bit of the waiting entry
-15       gcv_merge   head advance, group register loaded
-16       gcv_merge   compaction, relocation output register loaded
-17       port        ``m_rel_tvalid``
-=======  ==========  ============================================================
+=======  ============  ==========================================================
+Cycle    Unit          Work
+=======  ============  ==========================================================
+0        port          handshake, summary port registers loaded
+1        gcv_front     bank hash and unwritten test of each LBA, base PPA,
+                       working beat register loaded
+2        gcv_front     per-bank counts, credit check, rank of each entry in its
+                       bank, order-buffer write, launch register loaded
+3        spine         broadcast from the head into the repeater registers
+4        gcv_repeater  broadcast from the repeater into the tap registers
+5        gcv_tap       slot *k* takes the bank's entry of rank *k*, expected PPA,
+                       partition pin registers loaded
+6        gcv_bank      queue bypass or queue write, set read, tag stage loaded
+7        gcv_lane      stage 6: tag compare, SRAM grant, way allocation
+8        gcv_lane      stage 7: SRAM read
+9        gcv_lane      stage 8: SRAM output register loaded
+10       gcv_lane      stage 9: syndrome and parity, selected entry XOR expected
+                       PPA
+11       gcv_lane      stage 10: compare, result register loaded
+12       gcv_rob       reorder-buffer write, in-order retire into the ``res_``
+                       registers
+13       spine         tap result register loaded
+14       spine         return along the spine into the head's capture register
+15       gcv_merge     result FIFO write, write count, ready bit of the waiting
+                       entry
+16       gcv_merge     head advance, group register loaded
+17       gcv_merge     compaction, relocation output register loaded
+18       port          ``m_rel_tvalid``
+=======  ============  ==========================================================
 
-The partition takes eight cycles from ``dsp_`` at its pins (cycle 4) to
-``res_`` at its pins (cycle 12). A hit therefore takes 17 cycles against
+The lane stages keep the numbers of the first plan (stage 6 to stage 10),
+by which the partition's rules in this specification name them. Since the
+repeater stage they fall in cycles 7 to 11.
+
+The partition takes eight cycles from ``dsp_`` at its pins (cycle 5) to
+``res_`` at its pins (cycle 13). A hit therefore takes 18 cycles against
 the limit of 20, without bank contention and with ``m_rel_tready`` held
-high, and the testbench's workload run measured 17 with one lane
-(Leyburn-GCV run record, partition outline for one lane, commit 0abc1bc).
-The remaining three cycles are kept for repeater stages that the layout
-proves necessary on the spine. Contention in the partition adds cycles: an entry that finds
+high. The repeater stage (cycle 4) is one of the three spare cycles that
+the plan kept for repeaters on the spine, and two remain. The workload run
+of the testbench on the RTL of commit 9c6532e prints FIGURE
+hit_latency_cycles 18 (section 14). The design before the repeater stage
+measured 17 with one lane (Leyburn-GCV run record, partition outline for
+one lane, commit 0abc1bc). Contention in the partition adds cycles: an entry that finds
 the queue occupied waits there, a lookup whose set changed in the cycle its
 copy was read compares again one cycle later, and a lookup that loses its
 SRAM holds at stage 6.
@@ -309,8 +329,12 @@ advance from cycle 7.
 A notice is taken into its port register in cycle 1 and hashed, leaves the
 notice register in cycle 2, reaches the partition's ``upd_`` pins in
 cycle 3 and changes the tag array at the end of cycle 4. A summary entry
-accepted in the same cycle reaches its partition's pins in cycle 4 and
-reads its set in cycle 5, so the notice is one cycle ahead of it.
+accepted in the same cycle passes the repeater stage, reaches its
+partition's pins in cycle 5 and reads its set in cycle 6. The notice
+therefore leads it by two cycles at the partition's pins, where it led by
+one before the repeater stage. The notice path itself is unchanged, and
+the outcomes of the Leyburn-GCV interface, section 10.1, still hold,
+because they need only that the notice is not later than the entry.
 
 4.2  Merge head advance
 -----------------------
@@ -330,7 +354,11 @@ already in the FIFO take their verdicts from it, and entries whose
 results arrive in that cycle take them from the capture registers. From
 then on the distance of each waiting entry counts down by its bank's
 arrivals, and the result on lane *l* belongs to the entry whose distance
-is *l*. Unwritten entries are ready at once. A distance lies between -32
+is *l*. Unwritten entries are ready at once. When a beat is read ahead,
+each of its entries also takes the row of its bank's result FIFO, from
+the FIFO's next state, and its bank's arrivals of that cycle, so that the
+beat is resolved by FIFO index alone and never selects among the 256
+verdicts of all banks in one cycle. A distance lies between -32
 and 31, because the result FIFO and the ring each hold 32 entries, so six
 bits hold it.
 
@@ -384,24 +412,42 @@ an empty queue.
 =========  =============================================================  ======
 Loop       Path                                                           Cycles
 =========  =============================================================  ======
-dispatch   credit spent at launch selection (2), partition pin register   7
-           and queue pop (5), ``dsp_credit`` register (6), tap register
-           (7), head register (8), next selection (9)
-result     credit spent at retire (11), tap register (12), capture (13),  9
-           result FIFO write (14), merge advance (15), ``res_credit``
-           register (16), tap register (17), partition pin register
-           (18), counter update (19), next retire (20)
+dispatch   credit spent at launch selection (2), repeater register (3),   8
+           tap register (4), partition pin register (5), queue pop (6),
+           ``dsp_credit`` register (7), tap register (8), head register
+           (9), next selection (10)
+result     credit spent at retire (12), tap register (13), capture (14),  9
+           result FIFO write (15), merge advance (16), ``res_credit``
+           register (17), tap register (18), partition pin register
+           (19), counter update (20), next retire (21)
 =========  =============================================================  ======
 
-A repeater stage added on the spine lengthens every loop that crosses there
-by one cycle. The credit returns run beside the crossings of the hit path
-and need the same stages, so with all three spare cycles spent the dispatch
-loop is at most 10 cycles and the result loop 12. With one lane they then
-use 10 and 12 of their 32 credits, and with two lanes 20 and 24. The
-remaining dispatch credits absorb beats that bring four entries to one
-bank, and the remaining result credits let a bank run ahead of the merge
-head. The 8 credits of the first plan sustained only 0.8 beats a cycle
-with one lane (DR-5).
+The repeater stage lies on the broadcast only. It lengthens the dispatch
+loop from 7 to 8 cycles and leaves the result loop at 9, since the credit
+and result returns run from the taps to the head without it.
+
+At the stated rate of one beat a cycle, a sequentially written victim
+brings every bank one entry a cycle, and the bank drains L entries a
+cycle. The credits that one trip around each loop can hold up are given
+in the following table, against the 32 entries of the bank's input queue
+and of the result FIFO.
+
+=========  ======  ===========================  ===========================
+Loop       Cycles  One lane (L = 1)             Two lanes (L = 2)
+=========  ======  ===========================  ===========================
+dispatch   8       8 x 1 = 8 of 32, 24 spare    8 x 2 = 16 of 32, 16 spare
+result     9       9 x 1 = 9 of 32, 23 spare    9 x 2 = 18 of 32, 14 spare
+=========  ======  ===========================  ===========================
+
+The queue therefore still covers the dispatch loop at the full rate, and
+the spare dispatch credits absorb beats that bring up to four entries to
+one bank, three more than one lane drains in that cycle. The spare result
+credits let a bank run ahead of the merge head. If the two remaining spare
+cycles are also spent on the spine, each with a matching stage on the
+credit return beside it, a loop grows by at most two cycles for each, to
+at most 12 cycles for dispatch and 13 for results. Two lanes would then
+hold up at most 26 of the 32 credits. The 8 credits of the first plan
+sustained only 0.8 beats a cycle with one lane (DR-5).
 
 6  Ordering
 ===========
@@ -602,9 +648,6 @@ started at about 56%. The slot keeps the width of 140 um and is 132 um
 high, so that the one-lane partition starts at 63.3%. The die follows as
 62 + 4 x 140 + 3 x 6 + 2 = 642 um by 2 + 2 x 132 + 60 + 2 = 328 um.
 
-The top level's floorplan settings and its runs so far still use the
-two-lane die of 682 by 340 um.
-
 Inside the partition the four SRAMs stand upright in two facing pairs along
 the edge away from the spine, with the lane datapath in the 22 um channel
 between the pins of each pair. They take 84 um of the 132 um height, and
@@ -614,15 +657,22 @@ the port registers.
 8.3  Spine height
 -----------------
 
-About 1,200 wires run along the west end of the spine: the dispatch
-broadcast (8 entries of 63 bits and their bank numbers, about 530), the
-fill broadcast (about 270), fetch requests (8 x 31), returns and credits
-(72 with one lane, 96 with two) and notices (about 30). They run on the
-horizontal layers M2, M4 and M6. The track counts in the 60 um spine, at
-the pitches of the technology LEF, are given in the following table. The
-usable share is taken low on M2 because of the cell rails and the pins of
-the spine's registers, and on M4 and M6 for the vias of the crossings into
-the partitions and the power connections.
+The wires along the spine are the dispatch broadcast
+(8 x {valid, bank[2:0], rank[1:0], lba[31:0]} and the base PPA, 334
+wires, since each tap forms the expected PPAs itself), the fill broadcast
+(about 270), fetch requests (8 x 31), returns and credits (72 with one
+lane, 96 with two) and notices (about 30). The broadcast runs twice
+between the head and the repeater stage (section 8.5): east from the front
+end into the repeater, and back west from the repeater to the taps of
+``u_bank0``, ``u_bank1``, ``u_bank6`` and ``u_bank7``. The fullest part of
+the spine therefore carries about 334 x 2 + 270 + 248 + 72 + 30 = 1,290
+wires with one lane.
+
+The wires run on the horizontal layers M2, M4 and M6. The track counts in
+the 60 um spine, at the pitches of the technology LEF, are given in the
+following table. The usable share is taken low on M2 because of the cell
+rails and the pins of the spine's registers, and on M4 and M6 for the
+vias of the crossings into the partitions and the power connections.
 
 =====  ========  ==========  ============  ==============
 Layer  Pitch     Tracks      Usable share  Usable tracks
@@ -633,10 +683,11 @@ M6     0.064 um  937         60%           562
 total            3,853                     1,645
 =====  ========  ==========  ============  ==============
 
-The 1,200 wires fill 73% of the usable tracks. A spine of 45 um would give
-1,234 usable tracks, which the wires fill to 97%, too full to route. The
-spine is therefore 60 um high. One lane removes 24 return wires, which does
-not change this choice.
+The 1,290 wires fill 78% of the usable tracks. A spine of 45 um would
+give 1,234 usable tracks, fewer than the wires, so the spine is 60 um
+high. The first plan counted about 1,200 wires with a broadcast of
+expected PPAs (about 530 wires) that ran once, and came to the same
+height.
 
 8.4  Pins
 ---------
@@ -658,6 +709,50 @@ south    notices (s_upd\_), ring, ring_clk, resets, scan, test_mode   163
 corner   clk, at the southwest corner beside the clock generator      1
 =======  ===========================================================  =====
 
+8.5  Taps and repeater
+----------------------
+
+Each tap is held by a placement region in the half of the spine beside
+its own partition. The region is a band 12 um deep along that partition's
+spine edge and as wide as the partition, in the south half for ``u_tap0``
+to ``u_tap3`` and in the north half for ``u_tap4`` to ``u_tap7``. The tap
+drives the partition's ``dsp_``, ``fil_`` and ``upd_`` pins, which lie
+along that whole edge. Synthesis names the gates of the dispatch select
+apart from their tap, so the band holds the tap's own cells and the logic
+found backward from its partition's ``dsp_`` pins as far as the tap's
+registers, 9,971 cells for the eight taps. The select is the last logic
+before the partition's input registers, so it drives only the short hop
+to the ``dsp_`` pins. The front end gives each entry of a bank its own
+rank, so at most one entry matches a slot, and the select is an AND-OR of
+the one-hot matches.
+
+The repeater stage is held in a box of 40 by 20 um centred at x = 316 um
+on the spine's centre line. That is halfway between the head's east edge
+and the middle of the farthest taps, those of ``u_bank3`` and ``u_bank4``,
+so the run from the front end to those taps is split into two hops of
+about the same length. The front end's 334 launch registers are held in a
+band 12 um deep at the head's east edge over the spine's height, where the
+broadcast enters the spine. The depths and the box are settings of the
+top's placement stage.
+
+The hops of the routed top of commit 9d1fda7 are given in the following
+table, as the distance between the ends of each path and the worst slack
+at the slow corner on the router's extraction (Leyburn-GCV run record,
+broadcast repeater, tap regions and clock balance).
+
+=====================  ============  ============  ==========================================
+Hop                    Ends (um)     Worst (ps)    Worst path
+=====================  ============  ============  ==========================================
+front end to repeater  248           +91.3         launch registers to ``u_repeater``
+repeater to taps       108 to 269    +39.8         ``u_repeater`` to ``u_tap3``
+tap to partition       22 to 88      +15.1         ``u_tap2`` to ``u_bank2`` dsp_ppa
+=====================  ============  ============  ==========================================
+
+Up to the signed-off layouts the taps had no region, and placement pulled
+their entry registers toward the head, which left about 510 ps of buffered
+wire between ``u_tap3``'s registers and ``u_bank3``'s pins after the kit
+update (DR-18).
+
 9  Clocking
 ===========
 
@@ -676,21 +771,66 @@ because the partitions are 132 um high instead of 124 um.
 The trunk and H-tree wires are 0.16 um wide with double spacing. The plan
 asked for double width, but the kit's width table on M6 and M7 allows only
 0.032, 0.16, 0.288 um and wider, and a rule of 0.064 um was routed at the
-minimum width. The trunk has three SLVT buffers (BUFx24) at steps of about
-170 um and one on each level of the H-tree, placed by the flow's own
-script, and each level of the H-tree runs on its own line in the spine,
-4 um from the next, so that the levels do not compete for M6 tracks.
+minimum width.
+
+The top's tree stage times the partition pins, and the root pin of the
+register tree, with M6 and M7 set to 3.9 ohm/um and 0.24 fF/um. These are
+the means of the router's extraction over the trunk and H-tree nets of the
+signed-off top. On the routed trunk of commit 9d1fda7 that extraction
+reads 3.4 to 5.5 ohm/um and 0.20 to 0.30 fF/um net by net, vias and pin
+stubs included. The layers' sheet figures scaled to 0.16 um give 2.4
+ohm/um, and at the minimum width of 0.032 um they are 11.86 ohm/um on M6
+and 12.53 ohm/um on M7. The layers themselves are set, because the
+placement estimate prices clock wires by the clock layers' own figures.
+The register tree is built and timed at the plain M6 and M7 figures, since
+its wires have the minimum width, and its arrivals are moved by the
+trunk's difference up to its root pin. Up to the signed-off layouts the
+stage priced the trunk and H-tree at the plain figures too, so its
+estimate put the partition pins late.
+
+The trunk has three SLVT buffers (BUFx24) at steps of about 170 um and one
+on each level of the H-tree, placed by the flow's own script, and each
+level of the H-tree runs on its own line in the spine, 4 um from the next,
+so that the levels do not compete for M6 tracks.
 
 The tree builder then builds the top registers' tree below a root buffer
-at their centre, fed from the nearest trunk buffer. Each order-buffer SRAM
-gets a leaf buffer of its own. All top registers, in the head and in the
-spine, are balanced to the partitions' registers by delay buffers at the
-root of their tree, against the partition's own insertion at the slow
-corner (223 ps in the middle of its 211 to 235 ps, read from the routed
-partition). That figure is a setting of the top's tree stage and must
-follow the partition when it is rebuilt. The ring_clk pin is on the south
-edge beside the ring ports, and the tree builder builds its tree under the
-same insertion cap.
+(BUFx12f) placed 3 um beside the trunk buffer nearest to the registers'
+centre. Placed at their centre, the root's input pin and wire loaded the
+trunk net that feeds the H-tree, whose input slew then exceeded 70 ps.
+Each order-buffer SRAM gets a leaf buffer of its own. All top registers,
+in the head and in the spine, are balanced to the partitions' registers by
+delay buffers at the root of their tree, against the partition's own
+insertion at the slow corner, from its clock pin to the middle of its
+flops' arrivals. The tree stage reads that insertion from the session that
+writes the routed partition's slow-corner timing view (180.7 to 209.8 ps,
+middle 195.2 ps), so it follows the partition whenever the partition is
+rebuilt. Up to the signed-off layouts it was a hand-set figure of the
+stage (170 ps at commit 30f064d). The ring_clk pin is on the south edge
+beside the ring ports, and the tree builder builds its tree under the same
+insertion cap.
+
+The tree stage repairs timing first with the trunk at the plain M6 and M7
+figures, where hold into the partitions binds, then at the built width,
+where setup into the partitions and hold out of them bind, and repairs
+hold once more at the plain figures, so that timing is closed on both
+extractions that read the layout. Sign-off's extraction reads the wide
+trunk at the resistance of the minimum width (13.0 to 15.5 ohm/um), so it
+clocks the partitions later than the router's extraction does. The
+arrivals on the routed top of commit 9d1fda7 are given in the following
+table (slow corner, no derate, Leyburn-GCV run record, broadcast repeater,
+tap regions and clock balance).
+
+=====================================  ====================  =====================
+Arrival                                Router's extraction   Sign-off's extraction
+=====================================  ====================  =====================
+partition pins                         258.1 to 267.8 ps     313.8 to 324.6 ps
+top registers, middle                  462.2 ps              483.7 ps
+partition registers, middle            458 ps                514 ps
+(pins + 195.2 ps)
+=====================================  ====================  =====================
+
+Flat timing on the router's extraction stands in for the clock balance
+(section 9.2).
 
 9.2  Insertion and skew
 -----------------------
@@ -778,7 +918,33 @@ ring           1       ring_scan_in,         the ring nodes: u_bank0 to u_bank7 
 
 No chain mixes clocks. Chains are stitched by location after the first
 global placement, and no chain ends on the first stage of a
-synchronizer. The SRAM arrays are not tested by scan.
+synchronizer. The SRAM arrays are not tested by scan, and the four flops
+of the top's reset synchronizers, which have an asynchronous clear, are
+bypassed in shift mode and stay out of the chains.
+
+Of the top's 13,494 registers after synthesis (commit 9c6532e), 13,389
+are clk scan flops in the top's segments of the core chains, 101 are
+ring_clk flops in the head's part of the ring chain, and four are the
+reset synchronizers' flops. The revision added the repeater stage's 335
+registers (the 334 broadcast bits and its reset copy) and the merge's 512
+FIFO row registers to the top segments, which the stitch spreads over the
+sixteen segments like every other top flop. The partition's chains and
+the ring chain are unchanged. The chain lengths are given in the
+following table.
+
+=====  ======  ===============================  ===============================
+Chain  Count   Placed top of commit 30f064d     Placed top of commit 9d1fda7
+=====  ======  ===============================  ===============================
+core   16      4,708 to 4,710 flops, 783 or     4,761 to 4,763 flops, 836 or
+               784 of them at the top           837 of them at the top
+ring   1       1,197 flops, 101 at the top      1,197 flops, 101 at the top
+=====  ======  ===============================  ===============================
+
+Each core chain holds 3,925 or 3,926 flops in its partition. The figures of
+commit 30f064d are those of the signed-off layouts, and the figures of
+commit 9d1fda7 are those that its scan stitch reports after the first
+global placement. The lengths of the signed-off design are also given in
+the Leyburn-GCV integration notes, section 6.
 
 The plan puts each top segment ahead of its partition chain. The layout
 puts it behind, so that every partition pin keeps the net that the RTL
@@ -796,15 +962,19 @@ sequentially written victims. The figures that the sustained workload run must r
 Sequentially written victims keep the rate with one or two lanes, because
 any eight consecutive LBAs inside one 512-LBA region fall in eight
 different banks, so such a beat gives every bank one entry. With one lane
-the workload run measured 1,000 beats per kcycle (Leyburn-GCV run record,
-partition outline for one lane, commit 0abc1bc).
+the workload run of the testbench on the RTL of commit 9c6532e measures
+1,000 beats per kcycle, as it did before the repeater stage (Leyburn-GCV
+run record, partition outline for one lane, commit 0abc1bc).
 
 Victims of uniformly random LBAs do not keep the full rate with one lane.
 Each bank then drains one entry a cycle against a mean arrival of one
 entry a cycle, and has no spare rate to catch up after a beat that brings
-it two or more entries. The random run measured 960 beats per kcycle with
-one lane (same run record). Only sequentially written victims are required
-to keep the rate with one lane.
+it two or more entries. The random run on the RTL of commit 9c6532e
+measures 958 beats per kcycle with one lane under Verilator and 932 in the
+simulator, against 960 before the repeater stage (Leyburn-GCV run record,
+partition outline for one lane).
+Only sequentially written victims are required to keep the rate with one
+lane.
 
 With two lanes the four-slot dispatch split sets the ceiling for random
 LBAs. A given bank receives five or more of a beat's eight entries with
@@ -812,9 +982,11 @@ probability 20,637 / 8\ :sup:`8` = 0.123%, and such a beat takes two
 cycles. For eight banks that is 0.98% of beats, which gives a ceiling of
 1000 / 1.0098 = 990 beats per thousand cycles. This is below the workload
 target of 995 and is an open limitation of two lanes (DR-17). The random
-run measured 993 beats per kcycle on the two-lane RTL of commit 25fd3bb,
-which lies within the spread of that estimate over its 1,024 beats
-(Leyburn-GCV run record, partition paths cut in the RTL).
+run on a two-lane copy of the RTL of commit 9c6532e (``make
+bench-two-lanes``, in the simulator) measures 994 beats per kcycle, which
+lies within the spread of that estimate over its 1,024 beats. The two-lane
+RTL of commit 25fd3bb measured 993 (Leyburn-GCV run record, partition paths
+cut in the RTL).
 
 A miss holds its bank's results in the reorder buffer. Other banks run up
 to 32 results ahead, and the missing bank accepts up to 96 more entries
@@ -847,7 +1019,9 @@ the AOI and OAI 31 to 333 family, the hold buffers HB1 to HB4) the round
 stops with an error, and the cone would have to be remapped by hand.
 
 To leave room for the higher capacitance, the signed-off layouts keep
-30 ps of setup slack and 5% free area.
+30 ps of setup slack and 5% free area. The layouts of commit 30f064d kept
++18.0 ps at the partition and +5.4 ps at the top, short of that reserve,
+which is one of the reasons for the revision of section 15.
 
 The update is applied as follows.
 
@@ -909,7 +1083,7 @@ notices        notices before, during and after lookups and fills, a notice
                notices on a filling slot with a lookup after each
 errors         RRESP errors in mid-burst, injected correctable and uncorrectable
                ECC errors, unwritten pages, and hits in every other set in the
-               cycles after an uncorrectable read, each taking the 17 cycles of
+               cycles after an uncorrectable read, each taking the 18 cycles of
                section 4.1
 backpressure   random stalls of m_rel_tready and of the map read channel
 ring           reads and writes of all registers of all nodes
@@ -953,10 +1127,14 @@ beats_per_kcycle            accepted summary beats per 1,000 cycles over the    
 hit_latency_cycles          the largest hit latency of that run                   <= 20
 ==========================  ====================================================  ========
 
-All eleven runs pass with one lane (Leyburn-GCV run record, partition
-outline for one lane, commit 0abc1bc). The workload run measured
-1,000 beats per kcycle and a hit latency of 17 cycles, and the random run
-960 beats per kcycle. The two-lane figures are given in section 12.
+All eleven runs passed with one lane on the design before the repeater
+stage (Leyburn-GCV run record, partition outline for one lane, commit
+0abc1bc), where the workload run measured a hit latency of 17 cycles. On
+the RTL of commit 9c6532e the workload run prints FIGURE
+hit_latency_cycles 18 and FIGURE beats_per_kcycle 1000, and the random run
+958 beats per kcycle with one lane under Verilator and 932 in the
+simulator. The two-lane figures are given in section 12. The errors run
+must take 18 cycles as the hit latency (DR-21).
 
 The mutant check of the sign-off command ran in the whole sign-off runs of
 both levels on the sources of commit cc474bd, and again alone on the
@@ -988,3 +1166,111 @@ The protocol between bank, fetch unit, map memory and notices, and the bank
 pipeline cycle by cycle, are model-checked before the bank's tag, pending
 and fill units are written. Both models pass. What they cover and leave
 out is described in Leyburn-GCV bank protocol models.
+
+15  Revisions after the first sign-off
+======================================
+
+15.1  Size and outline
+----------------------
+
+The first synthesis set LANES_PER_BANK to 1 (section 2.2). The top level
+synthesized to 52,390 cells at RTL freeze (commit b4a23b7), of which the
+merge is the largest unit, against the 34,000 of the first plan. The
+planned size of the top was corrected to that figure, with neither padding
+nor cutting, and the cells of each unit are accounted for in the
+Leyburn-GCV partition budgets, section 6. The outline at RTL freeze is
+642 by 328 um with partitions of 140 by 132 um (section 8.2).
+
+15.2  Dispatch repeater stage
+-----------------------------
+
+The repeater stage is an RTL change after RTL freeze. It is made in the
+frozen design, in its RTL, constraints and layout scripts, before the kit
+update is taken again. Both levels are then signed off again, and the kit
+update is taken as an ECO on the revised layouts (DR-20). The partition's
+RTL, pins and layout are unchanged.
+
+Two findings gave the reasons. Flat timing of the layouts
+after the kit update (``make flat-timing-kit``, layouts of commit c044757,
+Leyburn-GCV run record of the kit-update ECO) missed setup at the slow
+corner in the functional mode by 24.5 ps on 192 of 160,749 endpoints, with
+a total negative slack of 837.7 ps. And the signed-off layouts did not
+keep the 30 ps setup reserve of section 13 (+18.0 ps at the partition and
++5.4 ps at the top, ``make signoff``, commit 30f064d). The failing
+endpoints are grouped in the following table.
+
+=========================================================  =========  ==========
+Start to end                                               Endpoints  Worst (ps)
+=========================================================  =========  ==========
+taps to the partitions' input registers (dispatch)         160        -24.5
+``u_merge`` fresh_bank and fresh_index to ring_live and    31         -9.1
+ring_error
+``u_front`` launch_lba to ``u_tap3`` entry_lba             1          -5.7
+=========================================================  =========  ==========
+
+The worst dispatch path runs from ``u_tap3``'s registers through the
+dispatch select to ``u_bank3``'s dsp_ppa input register, with about 510 ps
+of buffered wire between the tap's registers and the partition pin. The
+taps had no placement region, and placement had pulled their entry
+registers toward the head. Two rounds of the ECO's repair and a trial with
+cone rebuilding (-12.1 ps, unrouted) left these paths short. Clocking
+the taps earlier would only have moved the miss to the paths into the
+taps, which had no slack to give (-5.7 ps).
+
+The placement regions shortened the dispatch crossing's wire, but its
+select was a chain of priority multiplexers over the eight entries, which
+took most of the cycle once the wire was short. Since at most one entry
+matches a slot, the select was rewritten as an AND-OR of the matches. The
+paths in ``u_merge`` read each entry's verdict out of the 256 verdicts of
+all eight result FIFOs by bank and index in one cycle. The bank is known
+one cycle earlier, when the beat is read ahead, so each entry's FIFO row
+is selected then, from the FIFO's next state, and the landing step selects
+by index alone (section 4.2). Neither change moves a result by a cycle.
+
+The changes are given in the following table.
+
+==============================================  ======================  ==================================
+Item                                            Signed-off design       Revised design
+==============================================  ======================  ==================================
+broadcast from the front end to the taps        one cycle               two cycles, through
+                                                                        ``u_repeater`` (334 bits)
+hit latency (section 4.1)                       17 cycles, measured     18 cycles, measured
+dispatch credit loop (section 5.3)              7 cycles                8 cycles
+notice lead over a same-edge entry at the       1 cycle                 2 cycles
+partition's pins (section 4.1)
+tap dispatch select (section 8.5)               priority multiplexers   AND-OR of one-hot matches
+merge verdict read at landing (section 4.2)     by bank and index,      by index, from a row selected a
+                                                from 256 verdicts       cycle ahead (512 row registers)
+top registers after synthesis                   12,647                  13,494
+top cells after synthesis                       52,390                  52,493
+tap placement (section 8.5)                     no region               12 um band beside its partition
+repeater placement (section 8.5)                none                    40 by 20 um box on the spine's
+                                                                        centre line at x = 316 um
+trunk and H-tree wires in the tree stage        plain M6 and M7 R, C    3.9 ohm/um, 0.24 fF/um
+(section 9.1)
+partition insertion for the top's register      hand-set, 170 ps        read from the routed partition's
+tree (section 9.1)                                                      slow view session, 195.2 ps
+==============================================  ======================  ==================================
+
+The figures after synthesis are those of the first synthesis at RTL
+freeze (commit b4a23b7) and of the top's synthesis of commit 9c6532e
+(``make synth-gcv_top``), from which the routed top of commit 9d1fda7 was
+built. The revision adds the repeater's 335 registers and the merge's 512
+row registers (``fresh_row_live`` and ``fresh_row_error``). The merge's 16
+bank arrivals of its landing entries take the place of the 16 last
+arrivals of its banks. The AND-OR select leaves the taps about 350 cells smaller, and
+the row select takes about 3,000 cells out of the merge's landing step, so
+the merge ends 415 cells smaller in spite of its new registers (Leyburn-GCV
+partition budgets, section 6). The hit latency and the rates were measured
+by the testbench on the RTL of commit 9c6532e (sections 12 and 14). The
+reset of the new registers is given in section 3.3 and their scan chains
+in section 11.
+
+The dispatch paths are addressed by the tap regions, which leave the
+select only the hop to the partition pins, and the path from the front
+end into ``u_tap3`` by the repeater, which halves the run. The paths inside
+``u_merge`` are not on the dispatch (DR-19), and the row select takes the
+bank out of their cycle. The hops of the routed top of commit 9d1fda7 are
+given in section 8.5 and its clock balance in section 9.1. The revised
+design's flat timing after the kit update and its sign-off figures are
+recorded with the runs that give them.
