@@ -320,7 +320,7 @@ cycles, so none of them depends on the added cycle.
        (Leyburn-GCV specification, sections 8.5 and 15.2).
      - flat timing before and after the kit update on the revised
        layouts, with the length and slack of each hop in the run record
-     - open
+     - pass
    * - DR-19
      - serious
      - The paths into the merge's beat window (fresh_bank and
@@ -331,7 +331,7 @@ cycles, so none of them depends on the added cycle.
      - Each is closed at its own cause. The repeater stage halves the
        run of the second.
      - flat timing after the kit update on the revised layouts
-     - open
+     - pass
    * - DR-20
      - serious
      - Taken inside the kit-update ECO, the new flops would fail the
@@ -350,7 +350,7 @@ cycles, so none of them depends on the added cycle.
        table, latency figures and credit loops.
      - the errors and workload runs on the revised RTL, the latter
        printing FIGURE hit_latency_cycles
-     - open
+     - pass
    * - DR-22
      - serious
      - The tree stage balanced the registers with the trunk at its built
