@@ -78,8 +78,22 @@ limit.
 The revised design balances the top's registers against the partition's
 insertion read from its own routed layout, and its tree stage prices the
 wide trunk wires at their width (Leyburn-GCV specification, section 9.1).
-Both can move the insertion, so the buffer manager must be balanced
-against the revised design's figures once its flat timing has run.
+Its figures, which the buffer manager is balanced against, are given in
+the following table.
+
+==========  ======  ========================  ========================  ===========
+Clock       Corner  Revised, b2365ca          Kit update, e910aa5       Limit
+==========  ======  ========================  ========================  ===========
+clk         slow    404.0 to 505.3 ps         418.9 to 521.1 ps         650 ps
+clk         fast    259.0 to 328.3 ps         268.3 to 338.0 ps         650 ps
+ring_clk    slow    398.3 to 482.7 ps         412.6 to 500.3 ps         650 ps
+ring_clk    fast    260.5 to 318.0 ps         269.6 to 329.8 ps         650 ps
+==========  ======  ========================  ========================  ===========
+
+The runs are ``make flat-timing`` on the layouts of commit b2365ca and
+``make flat-timing-kit`` on those of commit e910aa5. The late arrivals of
+clk span 459.2 to 505.3 ps at the slow corner and 292.9 to 328.3 ps at the
+fast corner on the revised layouts, a spread of 46.0 and 35.4 ps.
 
 2.3  Arrival at the partition pins
 ----------------------------------
@@ -96,6 +110,12 @@ spread between the eight pins         30 ps       8.0 ps (same run)
 partition pin to its latest flop      230 ps      215.8 ps (same run)
 latest partition pin, kit update      330 ps      293.1 ps slow, 204.9 ps fast
                                                   (``make flat-timing-kit``, c044757)
+latest partition pin, revised         330 ps      283.1 ps slow, 196.9 ps fast
+                                                  (``make flat-timing``, b2365ca)
+partition pin to latest flop,         230 ps      216.0 ps slow, 125.8 ps fast (same run)
+revised
+latest partition pin, revised after   330 ps      295.2 ps slow, 205.3 ps fast
+the kit update                                    (``make flat-timing-kit``, e910aa5)
 ====================================  ==========  ==================================================
 
 The layouts of commit 306cab9 are those of commit 30f064d, whose flat
@@ -391,14 +411,34 @@ cell area, partition and top           6,020 and           6,037 and           s
 cells changed, partition and top       none                343 and 2,820       ECO rounds, c044757
 =====================================  ==================  ==================  ==================================
 
-The sign-off runs named are ``make signoff`` from a clean checkout of
+The sign-off runs named in the first table are ``make signoff`` from a clean checkout of
 commit 30f064d and the sign-off runs of both ECO databases on the layouts
 of commit c044757 (Leyburn-GCV run record of the kit-update ECO). Flat
 setup after the update misses by 24.5 ps on 192 endpoints, most of them
 dispatch paths into the partitions, so the updated design is not signed
 off. That miss, and the 30 ps setup reserve that the signed-off layouts
 did not keep, are the reasons for the dispatch revision. The kit update
-is taken again as an ECO on the revised layouts.
+was taken again as an ECO on the revised layouts.
+
+The revised layouts took the update again by the same scripts, with a
+second round on both extractions at the top (Leyburn-GCV run record,
+broadcast repeater, tap regions and clock balance, section 7). Their
+figures are given in the following table.
+
+=====================================  ==================  ==================  ==================================
+Figure                                 Revised             Kit update          Runs
+=====================================  ==================  ==================  ==================================
+banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``, e910aa5
+flat setup, slow, all 8 partitions     +4.4 ps             +3.1 ps             ``make flat-timing``, b2365ca,
+                                                                               ``make flat-timing-kit``, e910aa5
+flat hold, fast, all 8 partitions      +11.1 ps            +10.3 ps            as above
+latest clk flop, slow                  505.3 ps            521.1 ps            as above
+latest partition clock pin, slow       283.1 ps            295.2 ps            as above
+partition pin to latest flop, slow     216.0 ps            223.1 ps            as above
+clock slew, worst tree pin, slow       65.2 ps             68.8 ps             as above
+cell area, top                         10,912 um2          11,470 um2          ``make layout-figures(-kit)``
+cells changed at the top               none                10,102 and 850      ECO rounds, e910aa5
+=====================================  ==================  ==================  ==================================
 
 10  Estimates and unchecked figures
 ===================================
