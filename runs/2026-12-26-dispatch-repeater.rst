@@ -233,9 +233,138 @@ read from the paths:
 * The merge's landing step still selects among 32 verdicts by index, with
   the arrival override after it.
 
-6 Not run or not met
+6 Slew repair on the routed top
+-------------------------------
+
+The first sign-off run of run 5 failed its electrical check on one pin::
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst load_slew95127/A 0.3331 ns (at most 0.32)
+
+The pin is a BUFx2 repeater on the broadcast from ``u_repeater`` to the
+taps of ``u_bank0`` and ``u_bank7``, driven by a BUFx3 over about 100 um.
+A scripted stage after the timing repair (``flow/gcv_top/eco_slew.tcl``,
+commit b2365ca) now steps the driver of every data net over 300 ps by
+sign-off's extraction up through the buffer sizes of its flavour. It
+resized four drivers, routed six nets again with no router violation,
+and flat timing passed all four sessions again (top worst +10.2 ps, hold
++11.1 ps at the fast corner). The same report read the clock trunk's
+input pins at up to 106.7 ps of slew by sign-off's extraction (limit 70
+ps), where the router's extraction reads 65.2 ps at worst; the clock slew
+check stays on the router's extraction (section 3).
+
+7 The kit update on the revised layouts
+---------------------------------------
+
+The kit update was taken again on the revised layouts by the existing
+scripts (``make kit-eco-gcv_top``). On the layouts of run 5 the round
+passed its own check with +3.3 ps by sign-off's extraction, while flat
+timing missed setup by 9.2 ps on two broadcast paths from ``u_repeater``
+to ``u_tap0``, through five BUFx2 and BUFx3 repeaters that the round's
+design repair had put on the wire. The top's ECO now always takes a
+second round, on both extractions of the first round's routing (commit
+e910aa5). On the layouts of commit b2365ca the rounds read as follows
+(slow corner setup and fast corner hold, in ps; wide is the router's
+extraction).
+
+========================  =========  =========  ==========  ==========
+Point                     Setup      Hold       Setup,      Hold,
+                                                wide        wide
+========================  =========  =========  ==========  ==========
+signed-off top, new RC    +1.3       +9.5       -39.0       +10.8
+after the first round     -13.4      +9.5       n/a         n/a
+(routed)
+after the second round    +3.5       +9.8       n/a         n/a
+(routed)
+========================  =========  =========  ==========  ==========
+
+The first round changed 10,102 cells and routed 15,218 nets again, the
+second 850 cells and 1,393 nets, with no router violation and no banned
+instance to swap. ``make flat-timing-kit`` then passed every check in all
+four sessions, as given in the following table against the signed-off
+layouts' update (commit c044757).
+
+===================================  ===============  ===============
+Figure                               c044757          e910aa5
+===================================  ===============  ===============
+Setup, slow, functional              -24.5 ps (192)   +3.1 ps
+Hold, fast, functional               +12.1 ps         +10.3 ps
+Clock insertion, latest flop         516.9 ps         521.1 ps
+Partition pin, latest (derated)      293.1 ps         295.2 ps
+Partition tree, pin to latest flop   223.0 ps         223.1 ps
+Clock slew, worst tree pin           n/a              68.8 ps
+===================================  ===============  ===============
+
+The path groups that failed after the earlier update read as follows in
+flat timing after this one (slow corner, functional mode, worst endpoint
+of each group, router's extraction at the new capacitance).
+
+=========================================  ===============  ===============
+Group                                      c044757          e910aa5
+=========================================  ===============  ===============
+taps to the partitions' input registers    -24.5 ps         +23.9 ps
+``u_merge`` fresh_index and fresh_bank to  -9.1 ps          above +40 ps
+ring_live and ring_error
+``u_front`` to ``u_tap3`` (one hop)        -5.7 ps          n/a
+``u_front`` to ``u_repeater``              n/a              +3.1 ps
+``u_repeater`` to the taps                 n/a              +15.0 ps
+``u_merge`` capture_live to                n/a              +21.6 ps
+fresh_row_live
+map read data inputs                       n/a              +6.0 ps
+=========================================  ===============  ===============
+
+The hop from the front end to the repeater lost most of its margin in the
+update (+91.3 ps before it by top-level timing, +3.1 ps after it in flat
+timing), where the rounds' design repair buffered its 248 um with small
+repeaters.
+
+``make kit-check`` found no banned instance among 84,819 instances of the
+partition and 266,916 of the top, and the outline, macros and pin shapes
+of both as signed off. The scan shift run passed through all 17 chains
+and the layout figures passed on the updated layouts. The clock slew
+after the update is 1.2 ps inside its limit.
+
+8 Sign-off of the revised top
+-----------------------------
+
+The sign-off command ran whole on the revised top (layouts of commit
+b2365ca, ``signoff run signoff/gcv_top.toml``, 9,158 s). Its report
+ends::
+
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+         fail gcv_bank: build/signoff/gcv_bank/report.json says PASS, but
+         changed since: rtl/gcv_top.sv, rtl/gcv_tap.sv, rtl/gcv_merge.sv,
+         rtl/gcv_notice.sv
+   PASS  goals        3 of 3 items passed
+   FAIL  record       44 of 60 items passed
+         fail bench_hit_latency_cycles: 18, recorded as 17 (within 0.34)
+   SIGNOFF FAIL gcv_top (not signed off): 28 passed; failed: levels, record
+
+Its figures: setup +4.9 ps and hold +9.6 ps, IR drop 1.27% (VDD) and
+1.37% (VSS) against the top's 2%, 689.1 mW, 10,912 um2 of cells, lines
+and branches covered 100% and 99.3%. The two failures compare the run
+with other records: the partition's sign-off report was written before
+the top's RTL changed, and its testbench holds that RTL, and
+``runs/signoff.csv`` held the figures of the design before the change.
+The partition's sign-off was then run again with ``--record``, and the
+top's whole run with ``--record`` belongs to the next ``make signoff``.
+
+A partial run of the updated top's ECO sign-off (``--only`` 15 checks,
+layouts of commit e910aa5) passed every check that it ran, the frozen
+layout, slack in all 14 corner and mode sessions, the electrical, clock,
+constraint and exception checks among them.
+
+9 Not run or not met
 --------------------
 
-* The flat reserve of 30 ps (section 5).
+* The flat reserve of 30 ps (section 5), listed in ``signoff/pending``.
+* The whole sign-off runs of the updated layouts, and ``make signoff`` from
+  a clean checkout.
 * The four faults of the change's own review, and what was done, are in
   the design review (DR-22 to DR-25).

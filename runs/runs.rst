@@ -49,4 +49,8 @@ is one, gives its cause and fix.
 28  gcv_top   c044757, kit round, both RC     repaired    +1.6       0          +10.0      n/a       0      10,624      2026-12-26-kit-update-eco
 29  gcv_bank  c044757, ECO sign-off           routed      +18.8      0          +10.6      n/a       0      6,037       2026-12-26-kit-update-eco
 30  gcv_top   c044757, ECO sign-off           routed      +1.6       0          +10.0      n/a       0      10,624      2026-12-26-kit-update-eco
+31  gcv_top   9d1fda7, repeater stage         repaired    +4.9       0          +9.7       5         0      10,912      2026-12-26-dispatch-repeater
+32  gcv_top   b2365ca, slew repair            routed      +4.9       0          +9.6       5         0      10,912      2026-12-26-dispatch-repeater
+33  gcv_top   e910aa5, kit round one          repaired    -13.4      -0.018     +9.5       n/a       0      n/a         2026-12-26-dispatch-repeater
+34  gcv_top   e910aa5, kit round two          repaired    +3.5       0          +9.8       n/a       0      11,470      2026-12-26-dispatch-repeater
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
