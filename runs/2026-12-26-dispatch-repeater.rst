@@ -352,8 +352,12 @@ and branches covered 100% and 99.3%. The two failures compare the run
 with other records: the partition's sign-off report was written before
 the top's RTL changed, and its testbench holds that RTL, and
 ``runs/signoff.csv`` held the figures of the design before the change.
-The partition's sign-off was then run again with ``--record``, and the
-top's whole run with ``--record`` belongs to the next ``make signoff``.
+The partition's sign-off was then run again with ``--record`` on the
+same partition layout and the revised testbench (commit bf34e8d) and gave
+SIGNOFF PASS with 28 checks passed, DRC and LVS among them (setup +18.0
+ps, hold +10.4 ps, as before), and renewed the partition's rows of
+``runs/signoff.csv``. The top's whole run with ``--record`` belongs to the
+next ``make signoff``.
 
 A partial run of the updated top's ECO sign-off (``--only`` 15 checks,
 layouts of commit e910aa5) passed every check that it ran, the frozen

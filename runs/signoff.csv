@@ -1,31 +1,38 @@
 name,figure,value
-gcv_bank,bench_bank_hits,1281
-gcv_bank,bench_bank_joins,947
-gcv_bank,bench_bank_misses,9259
-gcv_bank,bench_bank_stale,259
+gcv_bank,bench_bank_hits,1289
+gcv_bank,bench_bank_joins,1110
+gcv_bank,bench_bank_misses,9288
+gcv_bank,bench_bank_stale,271
 gcv_bank,bench_beats_per_kcycle,1000
-gcv_bank,bench_core_reset_caught_answered_node0,16
-gcv_bank,bench_core_reset_caught_answered_node8,12
-gcv_bank,bench_core_reset_caught_dropped_node0,37
-gcv_bank,bench_core_reset_caught_dropped_node8,44
+gcv_bank,bench_core_reset_caught_answered_node0,17
+gcv_bank,bench_core_reset_caught_answered_node8,10
+gcv_bank,bench_core_reset_caught_dropped_node0,36
+gcv_bank,bench_core_reset_caught_dropped_node8,46
 gcv_bank,bench_core_reset_first_dropped_node0,14
 gcv_bank,bench_core_reset_first_dropped_node8,0
 gcv_bank,bench_core_reset_first_served_node0,0
 gcv_bank,bench_core_reset_first_served_node8,14
 gcv_bank,bench_core_reset_points_node0,53
 gcv_bank,bench_core_reset_points_node8,56
-gcv_bank,bench_cycles,4546
+gcv_bank,bench_cycles,4574
 gcv_bank,bench_entries_checked,16384
 gcv_bank,bench_entries_either_verdict,0
-gcv_bank,bench_hit_latency_cycles,17
-gcv_bank,bench_max_latency_cycles,17
-gcv_bank,bench_random_beats_per_kcycle,960
+gcv_bank,bench_filling_first_live_offset,-2
+gcv_bank,bench_hit_latency_cycles,18
+gcv_bank,bench_max_latency_cycles,18
+gcv_bank,bench_notice_pairs_at_0,21
+gcv_bank,bench_notice_pairs_at_1,18
+gcv_bank,bench_notice_pairs_at_2,17
+gcv_bank,bench_notice_pairs_at_minus1,19
+gcv_bank,bench_notice_pairs_at_minus2,18
+gcv_bank,bench_random_beats_per_kcycle,958
 gcv_bank,bench_random_hit_latency_cycles,47
+gcv_bank,bench_resident_first_live_offset,-2
 gcv_bank,bench_ring_access_ps_node0,115069
 gcv_bank,bench_ring_access_ps_node8,115069
-gcv_bank,bench_ring_reset_caught_answered_node0,4
+gcv_bank,bench_ring_reset_caught_answered_node0,3
 gcv_bank,bench_ring_reset_caught_answered_node8,5
-gcv_bank,bench_ring_reset_caught_dropped_node0,49
+gcv_bank,bench_ring_reset_caught_dropped_node0,50
 gcv_bank,bench_ring_reset_caught_dropped_node8,51
 gcv_bank,bench_ring_reset_first_dropped_node0,14
 gcv_bank,bench_ring_reset_first_dropped_node8,14
@@ -33,9 +40,9 @@ gcv_bank,bench_ring_reset_first_served_node0,0
 gcv_bank,bench_ring_reset_first_served_node8,0
 gcv_bank,bench_ring_reset_points_node0,53
 gcv_bank,bench_ring_reset_points_node8,56
-gcv_bank,bench_rresp_error_pairs,229
+gcv_bank,bench_rresp_error_pairs,191
 gcv_bank,bench_storm_max_fetches,2
-gcv_bank,bench_storm_max_latency_cycles,474
+gcv_bank,bench_storm_max_latency_cycles,463
 gcv_bank,bench_sweep_caught_answered,0
 gcv_bank,bench_sweep_caught_late,0
 gcv_bank,bench_sweep_caught_lost,51
@@ -52,7 +59,7 @@ gcv_bank,exceptions,10
 gcv_bank,hold_slack_ns,0.010445
 gcv_bank,max_delays_ns,10.7407
 gcv_bank,period_ns,0.7407
-gcv_bank,power_mw,65.8731
+gcv_bank,power_mw,65.882
 gcv_bank,setup_slack_ns,0.018039
 gcv_bank,synth_cells,34381
 gcv_bank,timed_endpoints,33208
