@@ -20,9 +20,15 @@ jobs=${SIGNOFF_JOBS:-6}
 
 # RECORD=1 renews runs/signoff.csv with the figures of these runs, for a
 # change that moves them; the file is then committed with the change.
-record=()
+run_flags=()
 if [ "${RECORD:-0}" = 1 ]; then
-  record=(--record)
+  run_flags=(--record)
+fi
+
+# RELEASE=1 applies the sign-off command's release bars to every run: an
+# item listed as open in signoff/pending then fails the run.
+if [ "${RELEASE:-0}" = 1 ]; then
+  run_flags+=(--release)
 fi
 
 # One step: its log, its verdict file, and its report printed whole. Every
@@ -72,8 +78,8 @@ step build make THREADS="$threads" final-gcv_bank abstract-gcv_bank final-gcv_to
 # at a time, so at most two run at once, and most of a top run is one DRC
 # process. In sequence the four runs took about six hours.
 signed_off_chain() {
-  step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${record[@]}"
-  step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${record[@]}"
+  step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${run_flags[@]}"
+  step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${run_flags[@]}"
   step flat_timing make flat-timing
   step layout_figures make layout-figures
   step scan_shift make scan-shift
@@ -91,8 +97,8 @@ signed_off_chain() {
 eco_chain() {
   step build_kit make THREADS="$threads" kit-eco-gcv_bank kit-abstract-gcv_bank kit-eco-gcv_top \
     kit-abstract-gcv_top
-  step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${record[@]}"
-  step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${record[@]}"
+  step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${run_flags[@]}"
+  step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${run_flags[@]}"
 }
 
 signed_off_chain &
