@@ -305,6 +305,27 @@ handoff-base: final-gcv_bank abstract-gcv_bank final-gcv_top abstract-gcv_top
 # The layouts before and after the kit update
 handoff: handoff-base handoff-kit
 
+# Listing of the views and their pin orders before and after the update,
+# committed as runs/handoff.txt with the commit they were made at
+.PHONY: handoff-record handoff-record-case
+handoff-record:
+	scripts/handoff_record.sh $(HANDOFF) $$(git rev-parse --short HEAD) > runs/handoff.txt
+
+# The record must fail on a pin moved by the update
+handoff-record-case:
+	rm -rf build/handoff_case
+	for set in base kit; do for level in gcv_bank gcv_top; do \
+	  mkdir -p build/handoff_case/$$set/$$level; \
+	  ln -s $(CURDIR)/$(HANDOFF)/$$set/$$level/* build/handoff_case/$$set/$$level/; \
+	done; done
+	rm build/handoff_case/kit/gcv_top/gcv_top_pins.csv
+	sed '5s/,[0-9.]*$$/,9.999/' $(HANDOFF)/kit/gcv_top/gcv_top_pins.csv > build/handoff_case/kit/gcv_top/gcv_top_pins.csv
+	if scripts/handoff_record.sh build/handoff_case case > build/handoff_case/record.txt; then \
+	  echo "FAIL  handoff record passed a moved pin"; exit 1; \
+	else \
+	  grep DIFFERENT build/handoff_case/record.txt; echo "PASS  handoff record fails on a moved pin"; \
+	fi
+
 # -----------------------------------------------------------------------------
 # Kit-update ECO
 # -----------------------------------------------------------------------------
