@@ -5,9 +5,9 @@
 # Every level is rebuilt to GDS first. The sign-off command then runs whole
 # on the partition and on the top, and the kit-update ECO is taken on both
 # signed-off layouts, with its own sign-off runs. The project's own checks
-# follow on both sets of layouts. Every step runs whether or not an earlier
-# one failed. A sign-off run exits non-zero only on a failure that
-# signoff/pending does not list.
+# of both sets of layouts run beside them. Every step runs whether or not
+# an earlier one failed. A sign-off run exits non-zero only on a failure
+# that signoff/pending does not list.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -20,15 +20,19 @@ jobs=${SIGNOFF_JOBS:-6}
 
 # RECORD=1 renews runs/signoff.csv with the figures of these runs, for a
 # change that moves them; the file is then committed with the change.
+# RELEASE=1 applies the release bars, under which an open item fails. The
+# sign-off command compares a release's figures with the record and will
+# not write the record in the same run, so with both set each level first
+# renews its figures in a partial run of the checks that give them, and
+# then runs whole under the release bars.
+record=${RECORD:-0}
+release=${RELEASE:-0}
+record_checks=bench,size,placement,routing,power,slack,constrained,exceptions
 run_flags=()
-if [ "${RECORD:-0}" = 1 ]; then
+if [ "$release" = 1 ]; then
+  run_flags=(--release)
+elif [ "$record" = 1 ]; then
   run_flags=(--record)
-fi
-
-# RELEASE=1 applies the sign-off command's release bars to every run: an
-# item listed as open in signoff/pending then fails the run.
-if [ "${RELEASE:-0}" = 1 ]; then
-  run_flags+=(--release)
 fi
 
 # One step: its log, its verdict file, and its report printed whole. Every
@@ -69,17 +73,41 @@ step() {
 step build make THREADS="$threads" final-gcv_bank abstract-gcv_bank final-gcv_top
 
 # -----------------------------------------------------------------------------
-# Two chains side by side
+# Sign-off runs
 # -----------------------------------------------------------------------------
 
-# The signed-off layouts: the sign-off command, partition first, then the
-# project's own checks of both layouts. The kit-update ECO: its layouts,
-# then their sign-off, partition first. Each chain holds one sign-off run
-# at a time, so at most two run at once, and most of a top run is one DRC
-# process. In sequence the four runs took about six hours.
+# The record's partial runs of the given levels, side by side
+record_runs() {
+  local pids=()
+  local name
+  [ "$record" = 1 ] && [ "$release" = 1 ] || return 0
+  for name in "$@"; do
+    step "record_$name" signoff run "signoff/$name.toml" -j 4 --record --only "$record_checks" \
+      --out "build/signoff_record/$name" &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
+}
+
+# The signed-off layouts and the kit-update ECO run as two chains side by
+# side, each holding one whole sign-off run at a time, partition first.
+# In sequence the four whole runs took about six hours.
 signed_off_chain() {
+  record_runs gcv_bank gcv_top
   step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${run_flags[@]}"
   step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${run_flags[@]}"
+}
+
+eco_chain() {
+  step build_kit make THREADS="$threads" kit-eco-gcv_bank kit-abstract-gcv_bank kit-eco-gcv_top \
+    kit-abstract-gcv_top
+  record_runs gcv_bank_eco gcv_top_eco
+  step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${run_flags[@]}"
+  step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${run_flags[@]}"
+}
+
+# The project's own checks of both sets of layouts, beside the sign-off runs
+project_chain() {
   step flat_timing make flat-timing
   step layout_figures make layout-figures
   step scan_shift make scan-shift
@@ -94,18 +122,13 @@ signed_off_chain() {
   step scan_shift_kit make scan-shift-kit
 }
 
-eco_chain() {
-  step build_kit make THREADS="$threads" kit-eco-gcv_bank kit-abstract-gcv_bank kit-eco-gcv_top \
-    kit-abstract-gcv_top
-  step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${run_flags[@]}"
-  step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${run_flags[@]}"
-}
-
 signed_off_chain &
 first=$!
 eco_chain &
 second=$!
-wait "$first" "$second"
+project_chain &
+third=$!
+wait "$first" "$second" "$third"
 
 # -----------------------------------------------------------------------------
 # Verdict
