@@ -76,34 +76,34 @@ step build make THREADS="$threads" final-gcv_bank abstract-gcv_bank final-gcv_to
 # Sign-off runs
 # -----------------------------------------------------------------------------
 
-# The record's partial runs of the given levels, side by side
-record_runs() {
-  local pids=()
-  local name
+# The record's partial run of a level. The record and levels checks of a
+# whole run read their files at its end, so a partition's whole run starts
+# once its own record is written, while the top's record is still running.
+record_run() {
   [ "$record" = 1 ] && [ "$release" = 1 ] || return 0
-  for name in "$@"; do
-    step "record_$name" signoff run "signoff/$name.toml" -j 4 --record --only "$record_checks" \
-      --out "build/signoff_record/$name" &
-    pids+=($!)
-  done
-  wait "${pids[@]}"
+  step "record_$1" signoff run "signoff/$1.toml" -j 4 --record --only "$record_checks" \
+    --out "build/signoff_record/$1"
 }
 
 # The signed-off layouts and the kit-update ECO run as two chains side by
 # side, each holding one whole sign-off run at a time, partition first.
 # In sequence the four whole runs took about six hours.
 signed_off_chain() {
-  record_runs gcv_bank gcv_top
+  record_run gcv_top &
+  record_run gcv_bank
   step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${run_flags[@]}"
   step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${run_flags[@]}"
+  wait
 }
 
 eco_chain() {
   step build_kit make THREADS="$threads" kit-eco-gcv_bank kit-abstract-gcv_bank kit-eco-gcv_top \
     kit-abstract-gcv_top
-  record_runs gcv_bank_eco gcv_top_eco
+  record_run gcv_top_eco &
+  record_run gcv_bank_eco
   step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${run_flags[@]}"
   step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${run_flags[@]}"
+  wait
 }
 
 # The project's own checks of both sets of layouts, beside the sign-off runs
