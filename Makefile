@@ -350,7 +350,7 @@ ci:
 # -----------------------------------------------------------------------------
 
 include scripts/flat.mk scripts/figures.mk scripts/scan.mk tests/reset_x.mk \
-        tests/two_lanes.mk tests/clock_checks.mk
+        tests/two_lanes.mk tests/clock_checks.mk tests/gate_runs.mk
 
 # Every level rebuilt to GDS, the sign-off command on each, partition first,
 # and the project's own checks after it
