@@ -55,6 +55,9 @@ simulate_four_state = $(SIMULATOR_EXE) sim --timescale 1ns/1ps --threads 4 -f $(
 # Targets equiv-gcv_bank and equiv-gcv_top
 include tools/equiv.mk
 
+# Targets equiv-mutant-error and equiv-mutant-error-case
+include tools/equiv_mutant.mk
+
 # -----------------------------------------------------------------------------
 # Versions
 # -----------------------------------------------------------------------------
