@@ -1158,16 +1158,15 @@ The cases added since to the misses, notices and errors runs answer the
 four partition survivors that change an output and the top's survivor in a
 miss counter. Each of these mutants, applied by hand to the RTL, fails its
 run, and the sign-off's mutant check catches them all. The fifth partition
-survivor inverts the error flag of a slot in the cycle the slot is released.
-It changes no output, because no fill beat reaches a released slot before
-its next allocation or refetch clears the flag. The claim holds only under the
-map port's rules. At the bare partition pins the equivalence checker finds
-the mutant unequal through a fill beat for a slot that has no request,
-which no head sends. With the partition's inputs held to the map port's
-rules, the proof stays undecided after two attempts of 1,482 and 1,934 s
-(Leyburn-GCV run record of the equivalence proof of the error-flag
-mutant), so the survivor stays
-listed.
+survivor inverts the error flag of a slot in the cycle the slot is
+released. It changes no output, because no fill beat reaches a released
+slot before its next allocation or refetch clears the flag. The claim holds
+only under the map port's rules. At the bare partition pins the equivalence
+checker finds the mutant unequal through a fill beat for a slot that has no
+request, which no head sends. With the partition's inputs held to the map
+port's rules, the proof stays undecided after two attempts of 1,482 and
+1,934 s (Leyburn-GCV run record of the equivalence proof of the error-flag
+mutant), so the survivor stays listed.
 
 The protocol between bank, fetch unit, map memory and notices, and the bank
 pipeline cycle by cycle, are model-checked before the bank's tag, pending
