@@ -76,9 +76,11 @@ step build make THREADS="$threads" final-gcv_bank abstract-gcv_bank final-gcv_to
 # Sign-off runs
 # -----------------------------------------------------------------------------
 
-# The record's partial run of a level. The record and levels checks of a
-# whole run read their files at its end, so a partition's whole run starts
-# once its own record is written, while the top's record is still running.
+# The record's partial run of a level. The top's power counts each
+# partition at the figure of the partition's own report, so the top's
+# record runs once that report is written. The record and levels checks of
+# a whole run read their files at its end, so the top's whole run starts
+# beside its record run.
 record_run() {
   [ "$record" = 1 ] && [ "$release" = 1 ] || return 0
   step "record_$1" signoff run "signoff/$1.toml" -j 4 --record --only "$record_checks" \
@@ -87,23 +89,31 @@ record_run() {
 
 # The signed-off layouts and the kit-update ECO run as two chains side by
 # side, each holding one whole sign-off run at a time, partition first.
-# In sequence the four whole runs took about six hours.
+# A top's whole run holds about 20 GB, so the two tops take turns under a
+# lock: two at once, with their record runs, filled 47 GB and the kernel
+# stopped one.
 signed_off_chain() {
-  record_run gcv_top &
   record_run gcv_bank
   step signoff_gcv_bank signoff run signoff/gcv_bank.toml -j "$jobs" "${run_flags[@]}"
+  exec 9> "$out/top.lock"
+  flock 9
+  record_run gcv_top &
   step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${run_flags[@]}"
   wait
+  flock -u 9
 }
 
 eco_chain() {
   step build_kit make THREADS="$threads" kit-eco-gcv_bank kit-abstract-gcv_bank kit-eco-gcv_top \
     kit-abstract-gcv_top
-  record_run gcv_top_eco &
   record_run gcv_bank_eco
   step signoff_gcv_bank_eco signoff run signoff/gcv_bank_eco.toml -j "$jobs" "${run_flags[@]}"
+  exec 9> "$out/top.lock"
+  flock 9
+  record_run gcv_top_eco &
   step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${run_flags[@]}"
   wait
+  flock -u 9
 }
 
 # The project's own checks of both sets of layouts, beside the sign-off runs
