@@ -11,7 +11,8 @@ controller, built in ASAP7 for 1.35 GHz. The specification describes the
 design, its budgets and its physical plan. The interface document gives
 every port, protocol and register, and the outcome wherever requests meet.
 The budgets and the protocol models are derived from the specification,
-and the integration notes are written for the chip team.
+and the integration notes are written for the chip team. The release
+notes give what release 1.0 holds and its known limitations.
 
 The documents are listed in the following table.
 
@@ -24,4 +25,5 @@ Leyburn-GCV partition budgets         budgets.rst
 Leyburn-GCV bank protocol models      protocol_models.rst
 Leyburn-GCV integration notes         integration.rst
 Leyburn-GCV design review             design_review.rst
+Leyburn-GCV release 1.0 notes         release_notes.rst
 ====================================  ======================

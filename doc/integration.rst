@@ -16,17 +16,16 @@ southwest corner. It routes signals on M1 to M7 and takes its supply on M8
 and M9 at the bump sites. Its ports, protocols and registers are given in
 the Leyburn-GCV interface document.
 
-The current design is the dispatch revision of the Leyburn-GCV
+The design of release 1.0 is the dispatch revision of the Leyburn-GCV
 specification, section 15.2, which adds a register stage to the dispatch
-broadcast and places the taps beside their partitions. A hit is planned
-at 18 cycles from the summary handshake to ``m_rel_tvalid``, one more than
-before. The ports, their
-protocols and their outcomes are those of the design signed off at commit
-30f064d, and the partition is unchanged. The revised layouts are being
-built, so the measured figures in these notes come from the signed-off
-design (commit 30f064d) and from its kit update (commit c044757), each
-naming its run, and they will change with the revision. Where a figure of
-the revised design is known only by derivation, it is marked so.
+broadcast and places the taps beside their partitions. A hit takes 18
+cycles from the summary handshake to ``m_rel_tvalid``, one more than in
+the design first signed off at commit 30f064d, whose ports, protocols and
+outcomes are unchanged, as is the partition. The measured figures of the
+revised design come from the release run, whose layouts equal those of
+commits b2365ca and e910aa5 byte for byte (Leyburn-GCV run record of
+release 1.0), or name their own run. Figures of the design first signed
+off are marked with its commits 30f064d and c044757.
 
 2  Clocks
 =========
@@ -330,9 +329,11 @@ total      3%      18.9 mV
 =========  ======  =========  ==================================  ===================================
 
 The chip's own drop to the bumps is not part of these shares and must be
-held by the chip grid. The top's power check gave 686.9 mW on the
-signed-off layouts, counting each partition at the 65.87 mW of its own
-run (``make signoff``, 30f064d).
+held by the chip grid. The top's power check gave 689.2 mW on the
+layouts of the release, counting each partition at the 65.88 mW of its
+own run (the power record run of the release, Leyburn-GCV run record of
+release 1.0), against 686.9 mW on the layouts first signed off (``make
+signoff``, 30f064d).
 
 8  Hand-off views
 =================
@@ -371,13 +372,25 @@ north on the west and east edges), the layer and the pin's centre in um.
 The supplies are left out of that list, since they are straps over the
 whole level.
 
-The views come from the current routed databases. The kit-update views
-are written with the updated extraction rules, and the updated top's
-models read the updated partition's. The outline, the macro placement and
-the pins are the same in both sets, so the pin order files are equal. The
-views of the revised design come from its own rebuild, and its top-level
-timing models change with the repeater stage. The design is signed off
-only as the README states. The repository holds none of these files.
+The views of this release come from ``make handoff`` on the layouts of
+the release run, and their listing, with checksums and the pin-order
+comparison before and after the update, is committed as
+``runs/handoff.txt`` (Leyburn-GCV run record of release 1.0, section 5).
+The kit-update views are written with the updated extraction rules, and
+the updated top's models read the updated partition's. The outline, the
+macro placement and the pins are the same in both sets, so the pin order
+files are equal. The repository holds none of these files.
+
+No timing arc of either level's models passes through an SRAM macro. A
+timing session at the slow corner in the functional mode on the routed
+netlists of the release, as signed off and after the kit update, with the
+committed constraints, found no path from an input port to a macro's
+data, address or enable pins and none from a macro to an output port, at
+either level (Leyburn-GCV run record of release 1.0, section 5). The
+models' arcs therefore do not rest on the macros' typical-only views,
+except through the clock tree, where the macros' clock pin loads come
+from the same views. The figures that do rest on them are given in
+section 10.
 
 9  Kit update
 =============
@@ -422,21 +435,27 @@ was taken again as an ECO on the revised layouts.
 
 The revised layouts took the update again by the same scripts, with a
 second round on both extractions at the top (Leyburn-GCV run record,
-broadcast repeater, tap regions and clock balance, section 7). Their
-figures are given in the following table.
+broadcast repeater, tap regions and clock balance, section 7). The
+release run rebuilt both sets of layouts from an empty build folder, byte
+for byte as those of commits b2365ca and e910aa5 (Leyburn-GCV run record
+of release 1.0). Its figures are given in the following table.
 
 =====================================  ==================  ==================  ==================================
 Figure                                 Revised             Kit update          Runs
 =====================================  ==================  ==================  ==================================
-banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``, e910aa5
-flat setup, slow, all 8 partitions     +4.4 ps             +3.1 ps             ``make flat-timing``, b2365ca,
-                                                                               ``make flat-timing-kit``, e910aa5
+banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``, release run
+partition setup, slow, sign-off        +18.0 ps            +18.8 ps            sign-off slack check, release run
+partition hold, sign-off               +10.4 ps            +10.6 ps            as above
+top setup, slow, sign-off              +4.9 ps             +3.5 ps             as above
+top hold, sign-off                     +9.6 ps             +9.8 ps             as above
+flat setup, slow, all 8 partitions     +4.4 ps             +3.1 ps             ``make flat-timing(-kit)``,
+                                                                               release run
 flat hold, fast, all 8 partitions      +11.1 ps            +10.3 ps            as above
 latest clk flop, slow                  505.3 ps            521.1 ps            as above
 latest partition clock pin, slow       283.1 ps            295.2 ps            as above
 partition pin to latest flop, slow     216.0 ps            223.1 ps            as above
 clock slew, worst tree pin, slow       65.2 ps             68.8 ps             as above
-cell area, top                         10,912 um2          11,470 um2          ``make layout-figures(-kit)``
+cell area, top                         10,912 um2          11,470 um2          sign-off placement check, release run
 cells changed at the top               none                10,102 and 850      ECO rounds, e910aa5
 =====================================  ==================  ==================  ==================================
 
@@ -446,26 +465,25 @@ cells changed at the top               none                10,102 and 850      E
 The following figures are estimates or were not checked, and the chip
 team should treat them as such.
 
-- The SRAM macros of both kinds have only a typical timing view. Every
-  timing figure of a path that starts or ends at a macro, and the block's
-  timing models where such paths reach a port, are estimates at the slow
-  and fast corners.
-- The top was timed against the partition's abstract views in sign-off.
-  Flat timing of all eight partitions is the project's own check on the
-  router's extraction, and the insertion, partition pin and spread figures
-  of section 2 come from it. Sign-off's extraction gives the trunk's wide
-  wires the resistance of default-width wires, and put the partition pins
-  at 331 to 343 ps on an earlier layout (commit cc474bd).
-- The power figures use 9 mW per macro and the activity of the
-  testbench's sustained workload run.
-- The DRC check of the top ran its deck on 429 of the die's 2,145
-  windows, and ASAP7 has no LVS deck, so LVS traced the GDS's metal and
-  vias to the cells' pins without extracting devices.
-- ``make signoff`` with the kit-update ECO has not run from a clean
-  checkout.
-- Every figure of the revised design is unmeasured until its layouts are
-  built, among them the insertion and partition pin arrivals, flat timing
-  before and after the kit update, the chain lengths, the IR drop and the
-  power. The
-  hit latency of 18 cycles is a plan figure until the testbench's
-  workload run on the revised RTL prints it.
+- The SRAM macros of both kinds have only a typical timing view. The slack
+  of every path that starts or ends at a macro inside either level is an
+  estimate at the slow and fast corners, and so are the macros' clock pin
+  loads in the clock tree and the insertion figures that include them. No
+  port arc of the timing models passes through a macro (section 8).
+- The macros' power is the specification's 9 mW each, and the power and
+  IR drop figures use the activity of the testbench's sustained workload
+  run without cell delays, so glitch power is left out.
+- The top was timed against the partition's timing models in sign-off.
+  Flat timing of all eight partitions on the router's extraction is the
+  project's own check, and the insertion, partition pin and spread
+  figures of section 2 come from it. Sign-off's extraction gives the
+  trunk's 0.16 um wires the resistance and capacitance of the minimum
+  width, and puts the partition pins at 313.8 to 324.6 ps, against 258.1
+  to 267.8 ps by the router's (slow corner, no derate, Leyburn-GCV run
+  record of the broadcast repeater, tap regions and clock balance,
+  section 3).
+- The DRC check of the top runs the deck on 429 of the die's 2,145 windows that the
+  sign-off command draws, not on the whole die. ASAP7 has no LVS deck, so
+  LVS traces the GDS's metal and vias to the cells' pins without
+  extracting devices.
+- The gate-level runs simulate the routed netlists without timing.
