@@ -64,33 +64,40 @@ gcv_bank,setup_slack_ns,0.018039
 gcv_bank,synth_cells,34381
 gcv_bank,timed_endpoints,33208
 gcv_bank,wire_length_um,327851
-gcv_bank_eco,bench_bank_hits,1281
-gcv_bank_eco,bench_bank_joins,947
-gcv_bank_eco,bench_bank_misses,9259
-gcv_bank_eco,bench_bank_stale,259
+gcv_bank_eco,bench_bank_hits,1289
+gcv_bank_eco,bench_bank_joins,1110
+gcv_bank_eco,bench_bank_misses,9288
+gcv_bank_eco,bench_bank_stale,271
 gcv_bank_eco,bench_beats_per_kcycle,1000
-gcv_bank_eco,bench_core_reset_caught_answered_node0,16
-gcv_bank_eco,bench_core_reset_caught_answered_node8,12
-gcv_bank_eco,bench_core_reset_caught_dropped_node0,37
-gcv_bank_eco,bench_core_reset_caught_dropped_node8,44
+gcv_bank_eco,bench_core_reset_caught_answered_node0,17
+gcv_bank_eco,bench_core_reset_caught_answered_node8,10
+gcv_bank_eco,bench_core_reset_caught_dropped_node0,36
+gcv_bank_eco,bench_core_reset_caught_dropped_node8,46
 gcv_bank_eco,bench_core_reset_first_dropped_node0,14
 gcv_bank_eco,bench_core_reset_first_dropped_node8,0
 gcv_bank_eco,bench_core_reset_first_served_node0,0
 gcv_bank_eco,bench_core_reset_first_served_node8,14
 gcv_bank_eco,bench_core_reset_points_node0,53
 gcv_bank_eco,bench_core_reset_points_node8,56
-gcv_bank_eco,bench_cycles,4546
+gcv_bank_eco,bench_cycles,4574
 gcv_bank_eco,bench_entries_checked,16384
 gcv_bank_eco,bench_entries_either_verdict,0
-gcv_bank_eco,bench_hit_latency_cycles,17
-gcv_bank_eco,bench_max_latency_cycles,17
-gcv_bank_eco,bench_random_beats_per_kcycle,960
+gcv_bank_eco,bench_filling_first_live_offset,-2
+gcv_bank_eco,bench_hit_latency_cycles,18
+gcv_bank_eco,bench_max_latency_cycles,18
+gcv_bank_eco,bench_notice_pairs_at_0,21
+gcv_bank_eco,bench_notice_pairs_at_1,18
+gcv_bank_eco,bench_notice_pairs_at_2,17
+gcv_bank_eco,bench_notice_pairs_at_minus1,19
+gcv_bank_eco,bench_notice_pairs_at_minus2,18
+gcv_bank_eco,bench_random_beats_per_kcycle,958
 gcv_bank_eco,bench_random_hit_latency_cycles,47
+gcv_bank_eco,bench_resident_first_live_offset,-2
 gcv_bank_eco,bench_ring_access_ps_node0,115069
 gcv_bank_eco,bench_ring_access_ps_node8,115069
-gcv_bank_eco,bench_ring_reset_caught_answered_node0,4
+gcv_bank_eco,bench_ring_reset_caught_answered_node0,3
 gcv_bank_eco,bench_ring_reset_caught_answered_node8,5
-gcv_bank_eco,bench_ring_reset_caught_dropped_node0,49
+gcv_bank_eco,bench_ring_reset_caught_dropped_node0,50
 gcv_bank_eco,bench_ring_reset_caught_dropped_node8,51
 gcv_bank_eco,bench_ring_reset_first_dropped_node0,14
 gcv_bank_eco,bench_ring_reset_first_dropped_node8,14
@@ -98,9 +105,9 @@ gcv_bank_eco,bench_ring_reset_first_served_node0,0
 gcv_bank_eco,bench_ring_reset_first_served_node8,0
 gcv_bank_eco,bench_ring_reset_points_node0,53
 gcv_bank_eco,bench_ring_reset_points_node8,56
-gcv_bank_eco,bench_rresp_error_pairs,229
+gcv_bank_eco,bench_rresp_error_pairs,191
 gcv_bank_eco,bench_storm_max_fetches,2
-gcv_bank_eco,bench_storm_max_latency_cycles,474
+gcv_bank_eco,bench_storm_max_latency_cycles,463
 gcv_bank_eco,bench_sweep_caught_answered,0
 gcv_bank_eco,bench_sweep_caught_late,0
 gcv_bank_eco,bench_sweep_caught_lost,51
@@ -117,38 +124,45 @@ gcv_bank_eco,exceptions,10
 gcv_bank_eco,hold_slack_ns,0.010631
 gcv_bank_eco,max_delays_ns,10.7407
 gcv_bank_eco,period_ns,0.7407
-gcv_bank_eco,power_mw,65.9878
+gcv_bank_eco,power_mw,65.9965
 gcv_bank_eco,setup_slack_ns,0.018797
 gcv_bank_eco,synth_cells,34381
 gcv_bank_eco,timed_endpoints,33208
 gcv_bank_eco,wire_length_um,328417
-gcv_top,bench_bank_hits,1281
-gcv_top,bench_bank_joins,947
-gcv_top,bench_bank_misses,9259
-gcv_top,bench_bank_stale,259
+gcv_top,bench_bank_hits,1289
+gcv_top,bench_bank_joins,1110
+gcv_top,bench_bank_misses,9288
+gcv_top,bench_bank_stale,271
 gcv_top,bench_beats_per_kcycle,1000
-gcv_top,bench_core_reset_caught_answered_node0,16
-gcv_top,bench_core_reset_caught_answered_node8,12
-gcv_top,bench_core_reset_caught_dropped_node0,37
-gcv_top,bench_core_reset_caught_dropped_node8,44
+gcv_top,bench_core_reset_caught_answered_node0,17
+gcv_top,bench_core_reset_caught_answered_node8,10
+gcv_top,bench_core_reset_caught_dropped_node0,36
+gcv_top,bench_core_reset_caught_dropped_node8,46
 gcv_top,bench_core_reset_first_dropped_node0,14
 gcv_top,bench_core_reset_first_dropped_node8,0
 gcv_top,bench_core_reset_first_served_node0,0
 gcv_top,bench_core_reset_first_served_node8,14
 gcv_top,bench_core_reset_points_node0,53
 gcv_top,bench_core_reset_points_node8,56
-gcv_top,bench_cycles,4546
+gcv_top,bench_cycles,4574
 gcv_top,bench_entries_checked,16384
 gcv_top,bench_entries_either_verdict,0
-gcv_top,bench_hit_latency_cycles,17
-gcv_top,bench_max_latency_cycles,17
-gcv_top,bench_random_beats_per_kcycle,960
+gcv_top,bench_filling_first_live_offset,-2
+gcv_top,bench_hit_latency_cycles,18
+gcv_top,bench_max_latency_cycles,18
+gcv_top,bench_notice_pairs_at_0,21
+gcv_top,bench_notice_pairs_at_1,18
+gcv_top,bench_notice_pairs_at_2,17
+gcv_top,bench_notice_pairs_at_minus1,19
+gcv_top,bench_notice_pairs_at_minus2,18
+gcv_top,bench_random_beats_per_kcycle,958
 gcv_top,bench_random_hit_latency_cycles,47
+gcv_top,bench_resident_first_live_offset,-2
 gcv_top,bench_ring_access_ps_node0,115069
 gcv_top,bench_ring_access_ps_node8,115069
-gcv_top,bench_ring_reset_caught_answered_node0,4
+gcv_top,bench_ring_reset_caught_answered_node0,3
 gcv_top,bench_ring_reset_caught_answered_node8,5
-gcv_top,bench_ring_reset_caught_dropped_node0,49
+gcv_top,bench_ring_reset_caught_dropped_node0,50
 gcv_top,bench_ring_reset_caught_dropped_node8,51
 gcv_top,bench_ring_reset_first_dropped_node0,14
 gcv_top,bench_ring_reset_first_dropped_node8,14
@@ -156,9 +170,9 @@ gcv_top,bench_ring_reset_first_served_node0,0
 gcv_top,bench_ring_reset_first_served_node8,0
 gcv_top,bench_ring_reset_points_node0,53
 gcv_top,bench_ring_reset_points_node8,56
-gcv_top,bench_rresp_error_pairs,229
+gcv_top,bench_rresp_error_pairs,191
 gcv_top,bench_storm_max_fetches,2
-gcv_top,bench_storm_max_latency_cycles,474
+gcv_top,bench_storm_max_latency_cycles,463
 gcv_top,bench_sweep_caught_answered,0
 gcv_top,bench_sweep_caught_late,0
 gcv_top,bench_sweep_caught_lost,51
@@ -167,46 +181,53 @@ gcv_top,bench_sweep_first_dropped,7
 gcv_top,bench_sweep_first_served,0
 gcv_top,bench_sweep_node_time_ps,22514
 gcv_top,bench_sweep_points,51
-gcv_top,cell_area_um2,10511.3
+gcv_top,cell_area_um2,10912.5
 gcv_top,core_area_um2,208166
 gcv_top,die_area_um2,210576
 gcv_top,excepted_endpoints,370
 gcv_top,exceptions,24
-gcv_top,hold_slack_ns,0.009997
+gcv_top,hold_slack_ns,0.009554
 gcv_top,max_delays_ns,10.7407
 gcv_top,period_ns,0.7407
-gcv_top,power_mw,686.862
-gcv_top,setup_slack_ns,0.00541
-gcv_top,synth_cells,52374
-gcv_top,timed_endpoints,62320
-gcv_top,wire_length_um,1.19817e+06
-gcv_top_eco,bench_bank_hits,1281
-gcv_top_eco,bench_bank_joins,947
-gcv_top_eco,bench_bank_misses,9259
-gcv_top_eco,bench_bank_stale,259
+gcv_top,power_mw,689.154
+gcv_top,setup_slack_ns,0.004891
+gcv_top,synth_cells,52477
+gcv_top,timed_endpoints,65708
+gcv_top,wire_length_um,1.35335e+06
+gcv_top_eco,bench_bank_hits,1289
+gcv_top_eco,bench_bank_joins,1110
+gcv_top_eco,bench_bank_misses,9288
+gcv_top_eco,bench_bank_stale,271
 gcv_top_eco,bench_beats_per_kcycle,1000
-gcv_top_eco,bench_core_reset_caught_answered_node0,16
-gcv_top_eco,bench_core_reset_caught_answered_node8,12
-gcv_top_eco,bench_core_reset_caught_dropped_node0,37
-gcv_top_eco,bench_core_reset_caught_dropped_node8,44
+gcv_top_eco,bench_core_reset_caught_answered_node0,17
+gcv_top_eco,bench_core_reset_caught_answered_node8,10
+gcv_top_eco,bench_core_reset_caught_dropped_node0,36
+gcv_top_eco,bench_core_reset_caught_dropped_node8,46
 gcv_top_eco,bench_core_reset_first_dropped_node0,14
 gcv_top_eco,bench_core_reset_first_dropped_node8,0
 gcv_top_eco,bench_core_reset_first_served_node0,0
 gcv_top_eco,bench_core_reset_first_served_node8,14
 gcv_top_eco,bench_core_reset_points_node0,53
 gcv_top_eco,bench_core_reset_points_node8,56
-gcv_top_eco,bench_cycles,4546
+gcv_top_eco,bench_cycles,4574
 gcv_top_eco,bench_entries_checked,16384
 gcv_top_eco,bench_entries_either_verdict,0
-gcv_top_eco,bench_hit_latency_cycles,17
-gcv_top_eco,bench_max_latency_cycles,17
-gcv_top_eco,bench_random_beats_per_kcycle,960
+gcv_top_eco,bench_filling_first_live_offset,-2
+gcv_top_eco,bench_hit_latency_cycles,18
+gcv_top_eco,bench_max_latency_cycles,18
+gcv_top_eco,bench_notice_pairs_at_0,21
+gcv_top_eco,bench_notice_pairs_at_1,18
+gcv_top_eco,bench_notice_pairs_at_2,17
+gcv_top_eco,bench_notice_pairs_at_minus1,19
+gcv_top_eco,bench_notice_pairs_at_minus2,18
+gcv_top_eco,bench_random_beats_per_kcycle,958
 gcv_top_eco,bench_random_hit_latency_cycles,47
+gcv_top_eco,bench_resident_first_live_offset,-2
 gcv_top_eco,bench_ring_access_ps_node0,115069
 gcv_top_eco,bench_ring_access_ps_node8,115069
-gcv_top_eco,bench_ring_reset_caught_answered_node0,4
+gcv_top_eco,bench_ring_reset_caught_answered_node0,3
 gcv_top_eco,bench_ring_reset_caught_answered_node8,5
-gcv_top_eco,bench_ring_reset_caught_dropped_node0,49
+gcv_top_eco,bench_ring_reset_caught_dropped_node0,50
 gcv_top_eco,bench_ring_reset_caught_dropped_node8,51
 gcv_top_eco,bench_ring_reset_first_dropped_node0,14
 gcv_top_eco,bench_ring_reset_first_dropped_node8,14
@@ -214,9 +235,9 @@ gcv_top_eco,bench_ring_reset_first_served_node0,0
 gcv_top_eco,bench_ring_reset_first_served_node8,0
 gcv_top_eco,bench_ring_reset_points_node0,53
 gcv_top_eco,bench_ring_reset_points_node8,56
-gcv_top_eco,bench_rresp_error_pairs,229
+gcv_top_eco,bench_rresp_error_pairs,191
 gcv_top_eco,bench_storm_max_fetches,2
-gcv_top_eco,bench_storm_max_latency_cycles,474
+gcv_top_eco,bench_storm_max_latency_cycles,463
 gcv_top_eco,bench_sweep_caught_answered,0
 gcv_top_eco,bench_sweep_caught_late,0
 gcv_top_eco,bench_sweep_caught_lost,51
@@ -225,16 +246,16 @@ gcv_top_eco,bench_sweep_first_dropped,7
 gcv_top_eco,bench_sweep_first_served,0
 gcv_top_eco,bench_sweep_node_time_ps,22514
 gcv_top_eco,bench_sweep_points,51
-gcv_top_eco,cell_area_um2,10624.5
+gcv_top_eco,cell_area_um2,11469.9
 gcv_top_eco,core_area_um2,208166
 gcv_top_eco,die_area_um2,210576
 gcv_top_eco,excepted_endpoints,370
 gcv_top_eco,exceptions,24
-gcv_top_eco,hold_slack_ns,0.010004
+gcv_top_eco,hold_slack_ns,0.009777
 gcv_top_eco,max_delays_ns,10.7407
 gcv_top_eco,period_ns,0.7407
-gcv_top_eco,power_mw,688.276
-gcv_top_eco,setup_slack_ns,0.001633
-gcv_top_eco,synth_cells,52374
-gcv_top_eco,timed_endpoints,62320
-gcv_top_eco,wire_length_um,1.20188e+06
+gcv_top_eco,power_mw,691.51
+gcv_top_eco,setup_slack_ns,0.00345
+gcv_top_eco,synth_cells,52477
+gcv_top_eco,timed_endpoints,65708
+gcv_top_eco,wire_length_um,1.38823e+06
