@@ -1,0 +1,174 @@
+.. ============================================================================
+.. release_notes.rst  Leyburn-GCV release 1.0 notes
+.. ============================================================================
+
+==================================
+Leyburn-GCV release 1.0 notes
+==================================
+
+Release 1.0 of Leyburn-GCV is the garbage-collection validity scanner
+``gcv_top`` with eight instances of the hardened partition ``gcv_bank``,
+in ASAP7 at 1.35 GHz, as signed off and as taken through the kit update
+by ECO. The release is the repository at one commit, named in the README,
+together with the views that ``make handoff`` rebuilds from it.
+
+1  Contents
+===========
+
+The repository holds the RTL of both levels and the SRAM models, the
+testbench with its reference model, the Murphi models of the bank
+protocol, the constraints of both modes, the floorplan, grid, scan, clock
+and repair scripts of both levels, the kit update and its ECO, the
+sign-off configurations with the locked limits, and the documents and run
+records. The tools that the build needs are listed in the README.
+
+The hand-off views are not committed. ``make handoff`` writes them for
+each level as signed off and after the kit update, and their contents are
+given in the Leyburn-GCV integration notes, section 8. The listing of the
+views of this release, with their checksums and the pin-order comparison
+before and after the update, is ``runs/handoff.txt``.
+
+2  Sign-off
+===========
+
+The release run, ``RECORD=1 RELEASE=1 make signoff`` on a clean clone of
+commit b864660, gave the verdicts in the following table under the
+release bars (Leyburn-GCV run record of release 1.0).
+
+==============  ===========  ============================================
+Configuration   Layouts      Verdict
+==============  ===========  ============================================
+gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
+gcv_top         signed off   not complete: 25 checks passed, none failed
+gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
+gcv_top_eco     kit update   not run whole; its record run passed
+==============  ===========  ============================================
+
+The partition is signed off as built and after the kit update. The top
+is not signed off at this release, because its whole runs did not finish
+in the machine's memory beside the others. The project's own checks,
+among them flat timing of all eight partitions in all four sessions,
+passed on both sets of layouts.
+
+3  Open items
+=============
+
+The items that stay open at this release are given in the following
+table. Each stands in ``signoff/pending`` or in the README with its best
+figure.
+
+=================================  =======================================  ==========================================
+Item                               Best figure                              Cause
+=================================  =======================================  ==========================================
+30 ps setup reserve for the kit    +4.4 ps inside each partition, +10.2 ps  the partition's tag paths stay as signed
+update                             at the top (flat timing, slow corner)    off; the map read data inputs sit between
+                                                                            the 405 ps input budget and hold buffers
+                                                                            for the fast corner
+top-level sign-off under the       25 checks passed, none failed, in        two top-level runs and a partition's run
+release bars                       the unfinished run; 28 passed in the     do not fit in 47 GB; the script now lets
+                                   last whole run of the same layouts       the tops take turns
+error-flag mutant of the           proof undecided after 1,482 and 1,934 s  the equivalence checker found no relation
+partition                          under the map port's rules               between the two flags that it could prove
+wide clock wires in sign-off's     partition pins 313.8 to 324.6 ps by it,  sign-off's extraction reads the 0.16 um
+extraction                         258.1 to 267.8 ps by the router's        trunk at the minimum width
+CI time                            43 minutes against an aim of 30          the partition's and the top's flows and
+                                                                            the top's routing check run in sequence
+=================================  =======================================  ==========================================
+
+4  Known limitations
+====================
+
+The following limits of the flow and of the kit bound what the release's
+figures mean.
+
+- Typical-only SRAM views. The SRAM macros of both kinds have a
+  timing view at the typical corner only. Every path that starts or ends
+  at a macro is timed at the slow and fast corners with that view, so its
+  slack, and each timing model where such a path reaches a port, is an
+  estimate (Leyburn-GCV integration notes, section 10).
+- DRC windows. The sign-off command runs the kit's deck on the windows
+  that it draws over the die, not on the whole layout. The top's DRC
+  therefore covers a sample of its area, and the router's own check is
+  the only check of the rest.
+- LVS without device extraction. ASAP7 has no LVS deck, so the sign-off
+  command traces the GDS's metal and vias to the cells' pins and compares
+  the connectivity with the routed netlist. A fault inside a cell's layout
+  is not seen.
+- Extraction of wide clock wires. The sign-off command's extraction gives
+  the 0.16 um wires of the clock trunk and H-tree the resistance and
+  capacitance of the minimum width (13.0 to 15.5 ohm/um, against 3.4 to
+  5.5 ohm/um by the router's extraction). By it the partition clock pins
+  arrive about 56 ps later than by the router's. The clock balance,
+  insertion, skew and clock slew are therefore judged by the project's
+  flat timing on the router's extraction, and the top's timing is
+  repaired and signed off on both extractions.
+- Timing at the top against abstract views. The sign-off command times
+  the top with each partition as its timing model. Flat timing of all
+  eight partitions is the project's own check.
+- Gate-level simulation. The sign-off command's gate-level runs simulate
+  each level's routed netlist with the other level as RTL, without
+  timing. The project's own runs simulate both routed netlists together,
+  also without timing and with cell models written from Liberty
+  (Leyburn-GCV run record of testbench runs on the routed netlists of both
+  levels).
+- Power. The power check counts 9 mW for each SRAM macro and uses the
+  activity of the testbench's sustained workload.
+
+5  Changes since the first sign-off
+===================================
+
+The first sign-off was ``make signoff`` from a clean checkout of commit
+30f064d. The changes since are given in the following table.
+
+==============================  =========================================================
+Change                          Effect
+==============================  =========================================================
+kit update as an ECO            fractional-drive and SLVT sequential cells banned, wire
+                                capacitance of M1 to M7 raised by 10%, taken on both
+                                signed-off layouts without moving outline, macros or pins
+dispatch repeater stage         the broadcast is registered once in the middle of the
+                                spine, so a hit takes 18 of the 20 cycles and the dispatch
+                                credit loop 8 cycles (RTL change after freeze, top only)
+tap select and merge row read   the tap's select is an AND-OR of one-hot matches, and the
+                                merge selects each landing entry's FIFO row a cycle ahead
+tap and repeater regions        each tap lies in a 12 um band beside its partition, the
+                                repeater in a box on the spine's centre line
+clock balance                   the tree stage prices the wide trunk wires at their built
+                                width, and the partition's insertion is read from its
+                                routed layout
+slew stage on the routed top    upsizes the drivers of the last slew misses
+two-round kit ECO at the top    the second round repairs on both extractions
+testbench                       18-cycle hit path, two-cycle notice lead, clock pin checks
+                                of the two clock mutants, the random run with two lanes
+landing checks                  run side by side in lanes at pinned thread counts
+make signoff                    two chains side by side, the signed-off layouts and the
+                                kit update, with the release bars on request
+hand-off record                 folder listings with checksums and the pin-order
+                                comparison, committed with each release
+gate-level runs                 the sustained workload, errors, notices and misses runs
+                                on both routed netlists together, before and after the
+                                update
+mutant equivalence job          the partition against its error-flag mutant under the
+                                map port's rules, undecided, with a failing case
+==============================  =========================================================
+
+The specification's section 15 gives the reasons for the repeater stage
+and its effect on every figure that it moves.
+
+6  Rebuilding
+=============
+
+Every result is rebuilt from the committed files. The commands and the
+time each took on a clean clone of the release commit are given in the
+following table.
+
+==========================================  ==================================================
+Command                                     Time and run
+==========================================  ==================================================
+``make ci``                                 2,556 s, landing checks of commit bf7b493
+``RECORD=1 RELEASE=1 make signoff``         not complete in one session on this machine:
+                                            build 1,785 s, kit update 2,467 s, record runs
+                                            2,060 to 4,585 s, partition runs 3,286 and
+                                            4,905 s, top runs over 2 hours each
+``make handoff``                            241 s with the layouts built
+==========================================  ==================================================
