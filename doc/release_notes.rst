@@ -101,7 +101,7 @@ figures mean.
   arrive about 56 ps later than by the router's. The clock balance,
   insertion, skew and clock slew are therefore judged by the project's
   flat timing on the router's extraction, and the top's timing is
-  repaired and signed off on both extractions.
+  repaired on both extractions and judged by sign-off on its own.
 - Timing at the top against abstract views. The sign-off command times
   the top with each partition as its timing model. Flat timing of all
   eight partitions is the project's own check.
