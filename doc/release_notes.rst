@@ -39,7 +39,7 @@ release bars (Leyburn-GCV run record of release 1.0).
 Configuration   Layouts      Verdict
 ==============  ===========  ============================================
 gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
-gcv_top         signed off   not complete: 25 checks passed, none failed
+gcv_top         signed off   not complete: 26 checks passed, none failed
 gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
 gcv_top_eco     kit update   not run whole; its record run passed
 ==============  ===========  ============================================
@@ -64,7 +64,7 @@ Item                               Best figure                              Caus
 update                             at the top (flat timing, slow corner)    off; the map read data inputs sit between
                                                                             the 405 ps input budget and hold buffers
                                                                             for the fast corner
-top-level sign-off under the       25 checks passed, none failed, in        two top-level runs and a partition's run
+top-level sign-off under the       26 checks passed, none failed, in        two top-level runs and a partition's run
 release bars                       the unfinished run; 28 passed in the     do not fit in 47 GB; the script now lets
                                    last whole run of the same layouts       the tops take turns
 error-flag mutant of the           proof undecided after 1,482 and 1,934 s  the equivalence checker found no relation

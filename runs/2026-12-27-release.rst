@@ -78,7 +78,8 @@ Time      Event
 02:34     gcv_bank_eco passed (4,905 s); a power-only record run of
           gcv_top_eco started
 02:52     the gcv_top_eco power record run passed, and wrote 691.5 mW
-02:54     this record committed; the top's third start still running
+03:15     gcv_top's mutant check passed, its 26th check
+03:34     this record committed; gcv_top's DRC at 178 of 429 windows
 ========  ==============================================================
 
 The steps of ``make signoff`` and the runs started by hand are given in
@@ -145,7 +146,7 @@ Configuration   Layouts      Verdict                 Checks
 ==============  ===========  ======================  ==========================================
 gcv_bank        signed off   SIGNOFF PASS            29 passed; not applicable: frozen,
                                                      antenna, rebuilt, levels, faults
-gcv_top         signed off   not complete            25 passed, none failed
+gcv_top         signed off   not complete            26 passed, none failed
 gcv_bank_eco    kit update   SIGNOFF PASS            30 passed; not applicable: antenna,
                                                      rebuilt, levels, faults
 gcv_top_eco     kit update   not run whole           record run: 8 passed
@@ -194,11 +195,12 @@ design, placement, grid, equiv, crossings, macros, bench, coverage,
 parasitics, electrical, slack, corners, rtl, lvs and power). Its third
 start shared the machine only with the updated partition's run and the
 power record runs. When this record was committed, the third start had
-passed 25 checks and failed none, with DRC still running on the 429 windows
-that the command draws. The top is therefore not signed off by the release
-run. Its last whole run on the same layouts (layouts of commit b2365ca)
-passed 28 checks and failed levels and record only, on a partition report
-and a record that the release run has renewed.
+passed 26 checks and failed none (mutants the last of them), with DRC still
+running: 178 of the 429 windows that the command draws were done. The top
+is therefore not signed off by the release run. Its last whole run on the
+same layouts (layouts of commit b2365ca) passed 28 checks and failed levels
+and record only, on a partition report and a record that the release run
+has renewed.
 
 4 Project checks
 ----------------
