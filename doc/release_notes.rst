@@ -39,16 +39,17 @@ release bars (Leyburn-GCV run record of release 1.0).
 Configuration   Layouts      Verdict
 ==============  ===========  ============================================
 gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
-gcv_top         signed off   not complete: 26 checks passed, none failed
+gcv_top         signed off   SIGNOFF PASS, 30 checks passed
 gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
 gcv_top_eco     kit update   not run whole; its record run passed
 ==============  ===========  ============================================
 
-The partition is signed off as built and after the kit update. The top
-is not signed off at this release, because its whole runs did not finish
-in the machine's memory beside the others. The project's own checks,
-among them flat timing of all eight partitions in all four sessions,
-passed on both sets of layouts.
+Both levels are signed off as built, and the partition also after the
+kit update. The top's whole run passed on its fourth start, alone on the
+machine, after its earlier starts had been ended for memory or by the
+session's end. The updated top's whole run was stopped for memory. The
+project's own checks, among them flat timing of all eight partitions in
+all four sessions, passed on both sets of layouts.
 
 3  Open items
 =============
@@ -64,9 +65,9 @@ Item                               Best figure                              Caus
 update                             at the top (flat timing, slow corner)    off; the map read data inputs sit between
                                                                             the 405 ps input budget and hold buffers
                                                                             for the fast corner
-top-level sign-off under the       26 checks passed, none failed, in        two top-level runs and a partition's run
-release bars                       the unfinished run; 28 passed in the     do not fit in 47 GB; the script now lets
-                                   last whole run of the same layouts       the tops take turns
+updated top's sign-off under the   record run passed (+3.5 ps, +9.8 ps);    stopped to give the top's run the memory,
+release bars                       last whole run passed on the layouts of  since two top-level runs do not fit in
+                                   commit c044757                           47 GB beside a partition's run
 error-flag mutant of the           proof undecided after 1,482 and 1,934 s  the equivalence checker found no relation
 partition                          under the map port's rules               between the two flags that it could prove
 wide clock wires in sign-off's     partition pins 313.8 to 324.6 ps by it,  sign-off's extraction reads the 0.16 um

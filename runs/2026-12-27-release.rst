@@ -11,10 +11,13 @@ the project, started with an empty build folder on 8 threads. It rebuilt
 both levels to GDS, took both through the kit-update ECO, renewed
 ``runs/signoff.csv`` in partial runs of the checks that give its figures,
 and ran the project's own checks on both sets of layouts. Of the four
-whole sign-off runs under the release bars, both partition runs passed,
-the top's run had not finished when this record was committed, and the
-updated top's run was stopped for memory. ``make handoff`` and ``make
-handoff-record`` followed in the working checkout.
+whole sign-off runs under the release bars, both partition runs passed
+in the first session. The top's run did not finish there, for memory, and
+passed in a second session, run alone on the machine in the same checkout
+and build folder (section 3). The updated top's run was stopped for memory
+in the first session and started again, alone, after the top's.
+``make handoff`` and ``make handoff-record`` followed in the working
+checkout.
 
 1 How the run went
 ------------------
@@ -79,7 +82,12 @@ Time      Event
           gcv_top_eco started
 02:52     the gcv_top_eco power record run passed, and wrote 691.5 mW
 03:15     gcv_top's mutant check passed, its 26th check
-03:34     this record committed; gcv_top's DRC at 178 of 429 windows
+03:34     the first form of this record committed; gcv_top's DRC at 178
+          of 429 windows. The session's end stopped every run soon after
+04:31     second session: gcv_top started a fourth time, alone on the
+          machine, at -j 14, in the same checkout and build folder, whose
+          layouts, partition reports and record were unchanged
+06:04     gcv_top passed (5,361 s); gcv_top_eco started, alone, at -j 14
 ========  ==============================================================
 
 The steps of ``make signoff`` and the runs started by hand are given in
@@ -109,7 +117,7 @@ signoff_gcv_bank            PASS     3,286     whole run, release bars
 signoff_gcv_bank_eco        PASS     4,905     whole run, release bars, -j 4
 record_power_gcv_top        PASS     1,079     record of the top's power, again
 record_power_gcv_top_eco    PASS     1,040     record of the updated top's power, again
-signoff_gcv_top             running  -         whole run, release bars, third start at 01:22
+signoff_gcv_top             PASS     5,361     whole run, release bars, fourth start, -j 14
 ==========================  =======  ========  ==============================================
 
 2 Reproduced layouts
@@ -146,7 +154,8 @@ Configuration   Layouts      Verdict                 Checks
 ==============  ===========  ======================  ==========================================
 gcv_bank        signed off   SIGNOFF PASS            29 passed; not applicable: frozen,
                                                      antenna, rebuilt, levels, faults
-gcv_top         signed off   not complete            26 passed, none failed
+gcv_top         signed off   SIGNOFF PASS            30 passed; not applicable: frozen,
+                                                     antenna, rebuilt, faults
 gcv_bank_eco    kit update   SIGNOFF PASS            30 passed; not applicable: antenna,
                                                      rebuilt, levels, faults
 gcv_top_eco     kit update   not run whole           record run: 8 passed
@@ -194,13 +203,41 @@ That run had passed 18 checks and failed none (lock, size, structure,
 design, placement, grid, equiv, crossings, macros, bench, coverage,
 parasitics, electrical, slack, corners, rtl, lvs and power). Its third
 start shared the machine only with the updated partition's run and the
-power record runs. When this record was committed, the third start had
-passed 26 checks and failed none (mutants the last of them), with DRC still
-running: 178 of the 429 windows that the command draws were done. The top
-is therefore not signed off by the release run. Its last whole run on the
-same layouts (layouts of commit b2365ca) passed 28 checks and failed levels
-and record only, on a partition report and a record that the release run
-has renewed.
+power record runs. It had passed 26 checks and failed none (mutants the
+last of them), with DRC at 178 of the 429 windows that the command draws,
+when the session's end stopped it.
+
+The fourth start ran alone on the machine in a second session, at -j 14,
+on the same layouts, partition report and record. The machine had 34 GB
+in use eleven minutes in, the most of the samples taken, and its DRC ran
+about 6.5 windows a minute. It passed every check in 5,361 s::
+
+   PASS  slack        42 of 42 items passed, 766 s
+   PASS  gatesim      24 of 24 items passed, 1015 s
+   PASS  power        4 of 4 items passed, 1614 s
+   PASS  mutants      2 of 2 items passed, 1734 s
+   PASS  lvs          7 of 7 items passed, 2111 s
+   PASS  ir           2 of 2 items passed, 2247 s
+   PASS  routing      6 of 6 items passed, 2458 s
+   PASS  drc          3 of 3 items passed, 5338 s
+           note: the deck ran on 429 of the die's 2145 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       67 of 67 items passed, 0 s
+   SIGNOFF PASS gcv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are setup +4.9 ps and hold +9.6 ps, IR drop 1.37%, power
+689.2 mW, cell area 10,912 um2, lines and branches covered 100% and 99.3%,
+mutants caught 93.3% (100% of control mutants), and no DRC or router
+violation. The mutant check lists the two clock mutants as survivors
+(the SRAM write clock inverted, and a lane clock gate's scan enable stuck
+at 1), which the project's clock pin checks catch (Leyburn-GCV README,
+section 2.3).
+
+Sign-off's extraction in this run (sign-off command 1.6d) gives the wide
+trunk nets the same figures as before: clk_trunk_0_net 2,360.1 ohm and
+23.93 fF over 174.3 um (13.5 ohm/um), against 605.6 ohm and 41.01 fF by the
+router's extraction (Leyburn-GCV run record of the broadcast repeater, tap
+regions and clock balance, section 3).
 
 4 Project checks
 ----------------
@@ -281,9 +318,8 @@ query is not empty by construction.
 6 Not run or not met
 --------------------
 
-- The top's and the updated top's whole runs under the release bars did
-  not finish in the session (section 3). Neither the top nor the updated
-  top is signed off by this run.
+- The updated top's whole run under the release bars was stopped for
+  memory in the first session (section 3).
 - ``make signoff`` did not run unattended from start to end. Its first
   start failed on the release bars, and its whole runs were started by
   hand so that they could overlap the record runs. The script now does
