@@ -72,7 +72,7 @@ error-flag mutant of the           proof undecided after 1,482 and 1,934 s  the 
 partition                          under the map port's rules               between the two flags that it could prove
 wide clock wires in sign-off's     partition pins 313.8 to 324.6 ps by it,  sign-off's extraction reads the 0.16 um
 extraction                         258.1 to 267.8 ps by the router's        trunk at the minimum width
-CI time                            43 minutes against an aim of 30          the partition's and the top's flows and
+CI time                            53 minutes against an aim of 30          the partition's and the top's flows and
                                                                             the top's routing check run in sequence
 =================================  =======================================  ==========================================
 
@@ -166,7 +166,7 @@ following table.
 ==========================================  ==================================================
 Command                                     Time and run
 ==========================================  ==================================================
-``make ci``                                 2,556 s, landing checks of commit bf7b493
+``make ci``                                 3,199 s, landing checks of commit 4d2cdf2
 ``RECORD=1 RELEASE=1 make signoff``         not complete in one session on this machine:
                                             build 1,785 s, kit update 2,467 s, record runs
                                             2,060 to 4,585 s, partition runs 3,286 and
