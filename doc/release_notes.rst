@@ -41,13 +41,12 @@ Configuration   Layouts      Verdict
 gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
 gcv_top         signed off   SIGNOFF PASS, 30 checks passed
 gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
-gcv_top_eco     kit update   not run whole; its record run passed
+gcv_top_eco     kit update   SIGNOFF PASS, 31 checks passed
 ==============  ===========  ============================================
 
-Both levels are signed off as built, and the partition also after the
-kit update. The top's whole run passed on its fourth start, alone on the
-machine, after its earlier starts had been ended for memory or by the
-session's end. The updated top's whole run was stopped for memory. The
+Both levels are signed off as built and after the kit update. The tops'
+whole runs passed in a second session, one after the other, after their
+earlier starts had been ended for memory or by the session's end. The
 project's own checks, among them flat timing of all eight partitions in
 all four sessions, passed on both sets of layouts.
 
@@ -65,9 +64,6 @@ Item                               Best figure                              Caus
 update                             at the top (flat timing, slow corner)    off; the map read data inputs sit between
                                                                             the 405 ps input budget and hold buffers
                                                                             for the fast corner
-updated top's sign-off under the   record run passed (+3.5 ps, +9.8 ps);    stopped to give the top's run the memory,
-release bars                       last whole run passed on the layouts of  since two top-level runs do not fit in
-                                   commit c044757                           47 GB beside a partition's run
 error-flag mutant of the           proof undecided after 1,482 and 1,934 s  the equivalence checker found no relation
 partition                          under the map port's rules               between the two flags that it could prove
 wide clock wires in sign-off's     partition pins 313.8 to 324.6 ps by it,  sign-off's extraction reads the 0.16 um
@@ -167,9 +163,9 @@ following table.
 Command                                     Time and run
 ==========================================  ==================================================
 ``make ci``                                 3,199 s, landing checks of commit 4d2cdf2
-``RECORD=1 RELEASE=1 make signoff``         not complete in one session on this machine:
-                                            build 1,785 s, kit update 2,467 s, record runs
-                                            2,060 to 4,585 s, partition runs 3,286 and
-                                            4,905 s, top runs over 2 hours each
+``RECORD=1 RELEASE=1 make signoff``         two sessions on this machine: build 1,785 s,
+                                            kit update 2,467 s, record runs 2,060 to
+                                            4,585 s, partition runs 3,286 and 4,905 s,
+                                            top runs 5,361 and 5,468 s, at -j 14
 ``make handoff``                            241 s with the layouts built
 ==========================================  ==================================================

@@ -15,7 +15,7 @@ whole sign-off runs under the release bars, both partition runs passed
 in the first session. The top's run did not finish there, for memory, and
 passed in a second session, run alone on the machine in the same checkout
 and build folder (section 3). The updated top's run was stopped for memory
-in the first session and started again, alone, after the top's.
+in the first session, and passed in the second, after the top's.
 ``make handoff`` and ``make handoff-record`` followed in the working
 checkout.
 
@@ -88,6 +88,8 @@ Time      Event
           machine, at -j 14, in the same checkout and build folder, whose
           layouts, partition reports and record were unchanged
 06:04     gcv_top passed (5,361 s); gcv_top_eco started, alone, at -j 14
+06:51     ``make handoff`` started in a clean clone (section 5)
+07:35     gcv_top_eco passed (5,468 s)
 ========  ==============================================================
 
 The steps of ``make signoff`` and the runs started by hand are given in
@@ -118,6 +120,7 @@ signoff_gcv_bank_eco        PASS     4,905     whole run, release bars, -j 4
 record_power_gcv_top        PASS     1,079     record of the top's power, again
 record_power_gcv_top_eco    PASS     1,040     record of the updated top's power, again
 signoff_gcv_top             PASS     5,361     whole run, release bars, fourth start, -j 14
+signoff_gcv_top_eco         PASS     5,468     whole run, release bars, second start, -j 14
 ==========================  =======  ========  ==============================================
 
 2 Reproduced layouts
@@ -158,7 +161,8 @@ gcv_top         signed off   SIGNOFF PASS            30 passed; not applicable: 
                                                      antenna, rebuilt, faults
 gcv_bank_eco    kit update   SIGNOFF PASS            30 passed; not applicable: antenna,
                                                      rebuilt, levels, faults
-gcv_top_eco     kit update   not run whole           record run: 8 passed
+gcv_top_eco     kit update   SIGNOFF PASS            31 passed; not applicable: antenna, rebuilt,
+                                                     faults
 ==============  ===========  ======================  ==========================================
 
 The partition's runs ended::
@@ -239,6 +243,30 @@ trunk nets the same figures as before: clk_trunk_0_net 2,360.1 ohm and
 router's extraction (Leyburn-GCV run record of the broadcast repeater, tap
 regions and clock balance, section 3).
 
+The updated top's whole run, stopped after 16 minutes in the first
+session, started again at -j 14 once the top's had passed, on the same
+layouts, updated partition report and record, with only the clean clone's
+``make handoff`` (section 5) beside it from 06:51, at a lower priority.
+It passed every check in 5,468 s::
+
+   PASS  slack        42 of 42 items passed, 731 s
+   PASS  frozen       6 of 6 items passed, 753 s
+   PASS  gatesim      24 of 24 items passed, 803 s
+   PASS  power        4 of 4 items passed, 1299 s
+   PASS  mutants      2 of 2 items passed, 1812 s
+   PASS  ir           2 of 2 items passed, 1831 s
+   PASS  lvs          7 of 7 items passed, 2222 s
+   PASS  routing      6 of 6 items passed, 2426 s
+   PASS  drc          3 of 3 items passed, 5451 s
+           note: the deck ran on 429 of the die's 2145 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       67 of 67 items passed, 0 s
+   SIGNOFF PASS gcv_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its figures are setup +3.5 ps (3.45 ps) and hold +9.8 ps, IR drop 1.38%,
+power 691.5 mW, cell area 11,470 um2, lines and branches covered 100%
+and 99.3%, and mutants caught 93.3%, with no DRC or router violation.
+
 4 Project checks
 ----------------
 
@@ -318,8 +346,6 @@ query is not empty by construction.
 6 Not run or not met
 --------------------
 
-- The updated top's whole run under the release bars was stopped for
-  memory in the first session (section 3).
 - ``make signoff`` did not run unattended from start to end. Its first
   start failed on the release bars, and its whole runs were started by
   hand so that they could overlap the record runs. The script now does

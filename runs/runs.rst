@@ -57,5 +57,5 @@ is one, gives its cause and fix.
 36  gcv_bank  b864660, release run            routed      +18.0      0          +10.4      n/a       0      6,020       2026-12-27-release
 37  gcv_bank  b864660, kit, release run       routed      +18.8      0          +10.6      n/a       0      6,037       2026-12-27-release
 38  gcv_top   b864660, release run            routed      +4.9       0          +9.6       n/a       0      10,912      2026-12-27-release
-39  gcv_top   b864660, kit, record run        routed      +3.5       0          +9.8       n/a       0      11,470      2026-12-27-release
+39  gcv_top   b864660, kit, release run       routed      +3.5       0          +9.8       n/a       0      11,470      2026-12-27-release
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
