@@ -443,6 +443,8 @@ of release 1.0). Its figures are given in the following table.
 =====================================  ==================  ==================  ==================================
 Figure                                 Revised             Kit update          Runs
 =====================================  ==================  ==================  ==================================
+sign-off verdict, release bars         SIGNOFF PASS        SIGNOFF PASS        sign-off of both levels, release
+                                                                               run
 banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``, release run
 partition setup, slow, sign-off        +18.0 ps            +18.8 ps            sign-off slack check, release run
 partition hold, sign-off               +10.4 ps            +10.6 ps            as above
