@@ -167,5 +167,7 @@ Command                                     Time and run
                                             kit update 2,467 s, record runs 2,060 to
                                             4,585 s, partition runs 3,286 and 4,905 s,
                                             top runs 5,361 and 5,468 s, at -j 14
-``make handoff``                            241 s with the layouts built
+``make handoff``                            4,087 s from a clean clone of 6a77c31, both
+                                            levels built and updated; 241 s with the
+                                            layouts built
 ==========================================  ==================================================

@@ -17,7 +17,7 @@ passed in a second session, run alone on the machine in the same checkout
 and build folder (section 3). The updated top's run was stopped for memory
 in the first session, and passed in the second, after the top's.
 ``make handoff`` and ``make handoff-record`` followed in the working
-checkout.
+checkout, and ``make handoff`` ran again from a clean clone.
 
 1 How the run went
 ------------------
@@ -90,6 +90,7 @@ Time      Event
 06:04     gcv_top passed (5,361 s); gcv_top_eco started, alone, at -j 14
 06:51     ``make handoff`` started in a clean clone (section 5)
 07:35     gcv_top_eco passed (5,468 s)
+07:59     ``make handoff`` passed in the clean clone (4,087 s)
 ========  ==============================================================
 
 The steps of ``make signoff`` and the runs started by hand are given in
@@ -322,6 +323,28 @@ pin orders before and after the update are equal::
    gcv_bank: 686 pins, equal in edge, order, layer and position
    gcv_top: 1376 pins, equal in edge, order, layer and position
 
+In the second session ``make handoff`` ran again, from a clean clone of
+commit 6a77c31 (whose design, constraints and flow are those of b864660)
+with an empty build folder and an empty home folder, at 8 threads. It
+built both levels from synthesis, took them through the kit update and
+wrote all four folders in 4,087 s, at a lower priority than the updated
+top's sign-off run, which shared the machine until 07:35. Of its 48 files,
+44 equal those of the first hand-off by SHA-256. The other four are the
+GDS files, which hold the time they were written; ``scripts/gds_compare.py``
+compared them record by record with the date fields of the library and
+structure headers blanked, and found each equal::
+
+   PASS  .../base/gcv_bank/gcv_bank.gds = ...: 7040654 records, equal but for dates
+   PASS  .../base/gcv_top/gcv_top.gds = ...: 24231778 records, equal but for dates
+   PASS  .../kit/gcv_bank/gcv_bank.gds = ...: 7071111 records, equal but for dates
+   PASS  .../kit/gcv_top/gcv_top.gds = ...: 25405107 records, equal but for dates
+
+The same script fails on a copy of the partition's GDS with one
+coordinate bit changed, and on a truncated copy::
+
+   FAIL  a.gds != b.gds: 7040654 and 7040654 records
+   FAIL  c.gds: bad record length 44 at byte 972
+
 The record's script fails on a pin moved by the update (``make
 handoff-record-case``, run once on these views)::
 
@@ -350,7 +373,9 @@ query is not empty by construction.
   start failed on the release bars, and its whole runs were started by
   hand so that they could overlap the record runs. The script now does
   both in order, but that form has run only with stand-in commands.
-- ``make handoff`` ran in the working checkout's build, not in the release
-  checkout, with files equal by checksum to the release run's (section 5).
+- ``make handoff`` did not run in the release checkout. It ran in the
+  working checkout's build, with files equal by checksum to the release
+  run's, and from a clean clone of commit 6a77c31, with the same files
+  but for the dates in the GDS (section 5).
 - The four-state simulator was not run on both routed netlists together,
   and no simulation was annotated with timing.
