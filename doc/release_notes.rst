@@ -64,8 +64,8 @@ Item                               Best figure                              Caus
 update                             at the top (flat timing, slow corner)    off; the map read data inputs sit between
                                                                             the 405 ps input budget and hold buffers
                                                                             for the fast corner
-error-flag mutant of the           proof undecided after 1,482 and 1,934 s  the equivalence checker found no relation
-partition                          under the map port's rules               between the two flags that it could prove
+error-flag mutant of the           proof undecided after 1,482, 1,934 and   the equivalence checker found no relation
+partition                          4,042 s under the map port's rules       between the two flags that it could prove
 wide clock wires in sign-off's     partition pins 313.8 to 324.6 ps by it,  sign-off's extraction reads the 0.16 um
 extraction                         258.1 to 267.8 ps by the router's        trunk at the minimum width
 CI time                            53 minutes against an aim of 30          the partition's and the top's flows and

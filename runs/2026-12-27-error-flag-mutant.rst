@@ -78,6 +78,7 @@ B   RTL against mutant netlist              rules       after reset     2,400   
 4   mutant inverted at release              rules       paired          1,800   2     1,482
 5   mutant inverted at release              bare        paired          600     1     51
 6   mutant inverted at release              rules       after reset     2,400   2     1,934
+7   mutant inverted at release              rules       paired          6,000   2     4,042
 ==  ======================================  ==========  ==============  ======  ====  ======
 
 Run B was terminated without a verdict. Run 1 compared the original's
@@ -93,8 +94,13 @@ had used its share of the budget. The checker's simulation runs made the
 two error flags differ, but no port showed it. Run 6 allowed the search
 2,300 s of a 2,400 s budget and took registers without a reset as chosen
 after the reset, as the checker had suggested for run A. It stopped the
-same way after 1,932 s. The checker's closing lines of runs 2 to 6 are kept
-in ``tools/equiv_mutant_log.txt``.
+same way after 1,932 s. Run 7, made after the release run with
+``make equiv-mutant-error EQUIV_MUTANT_THREADS=6 EQUIV_MUTANT_BUDGET=6000
+EQUIV_MUTANT_SEARCH=5400 EQUIV_MUTANT_MEMORY=16``, gave the search three
+times the time and six threads. It stopped the same way after 4,040 s,
+before its share was spent, naming the same flag, with no trace. The
+checker's closing lines of runs 2 to 7 are kept in
+``tools/equiv_mutant_log.txt``.
 
 Run 5, at the bare pins, found the mutant unequal. Its trace sends a beat
 for slot 6 with ``fil_last`` and ``fil_err`` at 1 while no request for the
