@@ -128,8 +128,10 @@ The ring ports take the ring budget of the top level (2.25 ns against the
 5 ns ring_clk period), since a ring hop runs between neighbouring nodes.
 
 In shift mode both clocks run at 10 ns on the same ports, and every port
-takes 3 ns (30% of the period) outside the partition. scan_en and test_mode
-are held by case analysis in both sign-off modes. The layout flow leaves
+takes 3 ns (30% of the period) outside the partition. scan_en is held by
+case analysis in both sign-off modes, at 0 in func and at 1 in shift.
+test_mode, which no logic of the partition reads, takes only its input
+delay. The layout flow leaves
 scan_en free, with no external delay, so that the shift paths get hold repair
 and the scan enable gets a buffer tree.
 

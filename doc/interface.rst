@@ -258,7 +258,7 @@ table. It issues no writes and has no write channels.
 =========  ==================================================
 Field      Value
 =========  ==================================================
-ARADDR     MAP_BASE + ({segment, bank} << 8), 40 bits
+ARADDR     MAP_BASE + ({segment, bank} << 8), modulo 2^40
 ARID       {bank[2:0], slot[5:0]}
 ARLEN      7, eight beats
 ARSIZE     5, 32 bytes a beat
@@ -276,7 +276,9 @@ is four times the rate that the R channel can return bursts.
 different IDs may interleave, and the beats of one ID arrive in burst
 order with RLAST on the eighth. At most one burst per ARID is owed at any
 time, because a slot is not fetched again before the RLAST of its previous
-burst. Up to 512 bursts (8 banks x 64 slots) can be owed at once. An
+burst. Every owed burst has a waiter in its bank's 16-entry pending
+table, so up to 128 bursts (16 in each of the 8 banks) can be owed at
+once. An
 RRESP other than 0 on any beat marks the whole burst as failed
 (section 10.4).
 
@@ -313,7 +315,7 @@ Bits     Field      Values
 43:42    cmd        0 read request, 1 write request, 2 read response, 3 write response
 41:38    node       0 head, 1 to 8 for u_bank0 to u_bank7
 37:32    register   register number
-31:0     data       write data, read data, or the written value in a write response
+31:0     data       write data, read data, or the request's data in a write response
 =======  =========  ===================================================================
 
 8.2  Ring operation
@@ -325,8 +327,8 @@ registers the frame once per ring_clk cycle. A node that receives a request
 addressed to itself while it is idle takes the frame off the ring, performs
 the access on its clk side, and puts the response on the ring in the first
 cycle in which no frame arrives. The response carries the same node and
-register number, with cmd 2 and the read value, or cmd 3 and the written
-value.
+register number, with cmd 2 and the read value, or cmd 3 and the
+request's data.
 
 Every other frame passes a node unchanged. So does a request for the node
 that arrives while the node is busy, or while the node sees either reset.
@@ -431,9 +433,11 @@ Bits     Field         Meaning
 31       armed         set by the host, cleared by the bank when applied
 =======  ============  =================================================================
 
-While armed is 1, the next fill beat that reaches the bank has the selected
-bits of its lower-numbered word (word 2\ *k* of beat *k*, entries 8\ *k* to
-8\ *k* + 3) inverted as it is written, and armed then clears itself. Bits 0
+Other bits read 0. While armed is 1, the next fill beat that reaches the
+bank has the selected bits of its lower-numbered word (word 2\ *k* of beat
+*k*, entries 8\ *k* to 8\ *k* + 3) inverted as it is written, and armed
+then clears itself; the other fields keep their values. A beat with an
+RRESP error takes the arm too. Bits 0
 to 119 are data, with PPA *j* in bits 30\ *j* to 30\ *j* + 29, and bits 120
 to 127 are check[0] to check[7]. One flipped bit gives a corrected read,
 two distinct flipped bits give an uncorrectable read, and both flips on one

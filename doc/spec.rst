@@ -145,6 +145,9 @@ clk         clk       740.7 ps (1.35 GHz)  all datapath registers at both levels
 ring_clk    ring_clk  5.0 ns (200 MHz)     the ring nodes and their side of each crossing
 ==========  ========  ===================  ========================================
 
+Either clock may run slower than rated, provided clk is no slower than
+ring_clk.
+
 Every crossing between the clocks is inside ``gcv_ring_node``. It is a
 toggle handshake, and the read data is held stable until the ring side has
 taken it. The request and acknowledge toggles pass through three-flop
@@ -990,8 +993,12 @@ cut in the RTL).
 
 A miss holds its bank's results in the reorder buffer. Other banks run up
 to 32 results ahead, and the missing bank accepts up to 96 more entries
-into its queue and reorder buffer, so a single miss stops the summary input
-only when its fill takes longer than about 96 cycles.
+into its queue and reorder buffer, which fills them about 98 cycles after
+the miss's summary handshake. The miss's AR leaves 14 cycles after that
+handshake, and the input opens again 20 cycles after the burst's RLAST, so
+a single miss stops the summary input only when its RLAST comes more than
+about 78 cycles after its summary handshake, which is 64 cycles after its
+AR.
 
 13  Kit update
 ==============
