@@ -138,7 +138,7 @@ module gcv_fill
     if (inject_done) begin
       flip[inject_position_a] = inject_flip_a;
       if (inject_flip_b) begin
-        flip[inject_position_b] = 1'b1;
+        flip[inject_position_b] = !flip[inject_position_b];
       end
     end
   end

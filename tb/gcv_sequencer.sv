@@ -1162,6 +1162,7 @@ package gcv_sequencer;
       int          position;
       int          total;
       int          index;
+      logic [22:0] same;
       latency_min = 20;
       latency_max = 100;
       rresp_error_percent = 40;
@@ -1218,6 +1219,35 @@ package gcv_sequencer;
             if (data[31]) fail($sformatf("bank %0d ECC_INJECT still armed after a fill", bank));
           end
         end
+      end
+
+      // Both flips on one position: the second inverts the bit back, so the
+      // word is stored as the map returned it, no count rises and armed
+      // clears. The positions take both ends of the codeword and, between
+      // them, random ones.
+      same = take_regions(1);
+      lookups_by_word.delete();
+      for (int bank = 0; bank < 8; bank++) begin
+        position = (bank == 0) ? 0 : (bank == 7) ? 127 : $urandom_range(126, 1);
+        ring_write(bank + 1, REG_ECC_INJECT, 32'h8003_0000 | (32'(position) << 8) | 32'(position));
+        ecc_watch[bank] = 1;
+        ecc_watch_double[bank] = 0;
+        ecc_target_valid[bank] = 0;
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int entry = 0; entry < 4; entry++) victim_lbas.push_back(lba_of(same, 3'(bank), 6'(entry)));
+      end
+      index = plan(100);
+      push_plan(index, 0, 0, 0);
+      drain(10000);
+      for (int bank = 0; bank < 8; bank++) begin
+        if (!ecc_target_valid[bank] || ecc_target[bank][3:0] != 4'd0) begin
+          fail($sformatf("bank %0d: the injection on one position did not reach the first word of its fill", bank));
+        end
+        expect_register(bank + 1, REG_CORRECTED, corrected[bank], "ECC_CORRECTED after both flips on one position");
+        expect_register(bank + 1, REG_UNCORRECTED, 0, "ECC_UNCORRECTABLE after both flips on one position");
+        ring_read(bank + 1, REG_ECC_INJECT, data);
+        if (data[31]) fail($sformatf("bank %0d ECC_INJECT still armed after both flips on one position", bank));
       end
 
       // two flipped bits: the readers get the error flag and the slot refetches
