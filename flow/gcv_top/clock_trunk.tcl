@@ -213,10 +213,11 @@ foreach iterm $register_pins {
 
 # The trunk and H-tree are routed 0.16 um wide on M6 and M7, the first wide
 # width that the layers take, with double spacing. The wire estimates price
-# this rule like plain wires. Sign-off's extraction of the routed trunk
-# agrees with that estimate within about 10 ps at the partition pins, so
-# the rule is kept from here on and the padding and repair see the trunk
-# as it will be routed.
+# this rule like plain wires. The router's extraction of the routed trunk
+# gives the wide wires their width. Sign-off's extraction prices them at
+# the minimum width and puts the partition clock pins about 56 ps later,
+# an open item of that extraction. The rule is kept from here on, so that
+# the padding and repair see the trunk as it will be routed.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
