@@ -34,7 +34,7 @@ proc data_violations {} {
   }
   set pins {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+} $line -> name slew]} {
       continue
     }
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
@@ -42,6 +42,7 @@ proc data_violations {} {
       continue
     }
     lappend pins $name
+    set ::violation_slew($name) $slew
   }
   return $pins
 }
@@ -62,23 +63,31 @@ remove_fillers
 global_route -start_incremental
 
 # The driver of each net over the limit steps up through the buffer sizes of
-# its own threshold flavour until the net is inside it. A driver that is not
-# a buffer stops the stage, since no rule for it is written here.
-set sizes {2 3 4 6f 8 10 12 16f 24}
+# its own threshold flavour until the net is inside it. The list holds
+# every buffer size of the library that the repair may place, in order of
+# drive. A driver that is not a buffer stops the stage, since no rule for
+# it is written here.
+set sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
 set resized 0
+set split {}
 for {set round 1} {$round <= [llength $sizes]} {incr round} {
   set pins [data_violations]
-  if {[llength $pins] == 0} {
-    break
-  }
   set drivers {}
+  set loads {}
   foreach name $pins {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
-        dict set drivers [[$term getInst] getName] [$term getInst]
+        set driver [[$term getInst] getName]
+        if {![dict exists $split $driver]} {
+          dict set drivers $driver [$term getInst]
+          dict lappend loads $driver $name
+        }
       }
     }
+  }
+  if {[dict size $drivers] == 0} {
+    break
   }
   dict for {name inst} $drivers {
     set master [[$inst getMaster] getName]
@@ -86,8 +95,15 @@ for {set round 1} {$round <= [llength $sizes]} {incr round} {
       error "eco_slew: $name ($master) drives a net over its slew limit and is not a buffer"
     }
     set index [lsearch -exact $sizes $size]
-    if {$index < 0 || $index == [llength $sizes] - 1} {
-      error "eco_slew: $name ($master) has no larger buffer in the list"
+    if {$index < 0} {
+      error "eco_slew: $name ($master) is not in the list of buffer sizes"
+    }
+    if {$index == [llength $sizes] - 1} {
+      dict set split $name [dict get $loads $name]
+      foreach pin [dict get $loads $name] {
+        puts "eco_slew: $name at $master leaves $pin at $::violation_slew($pin) ps"
+      }
+      continue
     }
     set larger BUFx[lindex $sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
     replace_cell $name $larger
@@ -95,8 +111,39 @@ for {set round 1} {$round <= [llength $sizes]} {incr round} {
     incr resized
   }
 }
+
+# A net that the largest buffer cannot bring inside the limit is held by the
+# resistance of its wire, not by its driver. The driver goes back to its
+# size before this stage, and the loads over the limit get a repeater of the
+# driver's flavour, half way between the driver and their centre, which
+# parts the wire in two. The new nets have no parasitics until they are
+# routed, so their slew is judged by the sign-off extraction of the result.
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+dict for {name pins} $split {
+  set inst [$block findInst $name]
+  set original [lindex [dict get $before $name] 0]
+  regexp {_ASAP7_75t_(\w+)$} $original -> flavour
+  replace_cell $name $original
+  lassign [$inst getLocation] x y
+  set load_x 0
+  set load_y 0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] pin_x pin_y
+    set load_x [expr {$load_x + $pin_x}]
+    set load_y [expr {$load_y + $pin_y}]
+  }
+  set count [llength $pins]
+  set location [list [expr {($x + $load_x / double($count)) / 2.0 / $dbu}] \
+                     [expr {($y + $load_y / double($count)) / 2.0 / $dbu}]]
+  set repeater [insert_buffer -buffer_cell BUFx4_ASAP7_75t_$flavour -load_pins $pins \
+                  -location $location -buffer_name slew_repeater -net_name slew_repeater]
+  puts "eco_slew: $name back to $original, $count load(s) behind [$repeater getName] at $location um"
+  incr repeaters
+}
+
 set left [data_violations]
-puts "Drivers resized: $resized, data pins over the slew limit left: [llength $left]"
+puts "Drivers resized: $resized, repeaters added: $repeaters, data pins over the slew limit left: [llength $left]"
 if {[llength $left] > 0} {
   error "eco_slew: pins over the slew limit remain: $left"
 }

@@ -66,9 +66,9 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 	touch $@
 
 # After the timing repair, the drivers of data nets over the slew limit by
-# sign-off's extraction are made stronger. The cells' Liberty limit is
-# 320 ps; the stage aims at 300 ps. One repeater on the broadcast to the
-# western taps read 333 ps on the first routed top with the repeater stage.
+# sign-off's extraction are made stronger, and a net that the largest
+# buffer leaves over it gets a repeater half way to its far loads. The
+# cells' Liberty limit is 320 ps; the stage aims at 300 ps.
 TOP_SLEW_TARGET = 300
 
 $(TOP_WORK)/slew.done: $(TOP_WORK)/eco.done $(TOP_WORK)/slew.stamp
