@@ -50,11 +50,12 @@ define kit_round
 	  $(if $(7),ECO_WIDE_SPEF=$(CURDIR)/$(7)) $(KIT_SETTINGS)
 endef
 
-# $(call kit_keep_check,LOGS,SUFFIX): keeps the last check's logs under a
-# name of their own
+# $(call kit_keep_check,LOGS,SUFFIX[,KIND]): keeps the last check's logs
+# under a name of their own; KIND wide_ names those on the router's
+# extraction
 define kit_keep_check
 	for corner in slow fast; do \
-	  mv $(1)/5_5_eco_check_$$corner.log $(1)/5_5_eco_check_$${corner}_$(2).log; done
+	  mv $(1)/5_5_eco_check_$(3)$$corner.log $(1)/5_5_eco_check_$(3)$${corner}_$(2).log; done
 endef
 
 # -----------------------------------------------------------------------------
@@ -167,7 +168,7 @@ $(TOP_WORK)/kit_eco.done: $(TOP_WORK)/final.done $(TOP_KIT_BANK) $(KIT_DIR)/kit.
 	  ECO_DEF=$(CURDIR)/$(TOP_KIT)/5_route.def ECO_SPEF=$(CURDIR)/$(TOP_KIT)/5_route_wide.spef
 	$(call eco_check,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_SDC),$(TOP_KIT_LOGS))
 	$(MAKE) --no-print-directory kit-eco-second-gcv_top
-	! $(call eco_missed,$(TOP_KIT_LOGS))
+	! $(call kit_top_missed,$(TOP_KIT_LOGS))
 	$(TOP_KIT_FLOW) BANK_GDS=$(CURDIR)/$(BANK_KIT)/6_final.gds do-finish do-gds
 	touch $@
 
@@ -178,13 +179,48 @@ kit-eco-gcv_top: $(TOP_WORK)/kit_eco.done
 # check after a round reads sign-off's extraction only, and the routed
 # first round of the revised top passed it with +3.3 ps while flat timing,
 # on the router's extraction, missed setup by 9.2 ps on two broadcast paths
-# to u_tap0. The top therefore always takes the second round.
-.PHONY: kit-eco-second-gcv_top
+# to u_tap0. The top therefore always takes the second round, and its
+# routing is then checked on both extractions. On the top of the mended
+# RTL, the second round passed sign-off's extraction with +5.6 ps while
+# flat timing on the router's extraction missed by 6.0 ps on a broadcast
+# path from u_front to u_repeater, so a third round follows where either
+# check misses, on both extractions of the second round's routing.
+.PHONY: kit-eco-second-gcv_top kit-eco-third-gcv_top
 kit-eco-second-gcv_top:
 	$(call kit_keep_check,$(TOP_KIT_LOGS),first)
 	$(call kit_round,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_KIT)/5_route.spef,$(TOP_SDC),$(TOP_KIT)/5_route.odb,5_4_kit_eco_second,$(TOP_KIT)/5_route_wide.spef)
-	$(call eco_parasitics,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,5_5_kit_parasitics_second)
-	$(call eco_check,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_SDC),$(TOP_KIT_LOGS))
+	$(call kit_top_checks,$(TOP_KIT)/5_route.odb,second)
+	if $(call kit_top_missed,$(TOP_KIT_LOGS)); then \
+	  $(MAKE) --no-print-directory kit-eco-third-gcv_top; fi
+
+kit-eco-third-gcv_top:
+	$(call kit_keep_check,$(TOP_KIT_LOGS),second)
+	$(call kit_keep_check,$(TOP_KIT_LOGS),second,wide_)
+	$(call kit_round,$(TOP_KIT_FLOW),$(TOP_KIT)/5_route.odb,$(TOP_KIT)/5_route.spef,$(TOP_SDC),$(TOP_KIT)/5_route.odb,5_4_kit_eco_third,$(TOP_KIT)/5_route_wide.spef)
+	$(call kit_top_checks,$(TOP_KIT)/5_route.odb,third)
+
+# $(call kit_top_checks,DB,ROUND): both extractions of a round's routing,
+# and the slack at both corners on each. The router's extraction is timed
+# in the router, since sign-off's timer gives no width to the wide wires.
+define kit_top_checks
+	$(call eco_parasitics,$(TOP_KIT_FLOW),$(1),5_5_kit_parasitics_$(2))
+	$(TOP_KIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_5_kit_parasitics_wide_$(2) \
+	  ECO_DEF=$(CURDIR)/$(basename $(1)).def ECO_SPEF=$(CURDIR)/$(basename $(1))_wide.spef
+	for corner in slow fast; do \
+	  $(TOP_KIT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_5_eco_check_wide_$$corner \
+	    ECO_CORNER=$$corner ECO_DEF=$(CURDIR)/$(basename $(1)).def ECO_SPEF=$(CURDIR)/$(basename $(1))_wide.spef \
+	    ECO_SDC=$(CURDIR)/$(TOP_SDC) $(KIT_SETTINGS) > /dev/null || exit 1; \
+	  grep -q '^Slack of' $(TOP_KIT_LOGS)/5_5_eco_check_wide_$$corner.log || exit 1; \
+	done
+	grep -h -A21 -e '^Slack of' -e '^ECO CHECK' $(TOP_KIT_LOGS)/5_5_eco_check_wide_slow.log \
+	  $(TOP_KIT_LOGS)/5_5_eco_check_wide_fast.log
+	$(call eco_check,$(TOP_KIT_FLOW),$(1),$(TOP_SDC),$(TOP_KIT_LOGS))
+endef
+
+# $(call kit_top_missed,LOGS): true when the last checks of the top found a
+# negative slack on either extraction
+kit_top_missed = grep -q '^ECO CHECK FAILED' $(1)/5_5_eco_check_slow.log $(1)/5_5_eco_check_fast.log \
+                   $(1)/5_5_eco_check_wide_slow.log $(1)/5_5_eco_check_wide_fast.log
 
 # Timing views of the updated top, one corner a session, each with the
 # updated partition's view of the same corner
