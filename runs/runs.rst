@@ -58,4 +58,8 @@ is one, gives its cause and fix.
 37  gcv_bank  b864660, kit, release run       routed      +18.8      0          +10.6      n/a       0      6,037       2026-12-27-release
 38  gcv_top   b864660, release run            routed      +4.9       0          +9.6       n/a       0      10,912      2026-12-27-release
 39  gcv_top   b864660, kit, release run       routed      +3.5       0          +9.8       n/a       0      11,470      2026-12-27-release
+40  gcv_bank  da26835, 1.1 build, --record    routed      +12.8      0          +11.1      n/a       0      6,089       2026-12-27-ecc-inject-mend
+41  gcv_bank  da26835, kit, --record          routed      +11.8      0          +11.2      n/a       0      6,100       2026-12-27-ecc-inject-mend
+42  gcv_top   da26835, 1.1 build, --record    routed      +5.3       0          +9.5       n/a       0      10,928      2026-12-27-ecc-inject-mend
+43  gcv_top   da26835, kit, --record          routed      +5.6       0          +10.2      n/a       0      11,576      2026-12-27-ecc-inject-mend
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================

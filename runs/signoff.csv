@@ -51,19 +51,19 @@ gcv_bank,bench_sweep_first_dropped,7
 gcv_bank,bench_sweep_first_served,0
 gcv_bank,bench_sweep_node_time_ps,22514
 gcv_bank,bench_sweep_points,51
-gcv_bank,cell_area_um2,6020.13
+gcv_bank,cell_area_um2,6088.97
 gcv_bank,core_area_um2,17859.9
 gcv_bank,die_area_um2,18480
 gcv_bank,excepted_endpoints,424
 gcv_bank,exceptions,10
-gcv_bank,hold_slack_ns,0.010445
+gcv_bank,hold_slack_ns,0.011103
 gcv_bank,max_delays_ns,10.7407
 gcv_bank,period_ns,0.7407
-gcv_bank,power_mw,65.882
-gcv_bank,setup_slack_ns,0.018039
-gcv_bank,synth_cells,34381
+gcv_bank,power_mw,65.9962
+gcv_bank,setup_slack_ns,0.012832
+gcv_bank,synth_cells,34922
 gcv_bank,timed_endpoints,33208
-gcv_bank,wire_length_um,327851
+gcv_bank,wire_length_um,330354
 gcv_bank_eco,bench_bank_hits,1289
 gcv_bank_eco,bench_bank_joins,1110
 gcv_bank_eco,bench_bank_misses,9288
@@ -116,19 +116,19 @@ gcv_bank_eco,bench_sweep_first_dropped,7
 gcv_bank_eco,bench_sweep_first_served,0
 gcv_bank_eco,bench_sweep_node_time_ps,22514
 gcv_bank_eco,bench_sweep_points,51
-gcv_bank_eco,cell_area_um2,6037.27
+gcv_bank_eco,cell_area_um2,6099.99
 gcv_bank_eco,core_area_um2,17859.9
 gcv_bank_eco,die_area_um2,18480
 gcv_bank_eco,excepted_endpoints,424
 gcv_bank_eco,exceptions,10
-gcv_bank_eco,hold_slack_ns,0.010631
+gcv_bank_eco,hold_slack_ns,0.011201
 gcv_bank_eco,max_delays_ns,10.7407
 gcv_bank_eco,period_ns,0.7407
-gcv_bank_eco,power_mw,65.9965
-gcv_bank_eco,setup_slack_ns,0.018797
-gcv_bank_eco,synth_cells,34381
+gcv_bank_eco,power_mw,66.1087
+gcv_bank_eco,setup_slack_ns,0.011791
+gcv_bank_eco,synth_cells,34922
 gcv_bank_eco,timed_endpoints,33208
-gcv_bank_eco,wire_length_um,328417
+gcv_bank_eco,wire_length_um,330727
 gcv_top,bench_bank_hits,1289
 gcv_top,bench_bank_joins,1110
 gcv_top,bench_bank_misses,9288
@@ -181,19 +181,19 @@ gcv_top,bench_sweep_first_dropped,7
 gcv_top,bench_sweep_first_served,0
 gcv_top,bench_sweep_node_time_ps,22514
 gcv_top,bench_sweep_points,51
-gcv_top,cell_area_um2,10912.5
+gcv_top,cell_area_um2,10927.8
 gcv_top,core_area_um2,208166
 gcv_top,die_area_um2,210576
 gcv_top,excepted_endpoints,370
 gcv_top,exceptions,24
-gcv_top,hold_slack_ns,0.009554
+gcv_top,hold_slack_ns,0.009548
 gcv_top,max_delays_ns,10.7407
 gcv_top,period_ns,0.7407
-gcv_top,power_mw,689.154
-gcv_top,setup_slack_ns,0.004891
+gcv_top,power_mw,690.088
+gcv_top,setup_slack_ns,0.005333
 gcv_top,synth_cells,52477
 gcv_top,timed_endpoints,65708
-gcv_top,wire_length_um,1.35335e+06
+gcv_top,wire_length_um,1.34167e+06
 gcv_top_eco,bench_bank_hits,1289
 gcv_top_eco,bench_bank_joins,1110
 gcv_top_eco,bench_bank_misses,9288
@@ -246,16 +246,15 @@ gcv_top_eco,bench_sweep_first_dropped,7
 gcv_top_eco,bench_sweep_first_served,0
 gcv_top_eco,bench_sweep_node_time_ps,22514
 gcv_top_eco,bench_sweep_points,51
-gcv_top_eco,cell_area_um2,11469.9
+gcv_top_eco,cell_area_um2,11575.5
 gcv_top_eco,core_area_um2,208166
 gcv_top_eco,die_area_um2,210576
 gcv_top_eco,excepted_endpoints,370
 gcv_top_eco,exceptions,24
-gcv_top_eco,hold_slack_ns,0.009777
+gcv_top_eco,hold_slack_ns,0.010156
 gcv_top_eco,max_delays_ns,10.7407
 gcv_top_eco,period_ns,0.7407
-gcv_top_eco,power_mw,691.51
-gcv_top_eco,setup_slack_ns,0.00345
+gcv_top_eco,setup_slack_ns,0.005608
 gcv_top_eco,synth_cells,52477
 gcv_top_eco,timed_endpoints,65708
-gcv_top_eco,wire_length_um,1.38823e+06
+gcv_top_eco,wire_length_um,1.38023e+06
