@@ -16,16 +16,15 @@ southwest corner. It routes signals on M1 to M7 and takes its supply on M8
 and M9 at the bump sites. Its ports, protocols and registers are given in
 the Leyburn-GCV interface document.
 
-The design of release 1.0 is the dispatch revision of the Leyburn-GCV
+The design of release 1.1 is the dispatch revision of the Leyburn-GCV
 specification, section 15.2, which adds a register stage to the dispatch
-broadcast and places the taps beside their partitions. A hit takes 18
-cycles from the summary handshake to ``m_rel_tvalid``, one more than in
-the design first signed off at commit 30f064d, whose ports, protocols and
-outcomes are unchanged, as is the partition. The measured figures of the
-revised design come from the release run, whose layouts equal those of
-commits b2365ca and e910aa5 byte for byte (Leyburn-GCV run record of
-release 1.0), or name their own run. Figures of the design first signed
-off are marked with its commits 30f064d and c044757.
+broadcast and places the taps beside their partitions, with ECC_INJECT
+mended so that both flips on one position leave the word intact
+(Leyburn-GCV interface, section 8.5). A hit takes 18 cycles from the
+summary handshake to ``m_rel_tvalid``. The measured figures come from the
+1.1 build, both levels laid out from an empty build folder and taken
+through the kit update (Leyburn-GCV run record of release 1.1), or name
+their own run.
 
 2  Clocks
 =========
@@ -53,76 +52,51 @@ specification, section 9.2.
 --------------------------------
 
 The buffer manager is balanced against the arrival of clk at the block's
-flops, measured from the clk pin. The figures of the following table come
-from flat timing of the top with all eight partitions on the router's
-extraction, with 5% OCV. The minimum is the earliest flop with the early
-derate and the maximum the latest flop with the late derate.
+flops, measured from the clk pin. The top balances its registers against
+the partition's insertion read from the partition's routed layout, and its
+tree stage prices the wide trunk wires at their width (Leyburn-GCV
+specification, section 9.1). The figures of the following table come from
+flat timing of the top with all eight partitions on the router's
+extraction, with 5% OCV, one session for each corner in the functional
+mode (``make flat-timing`` and ``make flat-timing-kit`` on the 1.1 build).
+The minimum is the earliest flop with the early derate and the maximum the
+latest flop with the late derate.
 
 ==========  ======  ========================  ========================  ===========
-Clock       Corner  Signed off, 30f064d       Kit update, c044757       Limit
+Clock       Corner  Signed off                Kit update                Limit
 ==========  ======  ========================  ========================  ===========
-clk         slow    404.4 to 501.3 ps         419.0 to 516.9 ps         650 ps
-clk         fast    259.9 to 331.4 ps         269.1 to 341.2 ps         650 ps
-ring_clk    slow    317.8 to 391.1 ps         328.1 to 403.7 ps         650 ps
-ring_clk    fast    203.1 to 255.4 ps         209.3 to 263.4 ps         650 ps
-==========  ======  ========================  ========================  ===========
-
-The runs are ``make flat-timing`` on the layouts of commit 30f064d and
-``make flat-timing-kit`` on those of commit c044757, one session for each
-corner in the functional mode. The late arrivals alone span 459.7 to
-501.3 ps at the slow corner and 294.2 to 331.4 ps at the fast corner on
-the signed-off layouts, a spread of 41.6 and 37.2 ps against the 120 ps
-limit.
-
-The revised design balances the top's registers against the partition's
-insertion read from its own routed layout, and its tree stage prices the
-wide trunk wires at their width (Leyburn-GCV specification, section 9.1).
-Its figures, which the buffer manager is balanced against, are given in
-the following table.
-
-==========  ======  ========================  ========================  ===========
-Clock       Corner  Revised, b2365ca          Kit update, e910aa5       Limit
-==========  ======  ========================  ========================  ===========
-clk         slow    404.0 to 505.3 ps         418.9 to 521.1 ps         650 ps
-clk         fast    259.0 to 328.3 ps         268.3 to 338.0 ps         650 ps
-ring_clk    slow    398.3 to 482.7 ps         412.6 to 500.3 ps         650 ps
-ring_clk    fast    260.5 to 318.0 ps         269.6 to 329.8 ps         650 ps
+clk         slow    407.0 to 510.4 ps         422.3 to 526.4 ps         650 ps
+clk         fast    264.5 to 331.8 ps         273.3 to 343.0 ps         650 ps
+ring_clk    slow    365.6 to 438.1 ps         379.1 to 453.4 ps         650 ps
+ring_clk    fast    236.3 to 285.1 ps         244.5 to 295.3 ps         650 ps
 ==========  ======  ========================  ========================  ===========
 
-The runs are ``make flat-timing`` on the layouts of commit b2365ca and
-``make flat-timing-kit`` on those of commit e910aa5. The late arrivals of
-clk span 459.2 to 505.3 ps at the slow corner and 292.9 to 328.3 ps at the
-fast corner on the revised layouts, a spread of 46.0 and 35.4 ps.
+The late arrivals of clk span 463.3 to 510.4 ps at the slow corner and
+299.5 to 331.8 ps at the fast corner on the signed-off layouts, a spread of
+47.1 and 32.3 ps against the 120 ps limit.
 
 2.3  Arrival at the partition pins
 ----------------------------------
 
 Each partition receives clk at the clock pin in the middle of its spine
 edge. The window that the partition master is timed for, and the arrivals
-measured at the eight pins, are given in the following table.
+measured at the eight pins, are given in the following table (``make
+flat-timing`` and ``make flat-timing-kit``, 1.1 build).
 
 ====================================  ==========  ==================================================
 Quantity                              Budget      Measured
 ====================================  ==========  ==================================================
-clk pin to any partition pin, slow    330 ps      273.7 to 281.7 ps (``make flat-timing``, 306cab9)
-spread between the eight pins         30 ps       8.0 ps (same run)
-partition pin to its latest flop      230 ps      215.8 ps (same run)
-latest partition pin, kit update      330 ps      293.1 ps slow, 204.9 ps fast
-                                                  (``make flat-timing-kit``, c044757)
-latest partition pin, revised         330 ps      283.1 ps slow, 196.9 ps fast
-                                                  (``make flat-timing``, b2365ca)
-partition pin to latest flop,         230 ps      216.0 ps slow, 125.8 ps fast (same run)
-revised
-latest partition pin, revised after   330 ps      295.2 ps slow, 205.3 ps fast
-the kit update                                    (``make flat-timing-kit``, e910aa5)
+latest partition pin, signed off      330 ps      289.3 ps slow, 202.7 ps fast
+partition pin to latest flop,         230 ps      214.9 ps slow, 128.5 ps fast
+signed off
+latest partition pin, kit update      330 ps      301.8 ps slow, 211.3 ps fast
+partition pin to latest flop, kit     230 ps      220.5 ps slow, 131.7 ps fast
+update
 ====================================  ==========  ==================================================
 
-The layouts of commit 306cab9 are those of commit 30f064d, whose flat
-checks that commit extended. The fast corner's pin arrivals on the
-signed-off layouts are not recorded. Relative to the mean arrival inside
-one instance, a top register that talks to it is clocked at most 40 ps
-early or late, which the partition's port budgets cover in all eight
-contexts (Leyburn-GCV partition budgets, section 3).
+Flat timing of the same runs passes setup and hold on the paths into and
+out of each of the eight instances, so the partition's port budgets
+(Leyburn-GCV partition budgets, section 3) hold in all eight contexts.
 
 3  Resets
 =========
@@ -271,23 +245,18 @@ ring chain runs through the eight partitions in ring order and then the
 head. No chain mixes clocks. The chain lengths are given in the following
 table.
 
-==========  ======  ======================================  =====================
-Chain       Count   Signed-off design                       Revised design
-==========  ======  ======================================  =====================
-core        16      4,708 to 4,710 flops: 3,925 or 3,926    4,761 to 4,763 flops:
-                    in the partition, 783 or 784 at the     836 or 837 at the top
-                    top
-ring        1       1,197 flops: 137 in each partition,     unchanged
-                    101 at the top
-==========  ======  ======================================  =====================
+==========  ======  ==============================================================
+Chain       Count   Flops
+==========  ======  ==============================================================
+core        16      4,761 to 4,763: 3,925 or 3,926 in the partition, 836 or 837 at
+                    the top
+ring        1       1,197: 137 in each partition, 101 at the top
+==========  ======  ==============================================================
 
-The signed-off figures are those of the scan stitch on the placed layouts
-of both levels that commit 30f064d signed off. The revised figures are
-those of the stitch of the top of commit 9d1fda7, which adds the
-repeater's 335 flops and the merge's 512 row registers to the top's
-segments (13,389 top flops in the core chains). The scan shift run
-(``make scan-shift``) passes through all 17 chains of both. At 100 MHz the
-longest chain takes about 48 us to load.
+The figures are those of the routed netlists of the 1.1 build (``make
+scan-shift``), whose shift passes through all 17 chains, and the same after
+the kit update (``make scan-shift-kit``). At 100 MHz the longest chain takes
+about 48 us to load.
 The four flops of the top's reset synchronizers stay out of the chains,
 and the SRAM arrays are not tested by scan and need the chip's memory
 test.
@@ -321,19 +290,18 @@ SRAM macro taken at 9 mW (14.3 mA at 0.63 V).
 =========  ======  =========  ==================================  ===================================
 Level      Share   At 0.63 V  Path                                Measured, VDD and VSS
 =========  ======  =========  ==================================  ===================================
-top        2%      12.6 mV    bumps to the partitions' M6 pins    1.27% and 1.37% (``make signoff``,
-                                                                  30f064d)
-partition  1%      6.3 mV     M6 pins to cells and macros         0.44% and 0.38% (sign-off of the
-                                                                  kit update, c044757)
+top        2%      12.6 mV    bumps to the partitions' M6 pins    1.27% and 1.38% (sign-off, 1.1
+                                                                  build)
+partition  1%      6.3 mV     M6 pins to cells and macros         0.27% and 0.27% (sign-off, 1.1
+                                                                  build)
 total      3%      18.9 mV
 =========  ======  =========  ==================================  ===================================
 
 The chip's own drop to the bumps is not part of these shares and must be
-held by the chip grid. The top's power check gave 689.2 mW on the
-layouts of the release, counting each partition at the 65.88 mW of its
-own run (the power record run of the release, Leyburn-GCV run record of
-release 1.0), against 686.9 mW on the layouts first signed off (``make
-signoff``, 30f064d).
+held by the chip grid. The top's power check gave 690.1 mW on the 1.1
+layouts, counting each partition at the 66.0 mW of its own run (sign-off,
+1.1 build). The power and IR drop of the updated top were not measured on
+the 1.1 layouts (section 9).
 
 8  Hand-off views
 =================
@@ -373,9 +341,9 @@ The supplies are left out of that list, since they are straps over the
 whole level.
 
 The views of this release come from ``make handoff`` on the layouts of
-the release run, and their listing, with checksums and the pin-order
+the 1.1 build, and their listing, with checksums and the pin-order
 comparison before and after the update, is committed as
-``runs/handoff.txt`` (Leyburn-GCV run record of release 1.0, section 5).
+``runs/handoff.txt``.
 The kit-update views are written with the updated extraction rules, and
 the updated top's models read the updated partition's. The outline, the
 macro placement and the pins are the same in both sets, so the pin order
@@ -383,10 +351,11 @@ files are equal. The repository holds none of these files.
 
 No timing arc of either level's models passes through an SRAM macro. A
 timing session at the slow corner in the functional mode on the routed
-netlists of the release, as signed off and after the kit update, with the
+netlists of release 1.0, as signed off and after the kit update, with the
 committed constraints, found no path from an input port to a macro's
 data, address or enable pins and none from a macro to an output port, at
-either level (Leyburn-GCV run record of release 1.0, section 5). The
+either level (Leyburn-GCV run record of release 1.0, section 5). That
+session was not run again on the 1.1 netlists. The
 models' arcs therefore do not rest on the macros' typical-only views,
 except through the clock tree, where the macros' clock pin loads come
 from the same views. The figures that do rest on them are given in
@@ -400,65 +369,33 @@ that hold xp33 or xp67, 156 masters) and every SLVT sequential cell (42
 masters), and raised the wire capacitance of M1 to M7 by 10%. The update
 was applied by script to the installed kit's cell lists and extraction
 rules, and taken as an ECO on the signed-off layouts of both levels. The
-outline, the macro placement and the pins did not change. The figures
-before and after the update are given in the following table.
+outline, the macro placement and the pins did not change. The partition
+took one round. The top took three, each on both extractions, the second
+and third because the router's extraction of the round before still
+missed (Leyburn-GCV run record of release 1.1). The figures of the 1.1
+build before and after the update are given in the following table.
 
 =====================================  ==================  ==================  ==================================
 Figure                                 Signed off          Kit update          Runs
 =====================================  ==================  ==================  ==================================
+sign-off verdict, both levels          SIGNOFF PASS        PASS, FAIL (open)   whole sign-off runs, 1.1 build
 banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``
-partition setup, slow                  +18.0 ps            +18.8 ps            sign-off, 30f064d and c044757
-partition hold, fast                   +10.4 ps            +10.6 ps            sign-off, 30f064d and c044757
-top setup, slow                        +5.4 ps             +1.6 ps             sign-off, 30f064d and c044757
-top hold, fast                         +10.0 ps            +10.0 ps            sign-off, 30f064d and c044757
-flat setup, slow, all 8 partitions     +4.4 ps             -24.5 ps            ``make flat-timing``,
-                                                                               ``make flat-timing-kit``
-flat hold, fast, all 8 partitions      +10.7 ps            +12.1 ps            as above
-latest clk flop, slow                  501.3 ps            516.9 ps            as above
-latest partition clock pin, slow       281.7 ps            293.1 ps            as above, 306cab9 and c044757
-partition pin to latest flop, slow     215.8 ps            223.0 ps            as above, 306cab9 and c044757
-top IR drop, VDD and VSS               1.27% and 1.37%     1.27% and 1.38%     sign-off, 30f064d and c044757
-power, top with partitions             686.9 mW            688.3 mW            sign-off, 30f064d and c044757
-cell area, partition and top           6,020 and           6,037 and           sign-off, 30f064d and c044757
-                                       10,511 um2          10,624 um2
-cells changed, partition and top       none                343 and 2,820       ECO rounds, c044757
-=====================================  ==================  ==================  ==================================
-
-The sign-off runs named in the first table are ``make signoff`` from a clean checkout of
-commit 30f064d and the sign-off runs of both ECO databases on the layouts
-of commit c044757 (Leyburn-GCV run record of the kit-update ECO). Flat
-setup after the update misses by 24.5 ps on 192 endpoints, most of them
-dispatch paths into the partitions, so the updated design is not signed
-off. That miss, and the 30 ps setup reserve that the signed-off layouts
-did not keep, are the reasons for the dispatch revision. The kit update
-was taken again as an ECO on the revised layouts.
-
-The revised layouts took the update again by the same scripts, with a
-second round on both extractions at the top (Leyburn-GCV run record,
-broadcast repeater, tap regions and clock balance, section 7). The
-release run rebuilt both sets of layouts from an empty build folder, byte
-for byte as those of commits b2365ca and e910aa5 (Leyburn-GCV run record
-of release 1.0). Its figures are given in the following table.
-
-=====================================  ==================  ==================  ==================================
-Figure                                 Revised             Kit update          Runs
-=====================================  ==================  ==================  ==================================
-sign-off verdict, release bars         SIGNOFF PASS        SIGNOFF PASS        sign-off of both levels, release
-                                                                               run
-banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``, release run
-partition setup, slow, sign-off        +18.0 ps            +18.8 ps            sign-off slack check, release run
-partition hold, sign-off               +10.4 ps            +10.6 ps            as above
-top setup, slow, sign-off              +4.9 ps             +3.5 ps             as above
-top hold, sign-off                     +9.6 ps             +9.8 ps             as above
-flat setup, slow, all 8 partitions     +4.4 ps             +3.1 ps             ``make flat-timing(-kit)``,
-                                                                               release run
-flat hold, fast, all 8 partitions      +11.1 ps            +10.3 ps            as above
-latest clk flop, slow                  505.3 ps            521.1 ps            as above
-latest partition clock pin, slow       283.1 ps            295.2 ps            as above
-partition pin to latest flop, slow     216.0 ps            223.1 ps            as above
-clock slew, worst tree pin, slow       65.2 ps             68.8 ps             as above
-cell area, top                         10,912 um2          11,470 um2          sign-off placement check, release run
-cells changed at the top               none                10,102 and 850      ECO rounds, e910aa5
+partition setup, slow, sign-off        +12.8 ps            +11.8 ps            sign-off slack check
+partition hold, sign-off               +11.1 ps            +11.2 ps            as above
+top setup, slow, sign-off              +5.3 ps             +5.6 ps             as above
+top hold, sign-off                     +9.5 ps             +10.2 ps            as above
+flat setup, slow, all 8 partitions     +7.9 ps             +1.5 ps             ``make flat-timing(-kit)``
+flat hold, fast, all 8 partitions      +10.9 ps            +11.4 ps            as above
+latest clk flop, slow                  510.4 ps            526.4 ps            as above
+latest partition clock pin, slow       289.3 ps            301.8 ps            as above
+partition pin to latest flop, slow     214.9 ps            220.5 ps            as above
+clock slew, worst tree pin, slow       65.1 ps             69.5 ps             as above
+top IR drop, VDD and VSS               1.27% and 1.38%     not measured        sign-off IR check
+power, top with partitions             690.1 mW            not measured        sign-off power check
+cell area, partition and top           6,089 and           6,100 and           sign-off
+                                       10,928 um2          11,576 um2
+cell changes, partition and top        none                164 and 11,895      ECO rounds (the top's 10,950, 825
+                                                                               and 120)
 =====================================  ==================  ==================  ==================================
 
 10  Estimates and unchecked figures
@@ -480,12 +417,14 @@ team should treat them as such.
   project's own check, and the insertion, partition pin and spread
   figures of section 2 come from it. Sign-off's extraction gives the
   trunk's 0.16 um wires the resistance and capacitance of the minimum
-  width, and puts the partition pins at 313.8 to 324.6 ps, against 258.1
-  to 267.8 ps by the router's (slow corner, no derate, Leyburn-GCV run
+  width (on the 1.1 top, 2,400.5 ohm for clk_trunk_0_net against 635.1
+  ohm by the router's extraction); on the 1.0 layouts it put the partition
+  pins about 56 ps later than the router's extraction (Leyburn-GCV run
   record of the broadcast repeater, tap regions and clock balance,
   section 3).
-- The DRC check of the top runs the deck on 429 of the die's 2,145 windows that the
-  sign-off command draws, not on the whole die. ASAP7 has no LVS deck, so
+- The DRC check runs the deck on the windows that the sign-off command
+  draws, 429 of the top's 2,145 and 40 of the partition's 196, not on the
+  whole die. ASAP7 has no LVS deck, so
   LVS traces the GDS's metal and vias to the cells' pins without
   extracting devices.
 - The gate-level runs simulate the routed netlists without timing.

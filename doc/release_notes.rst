@@ -1,12 +1,12 @@
 .. ============================================================================
-.. release_notes.rst  Leyburn-GCV release 1.0 notes
+.. release_notes.rst  Leyburn-GCV release 1.1 notes
 .. ============================================================================
 
 ==================================
-Leyburn-GCV release 1.0 notes
+Leyburn-GCV release 1.1 notes
 ==================================
 
-Release 1.0 of Leyburn-GCV is the garbage-collection validity scanner
+Release 1.1 of Leyburn-GCV is the garbage-collection validity scanner
 ``gcv_top`` with eight instances of the hardened partition ``gcv_bank``,
 in ASAP7 at 1.35 GHz, as signed off and as taken through the kit update
 by ECO. The release is the repository at one commit, named in the README,
@@ -31,24 +31,28 @@ before and after the update, is ``runs/handoff.txt``.
 2  Sign-off
 ===========
 
-The release run, ``RECORD=1 RELEASE=1 make signoff`` on a clean clone of
-commit b864660, gave the verdicts in the following table under the
-release bars (Leyburn-GCV run record of release 1.0).
+Both levels were laid out anew from the RTL of this release in an empty
+build folder, taken through the kit update, and judged by whole runs of
+the sign-off command, which gave the verdicts in the following table
+(Leyburn-GCV run record of release 1.1). Each run also wrote its figures
+to the record; the release bars were not applied. The updated top's power
+and IR drop checks did not run, because their bench build was ended by a
+kill meant for another build on the machine, so that configuration is not
+signed off at this release.
 
 ==============  ===========  ============================================
 Configuration   Layouts      Verdict
 ==============  ===========  ============================================
-gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
-gcv_top         signed off   SIGNOFF PASS, 30 checks passed
-gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
-gcv_top_eco     kit update   SIGNOFF PASS, 31 checks passed
+gcv_bank        signed off   SIGNOFF PASS, 28 checks passed
+gcv_top         signed off   SIGNOFF PASS, 29 checks passed
+gcv_bank_eco    kit update   SIGNOFF PASS, 29 checks passed
+gcv_top_eco     kit update   SIGNOFF FAIL, 28 checks passed; power and ir did not run (open)
 ==============  ===========  ============================================
 
-Both levels are signed off as built and after the kit update. The tops'
-whole runs passed in a second session, one after the other, after their
-earlier starts had been ended for memory or by the session's end. The
-project's own checks, among them flat timing of all eight partitions in
-all four sessions, passed on both sets of layouts.
+The project's own checks, among them flat timing of all eight partitions
+in all four sessions, the equivalence of both routed netlists with the
+RTL and the testbench runs on both routed netlists together, passed on
+both sets of layouts.
 
 3  Open items
 =============
@@ -60,16 +64,19 @@ figure.
 =================================  =======================================  ==========================================
 Item                               Best figure                              Cause
 =================================  =======================================  ==========================================
-30 ps setup reserve for the kit    +4.4 ps inside each partition, +10.2 ps  the partition's tag paths stay as signed
-update                             at the top (flat timing, slow corner)    off; the map read data inputs sit between
-                                                                            the 405 ps input budget and hold buffers
-                                                                            for the fast corner
+30 ps setup reserve for the kit    +15.5 ps inside each partition, +7.9 ps  the repair stages aim at 5 and 10 ps of
+update                             at the top (flat timing, slow corner)    margin, and paths in the top's merge and
+                                                                            in the partition stay below 30 ps
 error-flag mutant of the           proof undecided after 1,482, 1,934 and   the equivalence checker found no relation
 partition                          4,042 s under the map port's rules       between the two flags that it could prove
-wide clock wires in sign-off's     partition pins 313.8 to 324.6 ps by it,  sign-off's extraction reads the 0.16 um
-extraction                         258.1 to 267.8 ps by the router's        trunk at the minimum width
-CI time                            53 minutes against an aim of 30          the partition's and the top's flows and
+wide clock wires in sign-off's     clk_trunk_0_net 2,400.5 ohm by it,       sign-off's extraction reads the 0.16 um
+extraction                         635.1 ohm by the router's                trunk at the minimum width
+CI time                            49 minutes against an aim of 30          the partition's and the top's flows and
                                                                             the top's routing check run in sequence
+unattended make signoff            its steps were started one by one        the runs of release 1.1 were started by
+                                                                            hand, two tops side by side
+updated top's power and IR drop    28 of 30 checks passed, power and ir     their bench build was ended by a kill
+                                   not run                                  meant for another build
 =================================  =======================================  ==========================================
 
 4  Known limitations
@@ -120,6 +127,12 @@ The first sign-off was ``make signoff`` from a clean checkout of commit
 ==============================  =========================================================
 Change                          Effect
 ==============================  =========================================================
+ECC injection, release 1.1      flip B inverts its bit, so both flips on one position
+                                leave the word intact; the errors run checks it
+slew stage, release 1.1         takes every buffer size, and gives a net that the largest
+                                buffer leaves over the limit a repeater half way
+third kit round at the top,     each round's routing is checked on both extractions, and
+release 1.1                     a third round follows where either misses
 kit update as an ECO            fractional-drive and SLVT sequential cells banned, wire
                                 capacitance of M1 to M7 raised by 10%, taken on both
                                 signed-off layouts without moving outline, macros or pins
@@ -156,18 +169,21 @@ and its effect on every figure that it moves.
 =============
 
 Every result is rebuilt from the committed files. The commands and the
-time each took on a clean clone of the release commit are given in the
-following table.
+time each took for this release on this machine (15 cores) are given in
+the following table.
 
 ==========================================  ==================================================
 Command                                     Time and run
 ==========================================  ==================================================
-``make ci``                                 3,199 s, landing checks of commit 4d2cdf2
-``RECORD=1 RELEASE=1 make signoff``         two sessions on this machine: build 1,785 s,
-                                            kit update 2,467 s, record runs 2,060 to
-                                            4,585 s, partition runs 3,286 and 4,905 s,
-                                            top runs 5,361 and 5,468 s, at -j 14
-``make handoff``                            4,087 s from a clean clone of 6a77c31, both
-                                            levels built and updated; 241 s with the
-                                            layouts built
+``make ci``                                 2,920 s, landing checks of commit c9a588f
+``make final-gcv_bank final-gcv_top``       1.1 build from an empty build folder, at 8
+                                            threads: about 25 minutes, with two stops of the
+                                            top's slew stage before its script was mended
+``make kit-eco-gcv_top``                    about 45 minutes at 8 threads: the partition's
+                                            round about 8, the top's three rounds 2,246 s
+whole sign-off runs                         2,115 and 2,476 s for the partition, 8,010
+                                            and 7,471 s for the top, the tops side by
+                                            side at -j 7 and -j 8
+``make handoff``                            88 s in the working checkout with the layouts
+                                            built; not run from a clean clone
 ==========================================  ==================================================

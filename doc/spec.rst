@@ -1089,7 +1089,8 @@ notices        notices before, during and after lookups and fills, a notice
                bank a lookup swept across the release of a stale slot and two
                notices on a filling slot with a lookup after each
 errors         RRESP errors in mid-burst, injected correctable and uncorrectable
-               ECC errors, unwritten pages, and hits in every other set in the
+               ECC errors, both flips on one position leaving the word intact,
+               unwritten pages, and hits in every other set in the
                cycles after an uncorrectable read, each taking the 18 cycles of
                section 4.1
 backpressure   random stalls of m_rel_tready and of the map read channel
