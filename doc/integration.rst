@@ -299,9 +299,8 @@ total      3%      18.9 mV
 
 The chip's own drop to the bumps is not part of these shares and must be
 held by the chip grid. The top's power check gave 690.1 mW on the 1.1
-layouts, counting each partition at the 66.0 mW of its own run (sign-off,
-1.1 build). The power and IR drop of the updated top were not measured on
-the 1.1 layouts (section 9).
+layouts, counting each partition at the 66.0 mW of its own run, and
+692.6 mW after the kit update (sign-off, 1.1 build).
 
 8  Hand-off views
 =================
@@ -378,7 +377,7 @@ build before and after the update are given in the following table.
 =====================================  ==================  ==================  ==================================
 Figure                                 Signed off          Kit update          Runs
 =====================================  ==================  ==================  ==================================
-sign-off verdict, both levels          SIGNOFF PASS        PASS, FAIL (open)   whole sign-off runs, 1.1 build
+sign-off verdict, both levels          SIGNOFF PASS        SIGNOFF PASS        whole sign-off runs, 1.1 build
 banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``
 partition setup, slow, sign-off        +12.8 ps            +11.8 ps            sign-off slack check
 partition hold, sign-off               +11.1 ps            +11.2 ps            as above
@@ -390,8 +389,8 @@ latest clk flop, slow                  510.4 ps            526.4 ps            a
 latest partition clock pin, slow       289.3 ps            301.8 ps            as above
 partition pin to latest flop, slow     214.9 ps            220.5 ps            as above
 clock slew, worst tree pin, slow       65.1 ps             69.5 ps             as above
-top IR drop, VDD and VSS               1.27% and 1.38%     not measured        sign-off IR check
-power, top with partitions             690.1 mW            not measured        sign-off power check
+top IR drop, VDD and VSS               1.27% and 1.38%     1.27% and 1.38%     sign-off IR check
+power, top with partitions             690.1 mW            692.6 mW            sign-off power check
 cell area, partition and top           6,089 and           6,100 and           sign-off
                                        10,928 um2          11,576 um2
 cell changes, partition and top        none                164 and 11,895      ECO rounds (the top's 10,950, 825

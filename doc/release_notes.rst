@@ -35,10 +35,10 @@ Both levels were laid out anew from the RTL of this release in an empty
 build folder, taken through the kit update, and judged by whole runs of
 the sign-off command, which gave the verdicts in the following table
 (Leyburn-GCV run record of release 1.1). Each run also wrote its figures
-to the record; the release bars were not applied. The updated top's power
-and IR drop checks did not run, because their bench build was ended by a
-kill meant for another build on the machine, so that configuration is not
-signed off at this release.
+to the record; the release bars were not applied. The updated top's
+first run failed its power and IR drop checks without judging them,
+because their bench build was ended by a kill meant for another build on
+the machine; its second run, given here, passed every check.
 
 ==============  ===========  ============================================
 Configuration   Layouts      Verdict
@@ -46,7 +46,7 @@ Configuration   Layouts      Verdict
 gcv_bank        signed off   SIGNOFF PASS, 28 checks passed
 gcv_top         signed off   SIGNOFF PASS, 29 checks passed
 gcv_bank_eco    kit update   SIGNOFF PASS, 29 checks passed
-gcv_top_eco     kit update   SIGNOFF FAIL, 28 checks passed; power and ir did not run (open)
+gcv_top_eco     kit update   SIGNOFF PASS, 30 checks passed
 ==============  ===========  ============================================
 
 The project's own checks, among them flat timing of all eight partitions
@@ -75,8 +75,6 @@ CI time                            49 minutes against an aim of 30          the 
                                                                             the top's routing check run in sequence
 unattended make signoff            its steps were started one by one        the runs of release 1.1 were started by
                                                                             hand, two tops side by side
-updated top's power and IR drop    28 of 30 checks passed, power and ir     their bench build was ended by a kill
-                                   not run                                  meant for another build
 =================================  =======================================  ==========================================
 
 4  Known limitations
@@ -182,8 +180,8 @@ Command                                     Time and run
 ``make kit-eco-gcv_top``                    about 45 minutes at 8 threads: the partition's
                                             round about 8, the top's three rounds 2,246 s
 whole sign-off runs                         2,115 and 2,476 s for the partition, 8,010
-                                            and 7,471 s for the top, the tops side by
-                                            side at -j 7 and -j 8
+                                            and 4,877 s for the top (the updated
+                                            top's second run, alone at -j 14)
 ``make handoff``                            88 s in the working checkout with the layouts
                                             built; not run from a clean clone
 ==========================================  ==================================================

@@ -92,6 +92,7 @@ Time      Event
 22:12     the updated top's run ended SIGNOFF FAIL (7,471 s): power and
           ir failed without judging, because their bench did not build
 22:13     a second whole run of the updated top started, alone, at -j 14
+23:34     it passed (4,877 s)
 ========  ==============================================================
 
 2.1 The top's slew repair
@@ -142,8 +143,8 @@ The partition took one round (164 cells), as before.
 ----------
 
 The four configurations ran whole, each with ``--record``, so that each
-run also wrote its figures to ``runs/signoff.csv``. The verdicts are given
-in the following table.
+run also wrote its figures to ``runs/signoff.csv``; the updated top ran
+twice (section 3.1). The verdicts are given in the following table.
 
 ==============  ===========  ======================  =====================================================  ========  ====
 Configuration   Layouts      Verdict                 Not applicable                                         Time (s)  -j
@@ -153,6 +154,7 @@ gcv_bank        signed off   SIGNOFF PASS, 28        frozen, antenna, rebuilt, l
 gcv_top         signed off   SIGNOFF PASS, 29        frozen, antenna, rebuilt, faults, record               8,010     7
 gcv_bank_eco    kit update   SIGNOFF PASS, 29        antenna, rebuilt, levels, faults, record               2,476     6
 gcv_top_eco     kit update   SIGNOFF FAIL, 28        antenna, rebuilt, faults, record; power and ir failed  7,471     8
+gcv_top_eco     kit update   SIGNOFF PASS, 30        antenna, rebuilt, faults, record                       4,877     14
 ==============  ===========  ======================  =====================================================  ========  ====
 
 Their figures are given in the following table.
@@ -162,8 +164,8 @@ Figure                                 gcv_bank        gcv_bank_eco    gcv_top  
 =====================================  ==============  ==============  ==============  ==============
 setup, worst corner                    +12.8 ps        +11.8 ps        +5.3 ps         +5.6 ps
 hold, worst corner                     +11.1 ps        +11.2 ps        +9.5 ps         +10.2 ps
-IR drop, VDD and VSS                   0.27%, 0.27%    0.27%, 0.27%    1.27%, 1.38%    not measured
-power                                  66.0 mW         66.1 mW         690.1 mW        not measured
+IR drop, VDD and VSS                   0.27%, 0.27%    0.27%, 0.27%    1.27%, 1.38%    1.27%, 1.38%
+power                                  66.0 mW         66.1 mW         690.1 mW        692.6 mW
 cell area                              6,089 um2       6,100 um2       10,928 um2      11,576 um2
 lines and branches covered             100%, 99.3%     100%, 99.3%     100%, 99.3%     100%, 99.3%
 mutants caught                         96.7%           96.7%           93.3%           93.3%
@@ -198,7 +200,16 @@ Signal 15 is the kill that stopped the project's second ``make
 gate-runs-kit`` at 20:17, which matched every Verilator process on the
 machine, the sign-off run's own among them. The power and IR drop of the
 updated top were therefore not judged. A second whole run was started at
-22:13 on the same layouts.
+22:13 on the same layouts, alone on the machine at -j 14, and passed every
+check in 4,877 s::
+
+   PASS  power        4 of 4 items passed, 1059 s
+   PASS  ir           2 of 2 items passed, 1665 s
+   SIGNOFF PASS gcv_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The figures of the updated top in the table above are those of the second
+run; its setup, hold, area, coverage, mutant and DRC figures equal the
+first run's.
 
 3.2 Further DRC draws of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

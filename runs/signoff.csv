@@ -254,6 +254,7 @@ gcv_top_eco,exceptions,24
 gcv_top_eco,hold_slack_ns,0.010156
 gcv_top_eco,max_delays_ns,10.7407
 gcv_top_eco,period_ns,0.7407
+gcv_top_eco,power_mw,692.585
 gcv_top_eco,setup_slack_ns,0.005608
 gcv_top_eco,synth_cells,52477
 gcv_top_eco,timed_endpoints,65708
