@@ -995,10 +995,10 @@ A miss holds its bank's results in the reorder buffer. Other banks run up
 to 32 results ahead, and the missing bank accepts up to 96 more entries
 into its queue and reorder buffer, which fills them about 98 cycles after
 the miss's summary handshake. The miss's AR leaves 14 cycles after that
-handshake, and the input opens again 20 cycles after the burst's RLAST, so
-a single miss stops the summary input only when its RLAST comes more than
-about 78 cycles after its summary handshake, which is 64 cycles after its
-AR.
+handshake, and the input opens again 21 to 24 cycles after the burst's
+RLAST, so a single miss stops the summary input only when its RLAST comes
+more than 75 cycles after its summary handshake, which is 61 cycles after
+its AR. From 79 cycles on it always stops the input.
 
 13  Kit update
 ==============
