@@ -2,6 +2,13 @@
 # Makefile  Build of the Leyburn-GCV levels
 # -----------------------------------------------------------------------------
 
+# A step that reads a committed file depends on that file's stamp, which
+# is rewritten only when the file's content changes, so that a fresh
+# checkout of unchanged files redoes nothing. Defined ahead of the included
+# files, which use it in their prerequisites.
+FILE_STAMPS = build/stamps
+file_stamp  = $(addprefix $(FILE_STAMPS)/,$(addsuffix .stamp,$(1)))
+
 include tools/tools.mk
 -include flow/gcv_top/level.mk
 -include model/model.mk
@@ -62,6 +69,9 @@ endef
 
 .PHONY: FORCE
 FORCE:
+
+$(FILE_STAMPS)/%.stamp: FORCE
+	$(call content_stamp,$*,)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -183,15 +193,15 @@ BANK_VIEW_SDC = $(BANK_WORK)/abstract.sdc
 BANK_VIEW     = VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
                 VIEW_SDC=$(BANK_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(BANK_VIEW_SDC): constraints/gcv_bank_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+$(BANK_VIEW_SDC): $(call file_stamp,constraints/gcv_bank_func.sdc)
+	grep -v '^set_driving_cell' constraints/gcv_bank_func.sdc > $@
 
-$(BANK_RESULTS)/gcv_bank_slow.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
+$(BANK_RESULTS)/gcv_bank_slow.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(BANK_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  VIEW_LEF=$(BANK_RESULTS)/gcv_bank.lef VIEW_INSERTION=$(BANK_RESULTS)/gcv_bank_insertion.txt \
 	  VIEW_INSERTION_CLOCK=clk $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
+$(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(BANK_VIEW) VIEW_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
@@ -200,14 +210,14 @@ $(BANK_RESULTS)/gcv_bank_fast.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow
 $(BANK_RESULTS)/gcv_bank.lef $(BANK_RESULTS)/gcv_bank_insertion.txt: $(BANK_RESULTS)/gcv_bank_slow.lib
 	test -s $@
 
-$(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
+$(BANK_RESULTS)/gcv_bank_typical.lib: $(BANK_WORK)/final.done $(BANK_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(BANK_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
 # The routed partition as signed off, committed under runs/
 BANK_IMAGE_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-runs/gcv_bank_routed.png: $(BANK_WORK)/final.done flow/common/save_image.tcl
+runs/gcv_bank_routed.png: $(BANK_WORK)/final.done $(call file_stamp,flow/common/save_image.tcl)
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SC_LEF="$(BANK_IMAGE_LEFS)" \
 	  ADDITIONAL_LEFS=$(PLATFORM_DIR)/lef/fakeram_256x128.lef QT_QPA_PLATFORM=offscreen \
 	  IMAGE_DEF=$(BANK_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=560 IMAGE_WIRES=1 \
@@ -251,18 +261,18 @@ TOP_VIEW      = VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_fi
                 VIEW_SDC=$(TOP_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 TOP_VIEW_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(TOP_BANK_VIEWS)/gcv_bank_$(1).lib
 
-$(TOP_VIEW_SDC): constraints/gcv_top_func.sdc
-	grep -v '^set_driving_cell' $< > $@
+$(TOP_VIEW_SDC): $(call file_stamp,constraints/gcv_top_func.sdc)
+	grep -v '^set_driving_cell' constraints/gcv_top_func.sdc > $@
 
-$(TOP_RESULTS)/gcv_top_slow.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_RESULTS)/gcv_top_slow.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(TOP_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(call TOP_VIEW_LIBS,slow)" VIEW_LIB=$@ \
 	  VIEW_LEF=$(TOP_RESULTS)/gcv_top.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(TOP_RESULTS)/gcv_top_fast.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_RESULTS)/gcv_top_fast.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(TOP_VIEW) VIEW_LIBS="$(FAST_CELLS) $(call TOP_VIEW_LIBS,fast)" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(TOP_RESULTS)/gcv_top_typical.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_RESULTS)/gcv_top_typical.lib: $(TOP_WORK)/final.done $(TOP_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(TOP_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(call TOP_VIEW_LIBS,typical)" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 

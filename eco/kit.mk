@@ -113,15 +113,15 @@ kit-eco-second-gcv_bank:
 BANK_KIT_VIEW    = VIEW_DB=$(BANK_KIT)/6_final.odb VIEW_SPEF=$(BANK_KIT)/6_final.spef \
                    VIEW_SDC=$(BANK_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(BANK_KIT)/gcv_bank_slow.lib: $(BANK_WORK)/kit_eco.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
+$(BANK_KIT)/gcv_bank_slow.lib: $(BANK_WORK)/kit_eco.done $(BANK_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(BANK_KIT_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  VIEW_LEF=$(BANK_KIT)/gcv_bank.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(BANK_KIT)/gcv_bank_fast.lib: $(BANK_WORK)/kit_eco.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
+$(BANK_KIT)/gcv_bank_fast.lib: $(BANK_WORK)/kit_eco.done $(BANK_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(BANK_KIT_VIEW) VIEW_LIBS="$(FAST_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(BANK_KIT)/gcv_bank_typical.lib: $(BANK_WORK)/kit_eco.done $(BANK_VIEW_SDC) flow/common/abstract.tcl
+$(BANK_KIT)/gcv_bank_typical.lib: $(BANK_WORK)/kit_eco.done $(BANK_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(BANK_KIT_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(LIB_DIR)/fakeram_256x128.lib" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
@@ -228,15 +228,15 @@ TOP_KIT_VIEW     = VIEW_DB=$(TOP_KIT)/6_final.odb VIEW_SPEF=$(TOP_KIT)/6_final.s
                    VIEW_SDC=$(TOP_VIEW_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 TOP_KIT_LIBS     = $(LIB_DIR)/fakeregfile_128x64.lib $(BANK_KIT)/gcv_bank_$(1).lib
 
-$(TOP_KIT)/gcv_top_slow.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_slow.lib $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_KIT)/gcv_top_slow.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_slow.lib $(TOP_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(TOP_KIT_VIEW) VIEW_LIBS="$(SLOW_CELLS) $(call TOP_KIT_LIBS,slow)" VIEW_LIB=$@ \
 	  VIEW_LEF=$(TOP_KIT)/gcv_top.lef $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(TOP_KIT)/gcv_top_fast.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_fast.lib $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_KIT)/gcv_top_fast.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_fast.lib $(TOP_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(TOP_KIT_VIEW) VIEW_LIBS="$(FAST_CELLS) $(call TOP_KIT_LIBS,fast)" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 
-$(TOP_KIT)/gcv_top_typical.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_typical.lib $(TOP_VIEW_SDC) flow/common/abstract.tcl
+$(TOP_KIT)/gcv_top_typical.lib: $(TOP_WORK)/kit_eco.done $(BANK_KIT)/gcv_bank_typical.lib $(TOP_VIEW_SDC) $(call file_stamp,flow/common/abstract.tcl)
 	$(TOP_KIT_VIEW) VIEW_LIBS="$(TYPICAL_CELLS) $(call TOP_KIT_LIBS,typical)" VIEW_LIB=$@ \
 	  $(LAYOUT_SCRIPT) flow/common/abstract.tcl
 

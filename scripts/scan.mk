@@ -14,7 +14,7 @@ SCAN_SIM       = tools/scan_sim.sh
 # Cell models and chain tables
 # -----------------------------------------------------------------------------
 
-$(SCAN_MODELS): tools/cell_models.sh
+$(SCAN_MODELS): $(call file_stamp,tools/cell_models.sh)
 	@mkdir -p $(SCAN_WORK)
 	tools/cell_models.sh $@ $(SLOW_CELLS) > $(SCAN_WORK)/cells.log 2>&1 || { cat $(SCAN_WORK)/cells.log; exit 1; }
 
@@ -23,12 +23,12 @@ define scan_file_list
 	printf '%s\n' $(abspath $(SCAN_MODELS) $(SCAN_MACROS) $(1) $(@D)/scan_dut.sv tests/scan/scan_shift_tb.sv) > $(@D)/files.f
 endef
 
-$(SCAN_WORK)/gcv_bank/chains.txt: $(SCAN_BANK_NET) tests/scan/scan_chains.tcl
+$(SCAN_WORK)/gcv_bank/chains.txt: $(SCAN_BANK_NET) $(call file_stamp,tests/scan/scan_chains.tcl)
 	@mkdir -p $(@D)
 	$(SCAN_CHAINS) gcv_bank $< $(@D) > $(@D)/chains.log 2>&1 || { cat $(@D)/chains.log; rm -f $@; exit 1; }
 	$(call scan_file_list,$(SCAN_BANK_NET))
 
-$(SCAN_WORK)/gcv_top/chains.txt: $(SCAN_TOP_NET) $(SCAN_BANK_NET) $(SCAN_WORK)/gcv_bank/chains.txt tests/scan/scan_chains.tcl
+$(SCAN_WORK)/gcv_top/chains.txt: $(SCAN_TOP_NET) $(SCAN_BANK_NET) $(SCAN_WORK)/gcv_bank/chains.txt $(call file_stamp,tests/scan/scan_chains.tcl)
 	@mkdir -p $(@D)
 	$(SCAN_CHAINS) gcv_top $< $(@D) $(SCAN_WORK)/gcv_bank/chains.txt > $(@D)/chains.log 2>&1 \
 	  || { cat $(@D)/chains.log; rm -f $@; exit 1; }

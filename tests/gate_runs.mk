@@ -26,7 +26,7 @@ GATE_MACROS     = rtl/macros/ICGx1_ASAP7_75t_R.v rtl/macros/fakeram_256x128.v \
 # flavours. They have no clock gate, so rtl/macros gives the one in use.
 GATE_CELLS      = $(GATE_RUNS_DIR)/cells/cells.v
 
-$(GATE_CELLS): tools/cell_models.sh
+$(GATE_CELLS): $(call file_stamp,tools/cell_models.sh)
 	@test -n "$(SLOW_CELLS)" || { echo "gate-runs: no Liberty files in SLOW_CELLS"; exit 1; }
 	@mkdir -p $(@D)
 	tools/cell_models.sh $@ $(SLOW_CELLS) > $(@D)/cells.log 2>&1 || { cat $(@D)/cells.log; exit 1; }

@@ -116,7 +116,7 @@ TOP_IMAGE      = TECH_LEF=$(TOP_LEFS)/asap7_tech_1x_201209.lef SC_LEF="$(TOP_IMA
                  ADDITIONAL_LEFS="$(TOP_LEFS)/fakeregfile_128x64.lef $(TOP_BANK_VIEWS)/gcv_bank.lef" \
                  QT_QPA_PLATFORM=offscreen
 
-$(TOP_REPORTS)/placed.png: $(TOP_WORK)/placed.def flow/common/save_image.tcl
+$(TOP_REPORTS)/placed.png: $(TOP_WORK)/placed.def $(call file_stamp,flow/common/save_image.tcl)
 	mkdir -p $(@D)
 	$(TOP_IMAGE) IMAGE_DEF=$< IMAGE_FILE=$@ \
 	  openroad -exit -no_splash -gui flow/common/save_image.tcl > $(TOP_WORK)/image.log 2>&1
@@ -126,20 +126,20 @@ $(TOP_REPORTS)/placed.png: $(TOP_WORK)/placed.def flow/common/save_image.tcl
 $(TOP_WORK)/routed.def: $(TOP_WORK)/route.done
 	DB=$(TOP_RESULTS)/5_route.odb OUT=$@ $(LAYOUT_SCRIPT) flow/common/write_def.tcl
 
-$(TOP_REPORTS)/routed.png: $(TOP_WORK)/routed.def flow/common/save_image.tcl
+$(TOP_REPORTS)/routed.png: $(TOP_WORK)/routed.def $(call file_stamp,flow/common/save_image.tcl)
 	mkdir -p $(@D)
 	$(TOP_IMAGE) IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIRES=1 \
 	  openroad -exit -no_splash -gui flow/common/save_image.tcl > $(TOP_WORK)/image_routed.log 2>&1
 	test -s $@
 
 # The small picture that the README shows, committed under runs/
-runs/gcv_top_placed.png: $(TOP_WORK)/placed.def flow/common/save_image.tcl
+runs/gcv_top_placed.png: $(TOP_WORK)/placed.def $(call file_stamp,flow/common/save_image.tcl)
 	$(TOP_IMAGE) IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=640 \
 	  openroad -exit -no_splash -gui flow/common/save_image.tcl > $(TOP_WORK)/image_readme.log 2>&1
 	test -s $@
 
 # The routed top as signed off, committed under runs/
-runs/gcv_top_routed.png: $(TOP_WORK)/final.done flow/common/save_image.tcl
+runs/gcv_top_routed.png: $(TOP_WORK)/final.done $(call file_stamp,flow/common/save_image.tcl)
 	$(TOP_IMAGE) IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=960 IMAGE_WIRES=1 \
 	  openroad -exit -no_splash -gui flow/common/save_image.tcl > $(TOP_WORK)/image_final.log 2>&1
 	test -s $@
