@@ -71,9 +71,17 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/grt.done
 # cells' Liberty limit is 320 ps; the stage aims at 300 ps.
 TOP_SLEW_TARGET = 300
 
-$(TOP_WORK)/slew.done: $(TOP_WORK)/eco.done $(TOP_WORK)/slew.stamp
+# The stage reads the timing repair's layout, kept as 5_route_pre_slew.odb,
+# and writes 5_route.odb, so that when it is redone for a change of its own
+# inputs it starts again from the same layout
+TOP_PRE_SLEW    = $(TOP_RESULTS)/5_route_pre_slew.odb
+
+$(TOP_PRE_SLEW): $(TOP_WORK)/eco.done
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_WORK)/slew.done: $(TOP_PRE_SLEW) $(TOP_WORK)/slew.stamp
 	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/gcv_top/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew \
-	  ECO_DB=$(CURDIR)/$(TOP_RESULTS)/5_route.odb ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_route.spef \
+	  ECO_DB=$(CURDIR)/$(TOP_PRE_SLEW) ECO_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_route.spef \
 	  ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_OUT=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
 	  ECO_SLEW_TARGET=$(TOP_SLEW_TARGET)
 	grep -h '^Drivers resized' $(TOP_WORK)/logs/asap7/gcv_top/base/5_6_eco_slew.log
