@@ -62,4 +62,8 @@ is one, gives its cause and fix.
 41  gcv_bank  da26835, kit, --record          routed      +11.8      0          +11.2      n/a       0      6,100       2026-12-27-ecc-inject-mend
 42  gcv_top   da26835, 1.1 build, --record    routed      +5.3       0          +9.5       n/a       0      10,928      2026-12-27-ecc-inject-mend
 43  gcv_top   da26835, kit, --record          routed      +5.6       0          +10.2      n/a       0      11,576      2026-12-27-ecc-inject-mend
+44  gcv_bank  8cc62d4, release bars           routed      +12.8      0          +11.1      n/a       0      6,089       2026-12-28-release-bars
+45  gcv_bank  8cc62d4, kit, release bars      routed      +11.8      0          +11.2      n/a       0      6,100       2026-12-28-release-bars
+46  gcv_top   8cc62d4, release bars           routed      +5.3       0          +9.5       n/a       0      10,928      2026-12-28-release-bars
+47  gcv_top   8cc62d4, kit, release bars      routed      +5.6       0          +10.2      n/a       0      11,576      2026-12-28-release-bars
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================
