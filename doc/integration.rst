@@ -377,7 +377,7 @@ build before and after the update are given in the following table.
 =====================================  ==================  ==================  ==================================
 Figure                                 Signed off          Kit update          Runs
 =====================================  ==================  ==================  ==================================
-sign-off verdict, both levels          SIGNOFF PASS        SIGNOFF PASS        whole sign-off runs, 1.1 build
+sign-off verdict, both levels          SIGNOFF PASS        SIGNOFF PASS        whole runs under the release bars
 banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``
 partition setup, slow, sign-off        +12.8 ps            +11.8 ps            sign-off slack check
 partition hold, sign-off               +11.1 ps            +11.2 ps            as above
@@ -417,13 +417,14 @@ team should treat them as such.
   figures of section 2 come from it. Sign-off's extraction gives the
   trunk's 0.16 um wires the resistance and capacitance of the minimum
   width (on the 1.1 top, 2,400.5 ohm for clk_trunk_0_net against 635.1
-  ohm by the router's extraction); on the 1.0 layouts it put the partition
-  pins about 56 ps later than the router's extraction (Leyburn-GCV run
-  record of the broadcast repeater, tap regions and clock balance,
-  section 3).
+  ohm by the router's extraction); on the 1.1 top it puts the partition
+  clock pins at 336.0 to 348.9 ps, against 274.4 to 285.6 ps by the
+  router's extraction (slow corner, Leyburn-GCV run record of release 1.1
+  under the release bars, section 4).
 - The DRC check runs the deck on the windows that the sign-off command
-  draws, 429 of the top's 2,145 and 40 of the partition's 196, not on the
-  whole die. ASAP7 has no LVS deck, so
+  draws, 429 of the top's 2,145 and 40 of the partition's 196 in a run,
+  not on the whole die; the draws made for release 1.1 cover about 586 of
+  the top's windows and 106 of the partition's. ASAP7 has no LVS deck, so
   LVS traces the GDS's metal and vias to the cells' pins without
   extracting devices.
 - The gate-level runs simulate the routed netlists without timing.

@@ -32,18 +32,21 @@ before and after the update, is ``runs/handoff.txt``.
 ===========
 
 Both levels were laid out anew from the RTL of this release in an empty
-build folder, taken through the kit update, and judged by whole runs of
-the sign-off command, which gave the verdicts in the following table
-(Leyburn-GCV run record of release 1.1). Each run also wrote its figures
-to the record; the release bars were not applied.
+build folder and taken through the kit update (Leyburn-GCV run record of
+release 1.1). Those layouts were then judged under the release bars by
+one run of ``make signoff`` that went from start to end without help
+(Leyburn-GCV run record of release 1.1 under the release bars), which
+gave the verdicts in the following table. The release bars compare each
+run's main figures with the record that the build's first whole runs
+wrote, and fail on any open item.
 
 ==============  ===========  ============================================
 Configuration   Layouts      Verdict
 ==============  ===========  ============================================
-gcv_bank        signed off   SIGNOFF PASS, 28 checks passed
-gcv_top         signed off   SIGNOFF PASS, 29 checks passed
-gcv_bank_eco    kit update   SIGNOFF PASS, 29 checks passed
-gcv_top_eco     kit update   SIGNOFF PASS, 30 checks passed
+gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
+gcv_top         signed off   SIGNOFF PASS, 30 checks passed
+gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
+gcv_top_eco     kit update   SIGNOFF PASS, 31 checks passed
 ==============  ===========  ============================================
 
 The project's own checks, among them flat timing of all eight partitions
@@ -68,10 +71,8 @@ error-flag mutant of the           proof undecided after 1,482, 1,934 and   the 
 partition                          4,042 s under the map port's rules       between the two flags that it could prove
 wide clock wires in sign-off's     clk_trunk_0_net 2,400.5 ohm by it,       sign-off's extraction reads the 0.16 um
 extraction                         635.1 ohm by the router's                trunk at the minimum width
-CI time                            49 minutes against an aim of 30          the partition's and the top's flows and
+CI time                            44 minutes against an aim of 30          the partition's and the top's flows and
                                                                             the top's routing check run in sequence
-unattended make signoff            its steps were started one by one        the runs of release 1.1 were started by
-                                                                            hand, two tops side by side
 =================================  =======================================  ==========================================
 
 4  Known limitations
@@ -86,9 +87,10 @@ figures mean.
   slack, and each timing model where such a path reaches a port, is an
   estimate (Leyburn-GCV integration notes, section 10).
 - DRC windows. The sign-off command runs the kit's deck on the windows
-  that it draws over the die, not on the whole layout. The top's DRC
-  therefore covers a sample of its area, and the router's own check is
-  the only check of the rest.
+  that it draws over the die, not on the whole layout. Its draws cover
+  about 106 of the partition's 196 windows and 586 of the top's 2,145
+  (six and two draws), and the router's own check is the only check of
+  the rest.
 - LVS without device extraction. ASAP7 has no LVS deck, so the sign-off
   command traces the GDS's metal and vias to the cells' pins and compares
   the connectivity with the routed netlist. A fault inside a cell's layout
@@ -97,7 +99,7 @@ figures mean.
   the 0.16 um wires of the clock trunk and H-tree the resistance and
   capacitance of the minimum width (13.0 to 15.5 ohm/um, against 3.4 to
   5.5 ohm/um by the router's extraction). By it the partition clock pins
-  arrive about 56 ps later than by the router's. The clock balance,
+  of the 1.1 top arrive about 62 ps later than by the router's. The clock balance,
   insertion, skew and clock slew are therefore judged by the project's
   flat timing on the router's extraction, and the top's timing is
   repaired on both extractions and judged by sign-off on its own.
@@ -125,7 +127,9 @@ Change                          Effect
 ECC injection, release 1.1      flip B inverts its bit, so both flips on one position
                                 leave the word intact; the errors run checks it
 slew stage, release 1.1         takes every buffer size, and gives a net that the largest
-                                buffer leaves over the limit a repeater half way
+                                buffer leaves over the limit a repeater half way; reads
+                                the timing repair's layout from a kept copy, so that it
+                                is redone from the same layout
 third kit round at the top,     each round's routing is checked on both extractions, and
 release 1.1                     a third round follows where either misses
 kit update as an ECO            fractional-drive and SLVT sequential cells banned, wire
@@ -147,7 +151,10 @@ testbench                       18-cycle hit path, two-cycle notice lead, clock 
                                 of the two clock mutants, the random run with two lanes
 landing checks                  run side by side in lanes at pinned thread counts
 make signoff                    two chains side by side, the signed-off layouts and the
-                                kit update, with the release bars on request
+                                kit update, with the release bars on request; ran
+                                unattended under the release bars on the 1.1 layouts
+content stamps of scripts       a step that reads a committed script or constraint file
+                                is redone when its content changes, not its date
 hand-off record                 folder listings with checksums and the pin-order
                                 comparison, committed with each release
 gate-level runs                 the sustained workload, errors, notices and misses runs
@@ -175,9 +182,11 @@ Command                                     Time and run
                                             threads: about 25 minutes
 ``make kit-eco-gcv_top``                    about 45 minutes at 8 threads: the partition's
                                             round about 8, the top's three rounds 2,246 s
-whole sign-off runs                         2,115 and 2,476 s for the partition, 8,010
-                                            and 4,877 s for the top (the updated
-                                            top's run alone at -j 14)
+whole sign-off runs                         under the release bars at -j 7: 2,007 and
+                                            2,533 s for the partition, 7,006 and
+                                            7,238 s for the top
+``make signoff``                            16,250 s on the built layouts, the top's
+                                            kit-update ECO redone
 ``make handoff``                            88 s in the working checkout with the layouts
                                             built; not run from a clean clone
 ==========================================  ==================================================
