@@ -19,7 +19,7 @@ layouts.
 1 How the run went
 ------------------
 
-A first start at 00:59, on the same commit, was stopped by hand at 01:02.
+A first start at 00:59, on the same commit, was stopped at 01:02.
 Commit 8cc62d4 had changed ``flow/gcv_top/level.mk``, one of the inputs of
 the top's slew stage, so the build step redid that stage and the final
 stage. The slew stage then read and wrote ``5_route.odb`` and found
