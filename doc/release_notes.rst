@@ -99,8 +99,8 @@ figures mean.
   the 0.16 um wires of the clock trunk and H-tree the resistance and
   capacitance of the minimum width (13.0 to 15.5 ohm/um, against 3.4 to
   5.5 ohm/um by the router's extraction). By it the partition clock pins
-  of the 1.1 top arrive about 62 ps later than by the router's. The clock balance,
-  insertion, skew and clock slew are therefore judged by the project's
+  of the 1.1 top arrive about 62 ps later than by the router's. The clock
+  balance, insertion, skew and clock slew are therefore judged by the project's
   flat timing on the router's extraction, and the top's timing is
   repaired on both extractions and judged by sign-off on its own.
 - Timing at the top against abstract views. The sign-off command times
