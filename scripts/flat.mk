@@ -39,6 +39,7 @@ FLAT_LEFS           = $(FLAT_LEF_DIR)/asap7_tech_1x_201209.lef \
 FLAT_MACRO_LIBS     = $(FLAT_LIB_DIR)/fakeram_256x128.lib $(FLAT_LIB_DIR)/fakeregfile_128x64.lib
 FLAT_LIBS_slow      = $(SLOW_CELLS) $(FLAT_MACRO_LIBS)
 FLAT_LIBS_fast      = $(FAST_CELLS) $(FLAT_MACRO_LIBS)
+FLAT_LIBS_typical   = $(TYPICAL_CELLS) $(FLAT_MACRO_LIBS)
 
 FLAT_SDC_func       = constraints/gcv_top_func.sdc
 FLAT_SDC_shift      = constraints/gcv_top_shift.sdc
@@ -75,6 +76,10 @@ FLAT_OPEN    = scripts/flat_timing.open
 FLAT_CORNERS = slow fast
 FLAT_MODES   = func shift
 
+# The clock slew is read at every corner: the typical corner's sessions
+# read only the clock slew, since timing binds at the other two
+FLAT_SLEW_CORNERS = slow typical fast
+
 # Every session runs, and any failed check, missing summary or session
 # error fails the target
 .PHONY: flat-timing flat-timing-case
@@ -82,13 +87,49 @@ flat-timing:
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES), \
 	  $(call flat_session,$(corner),$(mode),$(FLAT_SDC_$(mode)),$(FLAT_OUT)/$(corner)_$(mode)))) \
+	$(foreach corner,$(filter-out $(FLAT_CORNERS),$(FLAT_SLEW_CORNERS)),$(foreach mode,$(FLAT_MODES), \
+	  $(call flat_session,$(corner),$(mode),$(FLAT_SDC_$(mode)),$(FLAT_OUT)/$(corner)_$(mode),FLAT_SLEW_ONLY=1))) \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Clock slew on the sign-off command's extraction
+# -----------------------------------------------------------------------------
+
+# The sign-off command extracts each level afresh and reads the top's wide
+# clock trunk at the minimum width, which puts more slew on the trunk than
+# the router's extraction does. The clock slew is therefore read a second
+# time, at every corner and mode, on the netlists and parasitics that the
+# whole sign-off runs of both levels leave in their folders. The target
+# fails where those files are missing. Set CLOCK_SLEW_TOP_RUN and
+# CLOCK_SLEW_BANK_RUN to the folders of the kit update's runs, or of a
+# partial run that extracts.
+CLOCK_SLEW_TOP_RUN  ?= build/signoff/gcv_top
+CLOCK_SLEW_BANK_RUN ?= build/signoff/gcv_bank
+CLOCK_SLEW_OUT      ?= build/flow/clock_slew
+
+# The sign-off command's names of the corners
+SIGNOFF_CORNER_slow    = SS
+SIGNOFF_CORNER_typical = TT
+SIGNOFF_CORNER_fast    = FF
+
+.PHONY: clock-slew-signoff
+clock-slew-signoff:
+	@status=0; \
+	$(foreach corner,$(FLAT_SLEW_CORNERS),$(foreach mode,$(FLAT_MODES), \
+	  $(call flat_session,$(corner),$(mode),$(FLAT_SDC_$(mode)),$(CLOCK_SLEW_OUT)/$(corner)_$(mode), \
+	    FLAT_SLEW_ONLY=1 FLAT_PARASITICS=sign-off \
+	    FLAT_TOP_NETLIST=$(CLOCK_SLEW_TOP_RUN)/layout/final.v \
+	    FLAT_TOP_SPEF=$(CLOCK_SLEW_TOP_RUN)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef \
+	    FLAT_BANK_NETLIST=$(CLOCK_SLEW_BANK_RUN)/layout/final.v \
+	    FLAT_BANK_SPEF=$(CLOCK_SLEW_BANK_RUN)/parasitics/$(SIGNOFF_CORNER_$(corner)).spef))) \
 	exit $$status
 
 # -----------------------------------------------------------------------------
 # Failing case
 # -----------------------------------------------------------------------------
 
-# One slow functional session in which every check must fail. The case's
+# One slow functional session in which every check must fail, and one of
+# the clock slew alone, which must fail its one check. The case's
 # constraints raise the clock uncertainty, set a clock slew limit that no
 # tree meets and stop the ring clock at its port. The partition's
 # parasitics are left empty, and the insertion, spread and partition
@@ -116,3 +157,11 @@ flat-timing-case:
 	@grep -q "^FAIL   case spread u_bank9 is on the open list but passes$$" $(FLAT_CASE_OUT)/open.log
 	@grep -q "^FAIL   case hold is not on the open list$$" $(FLAT_CASE_OUT)/open.log
 	@echo "PASS   the open list passes a listed failure and fails the rest"
+	@status=0; \
+	$(call flat_session,slow,func,tests/cases/flat_tight.sdc,$(FLAT_CASE_OUT)_slew,FLAT_SLEW_ONLY=1) \
+	test $$status -eq 1 || { echo "FAIL   the clock slew session passed the case"; exit 1; }; \
+	grep -q "^FAIL   clock slew clk " $(FLAT_CASE_OUT)_slew/summary.txt \
+	  || { echo "FAIL   the clock slew session did not fail its check"; exit 1; }; \
+	! grep -q "^[A-Z]*  *setup " $(FLAT_CASE_OUT)_slew/summary.txt \
+	  || { echo "FAIL   the clock slew session timed setup"; exit 1; }; \
+	echo "PASS   a session of the clock slew alone fails on the case"

@@ -13,6 +13,8 @@ set spread_max    $::env(FLAT_SPREAD_MAX)
 set budget_clock  $::env(FLAT_BUDGET_CLOCK)
 set pin_max       $::env(FLAT_PIN_MAX)
 set inside_max    $::env(FLAT_INSIDE_MAX)
+set slew_only     [expr {[info exists ::env(FLAT_SLEW_ONLY)] && $::env(FLAT_SLEW_ONLY) eq "1"}]
+set parasitics    [expr {[info exists ::env(FLAT_PARASITICS)] ? $::env(FLAT_PARASITICS) : "router"}]
 file mkdir $out_dir
 
 set_thread_count $::env(FLAT_THREADS)
@@ -136,15 +138,22 @@ foreach line [split $annotation "\n"] {
   if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
+  # A driver is a cell's output pin or an input port
   set pin [get_pins -quiet $name]
+  set port ""
   if {$pin eq ""} {
-    lappend missing $name
-    continue
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      lappend missing $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $port]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
   }
-  set net [get_nets -quiet -of_objects $pin]
   set others 0
   if {$net ne ""} {
-    set others [expr {[llength [get_pins -quiet -of_objects $net]] - 1 + [llength [get_ports -quiet -of_objects $net]]}]
+    set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   }
   if {$others > 0} {
     lappend missing $name
@@ -161,288 +170,294 @@ foreach name [lrange $missing 0 19] {
   detail "unannotated driver $name"
 }
 
-# -----------------------------------------------------------------------------
-# Slack
-# -----------------------------------------------------------------------------
-
-# Partition instance that holds a pin, or the top
-proc instance_group {name} {
-  global banks
-  set slash [string first / $name]
-  if {$slash > 0 && [string range $name 0 $slash-1] in $banks} {
-    return [string range $name 0 $slash-1]
-  }
-  return top
-}
-
-# Every endpoint is sorted by the partition instance that holds it, or the
-# top. Slack is that of the worst path to the endpoint.
-set groups [concat $banks top]
-foreach group $groups {
-  foreach check {setup hold} {
-    dict set worst $group $check 1e30
-    dict set violations $group $check 0
-  }
-}
-set endpoint_count 0
-array set violators {setup {} hold {}}
-set unit_worst {}
-foreach pin [sta::endpoints] {
-  incr endpoint_count
-  set name [get_full_name $pin]
-  set group [instance_group $name]
-  # The top's endpoints are also sorted by the RTL unit that holds them,
-  # whose instance name leads the flat cell name (u_merge.entry...)
-  set unit ""
-  if {$group eq "top" && [regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit_name]} {
-    set unit $unit_name
-  }
-  foreach check {setup hold} property {slack_max slack_min} {
-    set slack [get_property $pin $property]
-    if {$slack eq "" || $slack > 1e20} {
-      continue
-    }
-    if {$slack < [dict get $worst $group $check]} {
-      dict set worst $group $check $slack
-    }
-    if {$unit ne "" && (![dict exists $unit_worst $unit $check]
-                        || $slack < [dict get $unit_worst $unit $check])} {
-      dict set unit_worst $unit $check $slack
-    }
-    if {$slack < 0} {
-      dict set violations $group $check [expr {[dict get $violations $group $check] + 1}]
-      lappend violators($check) [list $slack $name]
-    }
-  }
-}
-if {$endpoint_count == 0} {
-  error "no timing endpoints"
-}
-
-# Whole design
-foreach check {setup hold} delay {max min} {
-  set wns [worst_slack -$delay]
-  set tns [total_negative_slack -$delay]
-  set count 0
-  foreach group $groups {
-    incr count [dict get $violations $group $check]
-  }
-  result [verdict [expr {$wns >= 0}]] $check \
-    "wns [ps $wns] ps, tns [ps $tns] ps, $count violating endpoints of $endpoint_count"
-}
-
-# Paths leaving each instance run through its output pins
-proc leaving {bank delay} {
-  set outputs [get_pins -filter "direction == output" $bank/*]
-  set slack 1e30
-  set count 0
-  foreach path [find_timing_paths -through $outputs -path_delay $delay -group_path_count 100000 \
-                  -endpoint_path_count 1 -slack_max 0] {
-    incr count
-  }
-  foreach path [find_timing_paths -through $outputs -path_delay $delay -group_path_count 1 \
-                  -endpoint_path_count 1] {
-    set slack [expr {min($slack, [get_property $path slack])}]
-  }
-  list $slack $count
-}
-
-# Each partition instance
-foreach bank $banks {
-  foreach check {setup hold} delay {max min} {
-    set inside [dict get $worst $bank $check]
-    set inside_count [dict get $violations $bank $check]
-    lassign [leaving $bank $delay] out out_count
-    set passed [expr {$inside >= 0 && $out >= 0}]
-    result [verdict $passed] "$check $bank" \
-      "inside [ps $inside] ps ($inside_count violating), leaving [ps $out] ps ($out_count violating)"
-  }
-}
-# Worst slack into each of the top's RTL units, for information: the
-# partition checks above and the whole-design checks judge them
-foreach unit [lsort [dict keys $unit_worst]] {
-  set text {}
-  foreach check {setup hold} {
-    if {[dict exists $unit_worst $unit $check]} {
-      lappend text "$check [ps [dict get $unit_worst $unit $check]] ps"
-    }
-  }
-  result INFO "unit $unit" [join $text ", "]
-}
-
-# Top level and worst endpoints
-foreach check {setup hold} {
-  detail [format "%-8s top worst %s ps, %d violating endpoints" $check \
-            [ps [dict get $worst top $check]] [dict get $violations top $check]]
-  foreach entry [lrange [lsort -real -index 0 $violators($check)] 0 19] {
-    detail [format "%-8s %7s ps at %s" $check [ps [lindex $entry 0]] [lindex $entry 1]]
-  }
-}
-
-# -----------------------------------------------------------------------------
-# Clock insertion and spread
-# -----------------------------------------------------------------------------
-
-# Latency of each flop's active clock edge from the clock port, early and
-# late. Macro clock pins are not flops and are left out.
-proc arrivals {pin} {
-  with_output_to_variable text { report_arrival -digits 3 $pin }
-  set found {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> name edge rise_early rise_late fall_early fall_late]} {
-      dict set found "$name $edge" [list $rise_early $rise_late $fall_early $fall_late]
-    }
-  }
-  return $found
-}
-
-proc flop_latency {pin clock edge source} {
-  set found [arrivals $pin]
-  set key "$clock $edge"
-  if {![dict exists $found $key]} {
-    return {}
-  }
-  lassign [dict get $found $key] rise_early rise_late fall_early fall_late
-  if {$rise_late ne "---"} {
-    return [list [expr {$rise_early - $source}] [expr {$rise_late - $source}]]
-  }
-  if {$fall_late ne "---"} {
-    return [list [expr {$fall_early - $source}] [expr {$fall_late - $source}]]
-  }
-  return {}
-}
-
 # SRAM views mark a memory, not always a macro
 proc is_macro_cell {cell} {
   expr {[get_property $cell is_macro] || [get_property $cell is_memory]}
 }
 
-# Flop clock pins
-set flops {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![is_macro_cell [get_cells -of_objects $pin]]} {
-    dict set flops [get_full_name $pin] 0
-  }
-}
+# With FLAT_SLEW_ONLY=1 the session reads only the clock slew, for
+# parasitics whose other figures are judged elsewhere
+if {!$slew_only} {
 
-# Latency, insertion and spread of each clock
-foreach clock [lmap object [all_clocks] { get_full_name $object }] {
-  set port [lindex [get_property [get_clocks $clock] sources] 0]
-  set source [arrivals $port]
-  set latest {-1e30 ""}
-  set earliest {1e30 ""}
-  set late_low 1e30
-  set early_high -1e30
-  set count 0
-  set by_group {}
-  foreach edge {rise fall} symbol {^ v} index {1 3} {
-    if {![dict exists $source "$clock $symbol"]} {
+  # ---------------------------------------------------------------------------
+  # Slack
+  # ---------------------------------------------------------------------------
+
+  # Partition instance that holds a pin, or the top
+  proc instance_group {name} {
+    global banks
+    set slash [string first / $name]
+    if {$slash > 0 && [string range $name 0 $slash-1] in $banks} {
+      return [string range $name 0 $slash-1]
+    }
+    return top
+  }
+
+  # Every endpoint is sorted by the partition instance that holds it, or the
+  # top. Slack is that of the worst path to the endpoint.
+  set groups [concat $banks top]
+  foreach group $groups {
+    foreach check {setup hold} {
+      dict set worst $group $check 1e30
+      dict set violations $group $check 0
+    }
+  }
+  set endpoint_count 0
+  array set violators {setup {} hold {}}
+  set unit_worst {}
+  foreach pin [sta::endpoints] {
+    incr endpoint_count
+    set name [get_full_name $pin]
+    set group [instance_group $name]
+    # The top's endpoints are also sorted by the RTL unit that holds them,
+    # whose instance name leads the flat cell name (u_merge.entry...)
+    set unit ""
+    if {$group eq "top" && [regexp {^(u_[A-Za-z0-9_]+)\.} $name -> unit_name]} {
+      set unit $unit_name
+    }
+    foreach check {setup hold} property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      if {$slack eq "" || $slack > 1e20} {
+        continue
+      }
+      if {$slack < [dict get $worst $group $check]} {
+        dict set worst $group $check $slack
+      }
+      if {$unit ne "" && (![dict exists $unit_worst $unit $check]
+                          || $slack < [dict get $unit_worst $unit $check])} {
+        dict set unit_worst $unit $check $slack
+      }
+      if {$slack < 0} {
+        dict set violations $group $check [expr {[dict get $violations $group $check] + 1}]
+        lappend violators($check) [list $slack $name]
+      }
+    }
+  }
+  if {$endpoint_count == 0} {
+    error "no timing endpoints"
+  }
+
+  # Whole design
+  foreach check {setup hold} delay {max min} {
+    set wns [worst_slack -$delay]
+    set tns [total_negative_slack -$delay]
+    set count 0
+    foreach group $groups {
+      incr count [dict get $violations $group $check]
+    }
+    result [verdict [expr {$wns >= 0}]] $check \
+      "wns [ps $wns] ps, tns [ps $tns] ps, $count violating endpoints of $endpoint_count"
+  }
+
+  # Paths leaving each instance run through its output pins
+  proc leaving {bank delay} {
+    set outputs [get_pins -filter "direction == output" $bank/*]
+    set slack 1e30
+    set count 0
+    foreach path [find_timing_paths -through $outputs -path_delay $delay -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      incr count
+    }
+    foreach path [find_timing_paths -through $outputs -path_delay $delay -group_path_count 1 \
+                    -endpoint_path_count 1] {
+      set slack [expr {min($slack, [get_property $path slack])}]
+    }
+    list $slack $count
+  }
+
+  # Each partition instance
+  foreach bank $banks {
+    foreach check {setup hold} delay {max min} {
+      set inside [dict get $worst $bank $check]
+      set inside_count [dict get $violations $bank $check]
+      lassign [leaving $bank $delay] out out_count
+      set passed [expr {$inside >= 0 && $out >= 0}]
+      result [verdict $passed] "$check $bank" \
+        "inside [ps $inside] ps ($inside_count violating), leaving [ps $out] ps ($out_count violating)"
+    }
+  }
+  # Worst slack into each of the top's RTL units, for information: the
+  # partition checks above and the whole-design checks judge them
+  foreach unit [lsort [dict keys $unit_worst]] {
+    set text {}
+    foreach check {setup hold} {
+      if {[dict exists $unit_worst $unit $check]} {
+        lappend text "$check [ps [dict get $unit_worst $unit $check]] ps"
+      }
+    }
+    result INFO "unit $unit" [join $text ", "]
+  }
+
+  # Top level and worst endpoints
+  foreach check {setup hold} {
+    detail [format "%-8s top worst %s ps, %d violating endpoints" $check \
+              [ps [dict get $worst top $check]] [dict get $violations top $check]]
+    foreach entry [lrange [lsort -real -index 0 $violators($check)] 0 19] {
+      detail [format "%-8s %7s ps at %s" $check [ps [lindex $entry 0]] [lindex $entry 1]]
+    }
+  }
+
+  # ---------------------------------------------------------------------------
+  # Clock insertion and spread
+  # ---------------------------------------------------------------------------
+
+  # Latency of each flop's active clock edge from the clock port, early and
+  # late. Macro clock pins are not flops and are left out.
+  proc arrivals {pin} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    set found {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $line -> name edge rise_early rise_late fall_early fall_late]} {
+        dict set found "$name $edge" [list $rise_early $rise_late $fall_early $fall_late]
+      }
+    }
+    return $found
+  }
+
+  proc flop_latency {pin clock edge source} {
+    set found [arrivals $pin]
+    set key "$clock $edge"
+    if {![dict exists $found $key]} {
+      return {}
+    }
+    lassign [dict get $found $key] rise_early rise_late fall_early fall_late
+    if {$rise_late ne "---"} {
+      return [list [expr {$rise_early - $source}] [expr {$rise_late - $source}]]
+    }
+    if {$fall_late ne "---"} {
+      return [list [expr {$fall_early - $source}] [expr {$fall_late - $source}]]
+    }
+    return {}
+  }
+
+  # Flop clock pins
+  set flops {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![is_macro_cell [get_cells -of_objects $pin]]} {
+      dict set flops [get_full_name $pin] 0
+    }
+  }
+
+  # Latency, insertion and spread of each clock
+  foreach clock [lmap object [all_clocks] { get_full_name $object }] {
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set source [arrivals $port]
+    set latest {-1e30 ""}
+    set earliest {1e30 ""}
+    set late_low 1e30
+    set early_high -1e30
+    set count 0
+    set by_group {}
+    foreach edge {rise fall} symbol {^ v} index {1 3} {
+      if {![dict exists $source "$clock $symbol"]} {
+        continue
+      }
+      set source_time [lindex [dict get $source "$clock $symbol"] $index]
+      foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {![dict exists $flops $name]} {
+          continue
+        }
+        set latency [flop_latency $pin $clock $symbol $source_time]
+        if {$latency eq ""} {
+          continue
+        }
+        dict set flops $name 1
+        incr count
+        lassign $latency early late
+        if {$late > [lindex $latest 0]} {
+          set latest [list $late $name]
+        }
+        if {$early < [lindex $earliest 0]} {
+          set earliest [list $early $name]
+        }
+        set late_low [expr {min($late_low, $late)}]
+        set early_high [expr {max($early_high, $early)}]
+        set group [instance_group $name]
+        if {![dict exists $by_group $group]} {
+          dict set by_group $group [list $late $late]
+        }
+        lassign [dict get $by_group $group] low high
+        dict set by_group $group [list [expr {min($low, $late)}] [expr {max($high, $late)}]]
+      }
+    }
+    if {$count == 0} {
+      result FAIL "insertion $clock" "no flop has an arrival of this clock"
       continue
     }
-    set source_time [lindex [dict get $source "$clock $symbol"] $index]
-    foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
-      set name [get_full_name $pin]
-      if {![dict exists $flops $name]} {
-        continue
-      }
-      set latency [flop_latency $pin $clock $symbol $source_time]
-      if {$latency eq ""} {
-        continue
-      }
-      dict set flops $name 1
-      incr count
-      lassign $latency early late
-      if {$late > [lindex $latest 0]} {
-        set latest [list $late $name]
-      }
-      if {$early < [lindex $earliest 0]} {
-        set earliest [list $early $name]
-      }
-      set late_low [expr {min($late_low, $late)}]
-      set early_high [expr {max($early_high, $early)}]
-      set group [instance_group $name]
-      if {![dict exists $by_group $group]} {
-        dict set by_group $group [list $late $late]
-      }
+
+    # Insertion is the late latency, derate included
+    lassign $latest late_max late_pin
+    result [verdict [expr {$late_max <= $insertion_max}]] "insertion $clock" \
+      "latest [ps $late_max] ps (late, derated) at $late_pin, $count flops, limit [ps $insertion_max] ps"
+
+    # The spread compares like with like: late latencies among themselves,
+    # and early ones among themselves.
+    set late_spread [expr {$late_max - $late_low}]
+    set early_spread [expr {$early_high - [lindex $earliest 0]}]
+    set spread [expr {max($late_spread, $early_spread)}]
+    result [verdict [expr {$spread <= $spread_max}]] "spread $clock" \
+      "[ps $spread] ps (late [ps $late_low] to [ps $late_max] ps, early [ps [lindex $earliest 0]] to [ps $early_high] ps), limit [ps $spread_max] ps"
+
+    foreach group [lsort -dictionary [dict keys $by_group]] {
       lassign [dict get $by_group $group] low high
-      dict set by_group $group [list [expr {min($low, $late)}] [expr {max($high, $late)}]]
+      detail [format "latency  %-9s %-9s late %7s to %7s ps" $clock $group [ps $low] [ps $high]]
     }
-  }
-  if {$count == 0} {
-    result FAIL "insertion $clock" "no flop has an arrival of this clock"
-    continue
-  }
 
-  # Insertion is the late latency, derate included
-  lassign $latest late_max late_pin
-  result [verdict [expr {$late_max <= $insertion_max}]] "insertion $clock" \
-    "latest [ps $late_max] ps (late, derated) at $late_pin, $count flops, limit [ps $insertion_max] ps"
-
-  # The spread compares like with like: late latencies among themselves,
-  # and early ones among themselves.
-  set late_spread [expr {$late_max - $late_low}]
-  set early_spread [expr {$early_high - [lindex $earliest 0]}]
-  set spread [expr {max($late_spread, $early_spread)}]
-  result [verdict [expr {$spread <= $spread_max}]] "spread $clock" \
-    "[ps $spread] ps (late [ps $late_low] to [ps $late_max] ps, early [ps [lindex $earliest 0]] to [ps $early_high] ps), limit [ps $spread_max] ps"
-
-  foreach group [lsort -dictionary [dict keys $by_group]] {
-    lassign [dict get $by_group $group] low high
-    detail [format "latency  %-9s %-9s late %7s to %7s ps" $clock $group [ps $low] [ps $high]]
-  }
-
-  # The insertion is shared out between the top's tree to each partition
-  # pin and the tree inside the partition, spreads included
-  if {$clock eq $budget_clock} {
-    set pin_worst {-1e30 ""}
-    set inside_worst {-1e30 ""}
-    foreach bank $banks {
-      set pin_latency [flop_latency [get_pins $bank/$clock] $clock ^ [lindex [dict get $source "$clock ^"] 1]]
-      if {$pin_latency eq "" || ![dict exists $by_group $bank]} {
-        result FAIL "partition pin $clock" "no arrival at $bank/$clock or at its flops"
-        set pin_worst {1e30 ""}
-        break
+    # The insertion is shared out between the top's tree to each partition
+    # pin and the tree inside the partition, spreads included
+    if {$clock eq $budget_clock} {
+      set pin_worst {-1e30 ""}
+      set inside_worst {-1e30 ""}
+      foreach bank $banks {
+        set pin_latency [flop_latency [get_pins $bank/$clock] $clock ^ [lindex [dict get $source "$clock ^"] 1]]
+        if {$pin_latency eq "" || ![dict exists $by_group $bank]} {
+          result FAIL "partition pin $clock" "no arrival at $bank/$clock or at its flops"
+          set pin_worst {1e30 ""}
+          break
+        }
+        set pin_late [lindex $pin_latency 1]
+        set inside [expr {[lindex [dict get $by_group $bank] 1] - $pin_late}]
+        detail [format "partition %-9s %-9s pin %7s ps, inside %7s ps" $clock $bank [ps $pin_late] [ps $inside]]
+        if {$pin_late > [lindex $pin_worst 0]} {
+          set pin_worst [list $pin_late $bank]
+        }
+        if {$inside > [lindex $inside_worst 0]} {
+          set inside_worst [list $inside $bank]
+        }
       }
-      set pin_late [lindex $pin_latency 1]
-      set inside [expr {[lindex [dict get $by_group $bank] 1] - $pin_late}]
-      detail [format "partition %-9s %-9s pin %7s ps, inside %7s ps" $clock $bank [ps $pin_late] [ps $inside]]
-      if {$pin_late > [lindex $pin_worst 0]} {
-        set pin_worst [list $pin_late $bank]
-      }
-      if {$inside > [lindex $inside_worst 0]} {
-        set inside_worst [list $inside $bank]
+      if {[lindex $pin_worst 0] < 1e30} {
+        result [verdict [expr {[lindex $pin_worst 0] <= $pin_max}]] "partition pin $clock" \
+          "latest [ps [lindex $pin_worst 0]] ps (late, derated) at [lindex $pin_worst 1]/$clock, limit [ps $pin_max] ps"
+        result [verdict [expr {[lindex $inside_worst 0] <= $inside_max}]] "partition tree $clock" \
+          "[ps [lindex $inside_worst 0]] ps from the pin to the latest flop of [lindex $inside_worst 1], limit [ps $inside_max] ps"
       }
     }
-    if {[lindex $pin_worst 0] < 1e30} {
-      result [verdict [expr {[lindex $pin_worst 0] <= $pin_max}]] "partition pin $clock" \
-        "latest [ps [lindex $pin_worst 0]] ps (late, derated) at [lindex $pin_worst 1]/$clock, limit [ps $pin_max] ps"
-      result [verdict [expr {[lindex $inside_worst 0] <= $inside_max}]] "partition tree $clock" \
-        "[ps [lindex $inside_worst 0]] ps from the pin to the latest flop of [lindex $inside_worst 1], limit [ps $inside_max] ps"
+
+    # Launch and capture pairs, crosstalk-free and with reconvergence credit
+    foreach check {setup hold} {
+      with_output_to_variable text { report_clock_skew -clock $clock -$check -digits 3 }
+      if {[regexp "(-?\[0-9.\]+) +$check skew" $text -> skew]} {
+        regexp {source latency (\S+)} $text -> launch
+        regexp {target latency (\S+)} $text -> capture
+        result INFO "pair skew $clock" "$check [ps $skew] ps, $launch to $capture"
+      }
     }
   }
 
-  # Launch and capture pairs, crosstalk-free and with reconvergence credit
-  foreach check {setup hold} {
-    with_output_to_variable text { report_clock_skew -clock $clock -$check -digits 3 }
-    if {[regexp "(-?\[0-9.\]+) +$check skew" $text -> skew]} {
-      regexp {source latency (\S+)} $text -> launch
-      regexp {target latency (\S+)} $text -> capture
-      result INFO "pair skew $clock" "$check [ps $skew] ps, $launch to $capture"
+  # Flops that no clock reaches
+  set unclocked {}
+  dict for {name seen} $flops {
+    if {!$seen} {
+      lappend unclocked $name
     }
   }
-}
-
-# Flops that no clock reaches
-set unclocked {}
-dict for {name seen} $flops {
-  if {!$seen} {
-    lappend unclocked $name
+  result [verdict [expr {[llength $unclocked] == 0}]] "clocked flops" \
+    "[llength $unclocked] of [dict size $flops] flops without a clock arrival"
+  foreach name [lrange $unclocked 0 19] {
+    detail "unclocked $name"
   }
-}
-result [verdict [expr {[llength $unclocked] == 0}]] "clocked flops" \
-  "[llength $unclocked] of [dict size $flops] flops without a clock arrival"
-foreach name [lrange $unclocked 0 19] {
-  detail "unclocked $name"
+
 }
 
 # -----------------------------------------------------------------------------
@@ -581,7 +596,7 @@ close $report
 
 # The summary appears only once every check has run, so that a session
 # that stops early leaves none.
-set header "gcv_top flat with [llength $banks] gcv_bank instances, corner $corner, mode $mode"
+set header "gcv_top flat with [llength $banks] gcv_bank instances, corner $corner, mode $mode, $parasitics parasitics"
 set verdict_line "RESULT [expr {$failed ? "FAIL" : "PASS"}]"
 set temporary [open $out_dir/summary.txt.new w]
 puts $temporary [join [concat [list $header] $summary [list $verdict_line]] "\n"]

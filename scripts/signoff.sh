@@ -101,6 +101,7 @@ signed_off_chain() {
   step signoff_gcv_top signoff run signoff/gcv_top.toml -j "$jobs" "${run_flags[@]}"
   wait
   flock -u 9
+  step clock_slew_signoff make clock-slew-signoff
 }
 
 eco_chain() {
@@ -114,7 +115,13 @@ eco_chain() {
   step signoff_gcv_top_eco signoff run signoff/gcv_top_eco.toml -j "$jobs" "${run_flags[@]}"
   wait
   flock -u 9
+  step clock_slew_signoff_kit make clock-slew-signoff CLOCK_SLEW_TOP_RUN=build/signoff/gcv_top_eco \
+    CLOCK_SLEW_BANK_RUN=build/signoff/gcv_bank_eco CLOCK_SLEW_OUT=build/flow/clock_slew_kit
 }
+
+# The clock slew on the sign-off command's extraction reads the netlists
+# and parasitics that each level's whole run leaves, so it follows the top's
+# run in each chain.
 
 # The project's own checks of both sets of layouts, beside the sign-off runs
 project_chain() {
