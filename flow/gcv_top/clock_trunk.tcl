@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_trunk.tcl  Top level clk trunk, H-tree and register tree root
+# clock_trunk.tcl  Top level clk trunk, column tree and register tree root
 # -----------------------------------------------------------------------------
 
 set block      [ord::get_db_block]
@@ -10,16 +10,18 @@ proc microns {dbu} {
   return [expr {$dbu / 1000.0}]
 }
 
-# A clock buffer at a fixed place, driving a net of its own. The net takes
-# the buffer's name with a suffix, since a netlist reader refuses a cell and
-# a wire of one name.
-proc add_clock_buffer {name master x y input_net} {
+# A clock buffer at a fixed place, driving a net of its own, or the given
+# one. The net takes the buffer's name with a suffix, since a netlist
+# reader refuses a cell and a wire of one name.
+proc add_clock_buffer {name master x y input_net {output_net ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
   $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block ${name}_net]
-  $output_net setSigType CLOCK
+  if {$output_net eq ""} {
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+  }
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -50,12 +52,12 @@ foreach iterm $sram_pins {
 }
 
 # -----------------------------------------------------------------------------
-# Trunk
+# Geometry
 # -----------------------------------------------------------------------------
 
 set trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
 
-# The H-tree's root stands at the middle of the eight partition clock pins,
+# The tree's root stands at the middle of the eight partition clock pins,
 # which is the middle of the spine.
 set pin_x {}
 set pin_y {}
@@ -67,13 +69,12 @@ foreach iterm $partition_pins {
 set center_x [expr {([tcl::mathfunc::min {*}$pin_x] + [tcl::mathfunc::max {*}$pin_x]) / 2.0}]
 set center_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2.0}]
 
-# Every level of the H-tree runs along a line of its own in the spine, the
-# root's highest and the last level's on the middle line, and the trunk
-# along a line above them all. Wide runs that overlap in x otherwise compete
-# for the same M6 tracks, and one of them was routed partly on M4, 25 ps
-# late.
-set columns  [llength [lsort -unique [lmap x $pin_x {format %.0f $x}]]]
-set levels   [expr {int(round(log($columns) / log(2)))}]
+# The runs to columns at each distance from the middle take a line of
+# their own in the spine, the farthest the highest, the taps the middle
+# line, and the trunk a line above them all. Wide runs that overlap in x
+# otherwise compete for the same M6 tracks, and one of them was routed
+# partly on M4, 25 ps late.
+set levels   [llength [lsort -unique [lmap x $pin_x {format %.0f [expr {abs($x - $center_x)}]}]]]
 set pitch    $::env(BRANCH_PITCH)
 set root_y   [expr {$center_y + $levels * $pitch}]
 set trunk_y  [expr {$root_y + $pitch}]
@@ -84,13 +85,85 @@ set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_x   [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set north    [expr {$trunk_y - $::env(TRUNK_INSET)}]
 set east     [expr {$center_x - $port_x}]
-set steps    [expr {int(ceil(($north + $east) / $::env(TRUNK_STEP)))}]
-set step     [expr {($north + $east) / $steps}]
 
-set trunk_net   $clock_net
+# -----------------------------------------------------------------------------
+# Column tree
+# -----------------------------------------------------------------------------
+
+# The partition pins stand in columns, a north and a south partition in
+# each. Each column has a root buffer of its own at the middle of the
+# spine, which drives a run along its line toward the column, and a tap
+# buffer at the column, which drives both of its pins. The run to the
+# farthest column takes repeaters at equal steps of at most BRANCH_STEP.
+# Every column's run takes repeaters at the same places on its own side,
+# out past a nearer column and back to its tap, so that each pin is the
+# same number of stages from the trunk and the first runs are alike. With
+# repeaters half way to each column, the inner partition pins came 27 ps
+# ahead of the outer ones in the tree's estimate. Columns at the same
+# distance share a line, the farthest the highest, and the taps stand on
+# the middle line.
+set column_pins {}
+foreach iterm $partition_pins {
+  dict lappend column_pins [format %.0f [microns [lindex [$iterm getAvgXY] 1]]] $iterm
+}
+set column_keys [lsort -real [dict keys $column_pins]]
+set distances   [lsort -real -decreasing -unique [lmap key $column_keys {format %.0f [expr {abs($key - $center_x)}]}]]
+set farthest [expr {double([lindex $distances 0])}]
+set runs 1
+foreach distance $distances {
+  set runs [expr {max($runs, int(ceil(double($distance) / $::env(BRANCH_STEP))))}]
+}
+
 set trunk_nets  [list $clock_net]
 set trunk_insts {}
-for {set index 0} {$index < $steps} {incr index} {
+set root_net [odb::dbNet_create $block clk_tree_root_net]
+$root_net setSigType CLOCK
+lappend trunk_nets $root_net
+
+set column 0
+foreach key $column_keys {
+  set pins [dict get $column_pins $key]
+  set column_x 0.0
+  foreach iterm $pins {
+    set column_x [expr {$column_x + [microns [lindex [$iterm getAvgXY] 1]]}]
+  }
+  set column_x [expr {$column_x / [llength $pins]}]
+  set line [lsearch -exact $distances [format %.0f [expr {abs($key - $center_x)}]]]
+  set line_y [expr {$root_y - $line * $pitch}]
+
+  set name clk_column_$column
+  set net [add_clock_buffer ${name}_root $trunk_master $center_x $line_y $root_net]
+  lappend trunk_nets $net
+  lappend trunk_insts ${name}_root
+  set sign [expr {$column_x < $center_x ? -1 : 1}]
+  for {set index 1} {$index < $runs} {incr index} {
+    set repeater_x [expr {$center_x + $sign * $farthest * $index / double($runs)}]
+    set net [add_clock_buffer ${name}_rep$index $trunk_master $repeater_x $line_y $net]
+    lappend trunk_nets $net
+    lappend trunk_insts ${name}_rep$index
+  }
+  set net [add_clock_buffer ${name}_tap $trunk_master $column_x $center_y $net]
+  lappend trunk_nets $net
+  lappend trunk_insts ${name}_tap
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr column
+}
+
+# -----------------------------------------------------------------------------
+# Trunk
+# -----------------------------------------------------------------------------
+
+# The trunk's buffers stand at equal steps of at most TRUNK_STEP up to
+# TRUNK_LAST_STEP short of the root, since the last run carries every
+# column's root buffer. The last buffer drives the root net.
+set last  $::env(TRUNK_LAST_STEP)
+set steps [expr {int(ceil(($north + $east - $last) / $::env(TRUNK_STEP)))}]
+set step  [expr {($north + $east - $last) / $steps}]
+set trunk_net $clock_net
+for {set index 0} {$index <= $steps} {incr index} {
   set distance [expr {$index * $step}]
   if {$distance <= $north} {
     set x $port_x
@@ -99,66 +172,14 @@ for {set index 0} {$index < $steps} {incr index} {
     set x [expr {$port_x + $distance - $north}]
     set y $trunk_y
   }
-  set trunk_net [add_clock_buffer clk_trunk_$index $trunk_master $x $y $trunk_net]
-  lappend trunk_nets  $trunk_net
+  if {$index == $steps} {
+    set trunk_net [add_clock_buffer clk_trunk_$index $trunk_master $x $y $trunk_net $root_net]
+  } else {
+    set trunk_net [add_clock_buffer clk_trunk_$index $trunk_master $x $y $trunk_net]
+    lappend trunk_nets $trunk_net
+  }
   lappend trunk_insts clk_trunk_$index
   set trunk_points($index) [list $x $y]
-}
-
-# -----------------------------------------------------------------------------
-# H-tree
-# -----------------------------------------------------------------------------
-
-# Each node splits its pins at the middle x into two halves, and drives the
-# node at the middle of each half, one line lower, through a buffer of its
-# own. A single root buffer for both halves saw a slew of 68 ps at their
-# nodes. A node whose pins share one x (a north and a south partition)
-# drives them through one tap buffer.
-proc build_branch {name pins x y pitch input_net master} {
-  set xs {}
-  foreach iterm $pins {
-    lappend xs [microns [lindex [$iterm getAvgXY] 1]]
-  }
-  set low  [tcl::mathfunc::min {*}$xs]
-  set high [tcl::mathfunc::max {*}$xs]
-  if {$high - $low < 1.0} {
-    set output_net [add_clock_buffer ${name}_tap $master $x $y $input_net]
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $output_net
-    }
-    return [list $output_net]
-  }
-
-  set middle [expr {($low + $high) / 2.0}]
-  set west {}
-  set east {}
-  foreach iterm $pins x_pin $xs {
-    if {$x_pin < $middle} {
-      lappend west $iterm
-    } else {
-      lappend east $iterm
-    }
-  }
-
-  set nets {}
-  foreach side {west east} half [list $west $east] {
-    set half_xs {}
-    foreach iterm $half {
-      lappend half_xs [microns [lindex [$iterm getAvgXY] 1]]
-    }
-    set half_x [expr {([tcl::mathfunc::min {*}$half_xs] + [tcl::mathfunc::max {*}$half_xs]) / 2.0}]
-    set half_y [expr {$y - $pitch}]
-    set output_net [add_clock_buffer ${name}_$side $master $x $y $input_net]
-    lappend nets $output_net
-    lappend nets {*}[build_branch ${name}_$side $half $half_x $half_y $pitch $output_net $master]
-  }
-  return $nets
-}
-
-foreach net [build_branch clk_htree $partition_pins $center_x $root_y $pitch $trunk_net $trunk_master] {
-  lappend trunk_nets  $net
-  lappend trunk_insts [[[$net getFirstOutput] getInst] getName]
 }
 
 # -----------------------------------------------------------------------------
@@ -168,8 +189,8 @@ foreach net [build_branch clk_htree $partition_pins $center_x $root_y $pitch $tr
 # The top registers' tree hangs from the trunk buffer nearest to the
 # registers' centre, through a root buffer of its own beside that trunk
 # buffer. Placed at the registers' centre, the root's input pin and its wire
-# loaded the trunk net that feeds the H-tree, whose far end then read 70 ps
-# of slew. The tree builder starts the register tree from the root.
+# loaded a trunk net, whose far end then read 70 ps of slew. The tree
+# builder starts the register tree from the root.
 set sum_x 0.0
 set sum_y 0.0
 set register_pins {}
@@ -211,12 +232,13 @@ foreach iterm $register_pins {
 # Routing rule
 # -----------------------------------------------------------------------------
 
-# The trunk and H-tree are routed 0.16 um wide on M6 and M7, the first wide
-# width that the layers take, with double spacing. The wire estimates price
+# The trunk and column tree are routed 0.16 um wide on M6 and M7, the first
+# wide width that the layers take, with double spacing. The wire estimates price
 # this rule like plain wires. The router's extraction of the routed trunk
 # gives the wide wires their width. Sign-off's extraction prices them at
-# the minimum width and puts the partition clock pins about 56 ps later,
-# an open item of that extraction. The rule is kept from here on, so that
+# the minimum width and puts the partition clock pins later, an open item
+# of that extraction; the runs are kept short enough that the clock slew
+# limit holds on either reading. The rule is kept from here on, so that
 # the padding and repair see the trunk as it will be routed.
 create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M2:M5 *2 M6:M7 0.072}
 foreach net $trunk_nets {

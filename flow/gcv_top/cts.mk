@@ -10,19 +10,27 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_setup.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 
-# The trunk and H-tree to the partitions' clock pins are built by the
-# project's own script, on M6 and M7, 0.16 um wide with double spacing. The
-# 760 um from the southwest pin to each partition pin take six buffers,
-# three on the trunk at equal steps of about 170 um and one on each level of
-# the H-tree. With SLVT buffers the routed top reaches the partition pins at
-# 268 to 275 ps, which leaves room for the kit update's capacitance. The
-# root buffer stands 3 um north of the clock pin, and the levels of the
-# H-tree run on lines 4 um apart in the spine.
+# The trunk and column tree to the partitions' clock pins are built by the
+# project's own script, on M6 and M7, 0.16 um wide with double spacing.
+# Sign-off's extraction reads these wires at the minimum width (about 13.5
+# ohm/um), and a run of 174 um so read gave 110 ps of clock slew, against
+# the constraints' 70 ps, so no run is longer than about 110 um. The 523 um
+# from the southwest pin to the middle of the spine take five buffers: four
+# steps of 111 um and a last run of 80 um, which carries the four columns'
+# root buffers. Each column's root buffer drives its run along the spine,
+# through one repeater (the outer columns are 219 um from the middle, the
+# inner ones 73 um), to the tap buffer that drives the column's north and
+# south partition pins: eight buffers from the clock pin to each partition
+# pin. BUFx16f is faster than BUFx24 at these loads (20 to 30 fF), with the
+# same input capacitance and output slew. The first buffer stands 3 um
+# north of the clock pin, and the runs take lines 4 um apart in the spine.
 export PARTITION_MASTER       = gcv_bank
-export TRUNK_BUFFER           = BUFx24_ASAP7_75t_SL
-export TRUNK_STEP             = 180
+export TRUNK_BUFFER           = BUFx16f_ASAP7_75t_SL
+export TRUNK_STEP             = 115
+export TRUNK_LAST_STEP        = 80
 export TRUNK_INSET            = 3
 export BRANCH_PITCH           = 4
+export BRANCH_STEP            = 110
 
 # The register tree's root buffer stands beside the trunk buffer that it
 # hangs from, and is smaller, to keep its load off the trunk
