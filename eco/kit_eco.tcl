@@ -179,6 +179,92 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
+# Setup repair sets apart a few ends that lie far behind all others
+# (RSZ-9934) and leaves them short. On the top of the column clock tree,
+# the first round's electrical repair rebuilt the broadcast chains from
+# u_repeater to u_tap3 and u_tap4 out of BUFx2 cells, about 200 ps short,
+# and three rounds left them so. The ends more than 5% of the clock's
+# period short after the repair are taken here: each buffer on the worst
+# path to such an end steps up through the buffer sizes of its own
+# threshold flavour, one size a pass, until the end meets setup or no
+# buffer on its path can grow. Ends nearer are left to the repair and the
+# next round. Buffers that the steps before this one must keep
+# (dont_touch) and cells of the kit's bar are passed by.
+set buffer_sizes {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+set behind [expr {-0.05 * [get_property [get_clocks clk] period]}]
+set far_ends [lmap path [find_timing_paths -path_delay max -slack_max $behind -group_path_count 1000 \
+                           -endpoint_path_count 1] { get_property $path endpoint }]
+puts "Endpoints more than [format %.1f [expr {-$behind}]] ps short after the repair: [llength $far_ends]"
+set grown 0
+for {set pass 1} {$pass < [llength $buffer_sizes]} {incr pass} {
+  set paths {}
+  foreach pin $far_ends {
+    set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+    if {$path ne "" && [get_property $path slack] < 0} {
+      lappend paths $path
+    }
+  }
+  if {[llength $paths] == 0} {
+    break
+  }
+  set stepped {}
+  foreach path $paths {
+    # The data part starts at the launching register's clock pin
+    set pins [lreverse [[$path path] pins]]
+    set first 0
+    foreach pin $pins {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      incr first
+    }
+    if {$first == [llength $pins]} {
+      set first 0
+    }
+    foreach pin [lrange $pins $first end] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      # Ports have no instance
+      set inst [sta::sta_to_db_inst [get_property $pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set name [$inst getName]
+      if {[dict exists $stepped $name] || [$inst isDoNotTouch]} {
+        continue
+      }
+      if {![regexp {^BUFx([0-9]+f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+        continue
+      }
+      set index [lsearch -exact $buffer_sizes $size]
+      if {$index < 0 || $index == [llength $buffer_sizes] - 1} {
+        continue
+      }
+      set larger BUFx[lindex $buffer_sizes [expr {$index + 1}]]_ASAP7_75t_$flavour
+      set cells [get_lib_cells -quiet */$larger]
+      if {[llength $cells] == 0 || [get_property [lindex $cells 0] dont_use]} {
+        continue
+      }
+      replace_cell $name $larger
+      dict set stepped $name $larger
+    }
+  }
+  if {[dict size $stepped] == 0} {
+    break
+  }
+  incr grown [dict size $stepped]
+}
+puts "Buffer steps on their paths: $grown"
+set short 0
+foreach pin $far_ends {
+  set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+  if {$path ne "" && [get_property $path slack] < 0} {
+    incr short
+  }
+}
+puts "Of those endpoints, left with negative setup slack: $short"
+
 # Hold repair can leave endpoints with negative slack (RSZ-0064). Each gets
 # a delay cell in front of its pin, one a round, taken out again where it
 # makes setup negative.
