@@ -16,15 +16,19 @@ southwest corner. It routes signals on M1 to M7 and takes its supply on M8
 and M9 at the bump sites. Its ports, protocols and registers are given in
 the Leyburn-GCV interface document.
 
-The design of release 1.1 is the dispatch revision of the Leyburn-GCV
+The design of release 1.2 is the dispatch revision of the Leyburn-GCV
 specification, section 15.2, which adds a register stage to the dispatch
 broadcast and places the taps beside their partitions, with ECC_INJECT
 mended so that both flips on one position leave the word intact
 (Leyburn-GCV interface, section 8.5). A hit takes 18 cycles from the
-summary handshake to ``m_rel_tvalid``. The measured figures come from the
-1.1 build, both levels laid out from an empty build folder and taken
-through the kit update (Leyburn-GCV run record of release 1.1), or name
-their own run.
+summary handshake to ``m_rel_tvalid``. Release 1.2 keeps the RTL of
+release 1.1 and rebuilds the top's clock tree, so that the clock slew
+limit holds on the sign-off command's extraction too (Leyburn-GCV
+specification, section 9.1). The measured figures come from the 1.2
+build, both levels laid out from an empty build folder and taken through
+the kit update, with the partition's layouts equal byte for byte to
+those of release 1.1 (Leyburn-GCV run record of the column clock tree),
+or name their own run.
 
 2  Clocks
 =========
@@ -58,22 +62,22 @@ tree stage prices the wide trunk wires at their width (Leyburn-GCV
 specification, section 9.1). The figures of the following table come from
 flat timing of the top with all eight partitions on the router's
 extraction, with 5% OCV, one session for each corner in the functional
-mode (``make flat-timing`` and ``make flat-timing-kit`` on the 1.1 build).
+mode (``make flat-timing`` and ``make flat-timing-kit`` on the 1.2 build).
 The minimum is the earliest flop with the early derate and the maximum the
 latest flop with the late derate.
 
 ==========  ======  ========================  ========================  ===========
 Clock       Corner  Signed off                Kit update                Limit
 ==========  ======  ========================  ========================  ===========
-clk         slow    407.0 to 510.4 ps         422.3 to 526.4 ps         650 ps
-clk         fast    264.5 to 331.8 ps         273.3 to 343.0 ps         650 ps
-ring_clk    slow    365.6 to 438.1 ps         379.1 to 453.4 ps         650 ps
-ring_clk    fast    236.3 to 285.1 ps         244.5 to 295.3 ps         650 ps
+clk         slow    408.9 to 523.6 ps         421.2 to 542.5 ps         650 ps
+clk         fast    260.5 to 334.7 ps         267.7 to 346.5 ps         650 ps
+ring_clk    slow    365.1 to 439.3 ps         377.1 to 453.0 ps         650 ps
+ring_clk    fast    236.0 to 286.3 ps         243.2 to 295.3 ps         650 ps
 ==========  ======  ========================  ========================  ===========
 
-The late arrivals of clk span 463.3 to 510.4 ps at the slow corner and
-299.5 to 331.8 ps at the fast corner on the signed-off layouts, a spread of
-47.1 and 32.3 ps against the 120 ps limit.
+The late arrivals of clk span 467.9 to 523.6 ps at the slow corner and
+297.0 to 334.7 ps at the fast corner on the signed-off layouts, a spread of
+55.6 and 37.7 ps against the 120 ps limit.
 
 2.3  Arrival at the partition pins
 ----------------------------------
@@ -81,16 +85,16 @@ The late arrivals of clk span 463.3 to 510.4 ps at the slow corner and
 Each partition receives clk at the clock pin in the middle of its spine
 edge. The window that the partition master is timed for, and the arrivals
 measured at the eight pins, are given in the following table (``make
-flat-timing`` and ``make flat-timing-kit``, 1.1 build).
+flat-timing`` and ``make flat-timing-kit``, 1.2 build).
 
 ====================================  ==========  ==================================================
 Quantity                              Budget      Measured
 ====================================  ==========  ==================================================
-latest partition pin, signed off      330 ps      289.3 ps slow, 202.7 ps fast
-partition pin to latest flop,         230 ps      214.9 ps slow, 128.5 ps fast
+latest partition pin, signed off      330 ps      308.0 ps slow, 206.1 ps fast
+partition pin to latest flop,         230 ps      215.5 ps slow, 128.6 ps fast
 signed off
-latest partition pin, kit update      330 ps      301.8 ps slow, 211.3 ps fast
-partition pin to latest flop, kit     230 ps      220.5 ps slow, 131.7 ps fast
+latest partition pin, kit update      330 ps      321.4 ps slow, 214.6 ps fast
+partition pin to latest flop, kit     230 ps      221.1 ps slow, 131.9 ps fast
 update
 ====================================  ==========  ==================================================
 
@@ -253,7 +257,7 @@ core        16      4,761 to 4,763: 3,925 or 3,926 in the partition, 836 or 837 
 ring        1       1,197: 137 in each partition, 101 at the top
 ==========  ======  ==============================================================
 
-The figures are those of the routed netlists of the 1.1 build (``make
+The figures are those of the routed netlists of the 1.2 build (``make
 scan-shift``), whose shift passes through all 17 chains, and the same after
 the kit update (``make scan-shift-kit``). At 100 MHz the longest chain takes
 about 48 us to load.
@@ -290,17 +294,17 @@ SRAM macro taken at 9 mW (14.3 mA at 0.63 V).
 =========  ======  =========  ==================================  ===================================
 Level      Share   At 0.63 V  Path                                Measured, VDD and VSS
 =========  ======  =========  ==================================  ===================================
-top        2%      12.6 mV    bumps to the partitions' M6 pins    1.27% and 1.38% (sign-off, 1.1
+top        2%      12.6 mV    bumps to the partitions' M6 pins    1.27% and 1.38% (sign-off, 1.2
                                                                   build)
-partition  1%      6.3 mV     M6 pins to cells and macros         0.27% and 0.27% (sign-off, 1.1
+partition  1%      6.3 mV     M6 pins to cells and macros         0.27% and 0.27% (sign-off, 1.2
                                                                   build)
 total      3%      18.9 mV
 =========  ======  =========  ==================================  ===================================
 
 The chip's own drop to the bumps is not part of these shares and must be
-held by the chip grid. The top's power check gave 690.1 mW on the 1.1
+held by the chip grid. The top's power check gave 689.9 mW on the 1.2
 layouts, counting each partition at the 66.0 mW of its own run, and
-692.6 mW after the kit update (sign-off, 1.1 build).
+the kit update's power check is not yet run on the 1.2 layouts.
 
 8  Hand-off views
 =================
@@ -340,7 +344,7 @@ The supplies are left out of that list, since they are straps over the
 whole level.
 
 The views of this release come from ``make handoff`` on the layouts of
-the 1.1 build, and their listing, with checksums and the pin-order
+the 1.2 build, and their listing, with checksums and the pin-order
 comparison before and after the update, is committed as
 ``runs/handoff.txt``.
 The kit-update views are written with the updated extraction rules, and
@@ -354,7 +358,7 @@ netlists of release 1.0, as signed off and after the kit update, with the
 committed constraints, found no path from an input port to a macro's
 data, address or enable pins and none from a macro to an output port, at
 either level (Leyburn-GCV run record of release 1.0, section 5). That
-session was not run again on the 1.1 netlists. The
+session was not run again on the 1.1 or 1.2 netlists. The
 models' arcs therefore do not rest on the macros' typical-only views,
 except through the clock tree, where the macros' clock pin loads come
 from the same views. The figures that do rest on them are given in
@@ -369,32 +373,35 @@ masters), and raised the wire capacitance of M1 to M7 by 10%. The update
 was applied by script to the installed kit's cell lists and extraction
 rules, and taken as an ECO on the signed-off layouts of both levels. The
 outline, the macro placement and the pins did not change. The partition
-took one round. The top took three, each on both extractions, the second
-and third because the router's extraction of the round before still
-missed (Leyburn-GCV run record of release 1.1). The figures of the 1.1
-build before and after the update are given in the following table.
+took one round. The 1.2 top took the two rounds that the top always takes,
+each checked on both extractions, and needed no third; the first round's
+step for the ends that setup repair sets apart brought two
+broadcast ends to u_tap3 and u_tap4 from -170 ps to positive slack
+(Leyburn-GCV run record of the column clock tree, section 4). The figures
+of the 1.2 build before and after the update are given in the following
+table.
 
 =====================================  ==================  ==================  ==================================
 Figure                                 Signed off          Kit update          Runs
 =====================================  ==================  ==================  ==================================
-sign-off verdict, both levels          SIGNOFF PASS        SIGNOFF PASS        whole runs under the release bars
+sign-off verdict, partition            SIGNOFF PASS        SIGNOFF PASS        whole runs
+sign-off verdict, top                  SIGNOFF PASS        not yet run         whole runs
 banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``
 partition setup, slow, sign-off        +12.8 ps            +11.8 ps            sign-off slack check
 partition hold, sign-off               +11.1 ps            +11.2 ps            as above
-top setup, slow, sign-off              +5.3 ps             +5.6 ps             as above
-top hold, sign-off                     +9.5 ps             +10.2 ps            as above
-flat setup, slow, all 8 partitions     +7.9 ps             +1.5 ps             ``make flat-timing(-kit)``
-flat hold, fast, all 8 partitions      +10.9 ps            +11.4 ps            as above
-latest clk flop, slow                  510.4 ps            526.4 ps            as above
-latest partition clock pin, slow       289.3 ps            301.8 ps            as above
-partition pin to latest flop, slow     214.9 ps            220.5 ps            as above
-clock slew, worst tree pin, slow       65.1 ps             69.5 ps             as above
-top IR drop, VDD and VSS               1.27% and 1.38%     1.27% and 1.38%     sign-off IR check
-power, top with partitions             690.1 mW            692.6 mW            sign-off power check
+top setup, slow, sign-off              +15.9 ps            not yet run         sign-off slack check
+top hold, sign-off                     +9.7 ps             not yet run         as above
+flat setup, slow, all 8 partitions     +4.8 ps             +0.3 ps             ``make flat-timing(-kit)``
+flat hold, fast, all 8 partitions      +10.2 ps            +10.4 ps            as above
+latest clk flop, slow                  523.6 ps            542.5 ps            as above
+latest partition clock pin, slow       308.0 ps            321.4 ps            as above
+partition pin to latest flop, slow     215.5 ps            221.1 ps            as above
+clock slew, worst tree pin, slow       64.8 ps             64.9 ps             as above
+clock slew on sign-off's extraction    64.9 ps             not yet run         ``make clock-slew-signoff``
+top IR drop, VDD and VSS               1.27% and 1.38%     not yet run         sign-off IR check
+power, top with partitions             689.9 mW            not yet run         sign-off power check
 cell area, partition and top           6,089 and           6,100 and           sign-off
-                                       10,928 um2          11,576 um2
-cell changes, partition and top        none                164 and 11,895      ECO rounds (the top's 10,950, 825
-                                                                               and 120)
+                                       10,675 um2          not yet run
 =====================================  ==================  ==================  ==================================
 
 10  Estimates and unchecked figures
@@ -415,16 +422,18 @@ team should treat them as such.
   Flat timing of all eight partitions on the router's extraction is the
   project's own check, and the insertion, partition pin and spread
   figures of section 2 come from it. Sign-off's extraction gives the
-  trunk's 0.16 um wires the resistance and capacitance of the minimum
-  width (on the 1.1 top, 2,400.5 ohm for clk_trunk_0_net against 635.1
-  ohm by the router's extraction); on the 1.1 top it puts the partition
-  clock pins at 336.0 to 348.9 ps, against 274.4 to 285.6 ps by the
-  router's extraction (slow corner, Leyburn-GCV run record of release 1.1
-  under the release bars, section 4).
+  0.16 um wires of the top's clock tree the resistance and capacitance of
+  the minimum width (on the 1.1 top, 2,400.5 ohm for clk_trunk_0_net
+  against 635.1 ohm by the router's extraction); on the 1.2 top it puts
+  the partition clock pins at 303.5 to 326.1 ps, against 288.0 to 305.0
+  ps by the router's extraction (slow corner, no derate, Leyburn-GCV run
+  record of the column clock tree, section 3). The clock slew is read on
+  both extractions and is inside the 70 ps limit on both.
 - The DRC check runs the deck on the windows that the sign-off command
   draws, 429 of the top's 2,145 and 40 of the partition's 196 in a run,
-  not on the whole die; the draws made for release 1.1 cover about 586 of
-  the top's windows and 106 of the partition's. ASAP7 has no LVS deck, so
+  not on the whole die; the draws made on the partition's layouts, which
+  release 1.2 keeps, cover about 106 of its windows, and the 1.2 top was
+  drawn once in each of its two runs. ASAP7 has no LVS deck, so
   LVS traces the GDS's metal and vias to the cells' pins without
   extracting devices.
 - The gate-level runs simulate the routed netlists without timing.

@@ -1,12 +1,12 @@
 .. ============================================================================
-.. release_notes.rst  Leyburn-GCV release 1.1 notes
+.. release_notes.rst  Leyburn-GCV release 1.2 notes
 .. ============================================================================
 
 ==================================
-Leyburn-GCV release 1.1 notes
+Leyburn-GCV release 1.2 notes
 ==================================
 
-Release 1.1 of Leyburn-GCV is the garbage-collection validity scanner
+Release 1.2 of Leyburn-GCV is the garbage-collection validity scanner
 ``gcv_top`` with eight instances of the hardened partition ``gcv_bank``,
 in ASAP7 at 1.35 GHz, as signed off and as taken through the kit update
 by ECO. The release is the repository at one commit, named in the README,
@@ -31,28 +31,34 @@ before and after the update, is ``runs/handoff.txt``.
 2  Sign-off
 ===========
 
-Both levels were laid out anew from the RTL of this release in an empty
-build folder and taken through the kit update (Leyburn-GCV run record of
-release 1.1). Those layouts were then judged under the release bars by
-one run of ``make signoff`` that went from start to end without help
-(Leyburn-GCV run record of release 1.1 under the release bars), which
-gave the verdicts in the following table. The release bars compare each
-run's main figures with the record that the build's first whole runs
-wrote, and fail on any open item.
+Release 1.2 rebuilds the top's clock tree, so that the constraints' limit
+of 70 ps on clock paths holds on the sign-off command's extraction, which
+reads the tree's 0.16 um wires at the minimum width. On that extraction
+release 1.1 read up to 109.6 ps at the H-tree's root inputs (118.5 ps
+after the kit update). The RTL, the constraints and the partition are
+those of release 1.1; the top was laid out again from the tree stage on
+in an empty build folder, and both levels were taken through the kit
+update (Leyburn-GCV run record of the column clock tree). The partition's
+layouts came out equal byte for byte to those of release 1.1. Each level
+was then judged by a whole run of the sign-off command, which gave the
+verdicts in the following table; the tops' runs renewed their record of
+main figures (``--record``). The release bars and ``make signoff`` as one
+run were not run on the 1.2 layouts; release 1.1 passed both.
 
 ==============  ===========  ============================================
 Configuration   Layouts      Verdict
 ==============  ===========  ============================================
 gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
-gcv_top         signed off   SIGNOFF PASS, 30 checks passed
+gcv_top         signed off   SIGNOFF PASS, 29 checks passed
 gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
-gcv_top_eco     kit update   SIGNOFF PASS, 31 checks passed
+gcv_top_eco     kit update   whole run not yet made
 ==============  ===========  ============================================
 
 The project's own checks, among them flat timing of all eight partitions
-in all four sessions, the equivalence of both routed netlists with the
-RTL and the testbench runs on both routed netlists together, passed on
-both sets of layouts.
+in all six sessions and the clock slew at every tree pin on sign-off's
+extraction at every corner and mode, passed on both sets of layouts.
+The equivalence of the top's routed netlist with the RTL and the
+testbench runs on both routed netlists together passed too.
 
 3  Open items
 =============
@@ -64,7 +70,7 @@ figure.
 =================================  =======================================  ==========================================
 Item                               Best figure                              Cause
 =================================  =======================================  ==========================================
-30 ps setup reserve for the kit    +15.5 ps inside each partition, +7.9 ps  the repair stages aim at 5 and 10 ps of
+30 ps setup reserve for the kit    +15.5 ps inside each partition, +4.8 ps  the repair stages aim at 5 and 10 ps of
 update                             at the top (flat timing, slow corner)    margin, and paths in the top's merge and
                                                                             in the partition stay below 30 ps
 error-flag mutant of the           proof undecided after 1,482, 1,934 and   the equivalence checker found no relation
@@ -88,21 +94,23 @@ figures mean.
   estimate (Leyburn-GCV integration notes, section 10).
 - DRC windows. The sign-off command runs the kit's deck on the windows
   that it draws over the die, not on the whole layout. Its draws cover
-  about 106 of the partition's 196 windows and 586 of the top's 2,145
-  (six and two draws), and the router's own check is the only check of
-  the rest.
+  about 106 of the partition's 196 windows (six draws) and 429 of the
+  top's 2,145 (one draw of the 1.2 top in each of its two runs, as signed
+  off and after the update), and the router's own check is the only check
+  of the rest.
 - LVS without device extraction. ASAP7 has no LVS deck, so the sign-off
   command traces the GDS's metal and vias to the cells' pins and compares
   the connectivity with the routed netlist. A fault inside a cell's layout
   is not seen.
 - Extraction of wide clock wires. The sign-off command's extraction gives
-  the 0.16 um wires of the clock trunk and H-tree the resistance and
+  the 0.16 um wires of the top's clock tree the resistance and
   capacitance of the minimum width (13.0 to 15.5 ohm/um, against 3.4 to
   5.5 ohm/um by the router's extraction). By it the partition clock pins
-  of the 1.1 top arrive about 62 ps later than by the router's. The clock
-  balance, insertion, skew and clock slew are therefore judged by the project's
-  flat timing on the router's extraction, and the top's timing is
-  repaired on both extractions and judged by sign-off on its own.
+  of the 1.2 top arrive 14.9 to 21.1 ps later than by the router's. The
+  clock balance, insertion and skew are therefore judged by the project's
+  flat timing on the router's extraction, the clock slew on both
+  extractions, and the top's timing is repaired on both extractions and
+  judged by sign-off on its own.
 - Timing at the top against abstract views. The sign-off command times
   the top with each partition as its timing model. Flat timing of all
   eight partitions is the project's own check.
@@ -124,6 +132,13 @@ The first sign-off was ``make signoff`` from a clean checkout of commit
 ==============================  =========================================================
 Change                          Effect
 ==============================  =========================================================
+column clock tree,              no run of the top's tree longer than about 111 um, so that
+release 1.2                     the 70 ps clock slew limit holds on sign-off's extraction
+clock slew on sign-off's        ``make clock-slew-signoff`` reads every tree pin of both
+extraction, release 1.2         levels on the whole runs' parasitics; flat timing reads
+                                the clock slew at the typical corner too
+far ends in the kit round,      buffers on the paths of ends more than 5% of the period
+release 1.2                     short after setup repair step up a size at a time
 ECC injection, release 1.1      flip B inverts its bit, so both flips on one position
                                 leave the word intact; the errors run checks it
 slew stage, release 1.1         takes every buffer size, and gives a net that the largest
@@ -171,8 +186,8 @@ and its effect on every figure that it moves.
 =============
 
 Every result is rebuilt from the committed files. The commands and the
-time each took for this release on this machine (15 cores) are given in
-the following table.
+time each took on this machine (15 cores) for release 1.1, whose build
+steps this release shares, are given in the following table.
 
 ==========================================  ==================================================
 Command                                     Time and run

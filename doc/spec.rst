@@ -764,42 +764,57 @@ update (DR-18).
 
 The clk pin is at the southwest corner. The top's tree is a trunk on M6
 and M7 from the pin to the middle of the partition array at (351, 164),
-followed by a balanced H-tree to the eight partition clock pins. The trunk
-is about 515 um long. The H-tree branches 146 um east and west, then 73 um,
-then 30 um north or south to the pins at x = 132, 278, 424 and 570 and
-y = 134 or 194, so each partition pin is about 764 um of wire from the
-clock pin. That is 9 um more than the 755 um on which DR-11 was worked,
-because the partitions are 132 um high instead of 124 um.
+followed by a column tree to the eight partition clock pins. The trunk is
+about 523 um long. The partition pins stand in four columns at x = 132,
+278, 424 and 570, with a south pin at y = 134 and a north pin at y = 194 in
+each. Each column has a root buffer of its own at the middle of the spine,
+which drives a run along the spine to a repeater 110 um east or west of
+the middle, and on to the column's tap buffer on the middle line, which
+drives the column's two pins 30 um north and south. The runs to the outer
+columns are 219 um long; those to the inner columns go out to the repeater
+past their column and back 37 um, so that every partition pin is the same
+eight buffers from the clock pin and the first runs are alike. Each
+partition pin is about 772 um of wire from the clock pin on the outer
+columns. That is 17 um more than the 755 um on which DR-11 was worked,
+because the partitions are 132 um high instead of 124 um and the trunk
+runs on its own line above the tree's.
 
-The trunk and H-tree wires are 0.16 um wide with double spacing. The plan
+The trunk and tree wires are 0.16 um wide with double spacing. The plan
 asked for double width, but the kit's width table on M6 and M7 allows only
 0.032, 0.16, 0.288 um and wider, and a rule of 0.064 um was routed at the
 minimum width.
 
+Sign-off's extraction reads these wires at the resistance and capacitance
+of the minimum width (13.0 to 15.5 ohm/um), and the clock slew limit of
+70 ps holds on that reading too. An H-tree with three trunk buffers at
+steps of about 174 um and first-level runs of 146 um read up to 109.6 ps
+at the H-tree's root inputs on that reading, and 118.5 ps after the kit
+update, though the router's extraction kept it under 70 ps. No run of the
+tree is therefore longer than about 111 um: the trunk has five SLVT
+buffers (BUFx16f), four steps of 111 um and a last run of 80 um, which
+carries the four columns' root buffers, and each column's run has one
+repeater. BUFx16f is faster than BUFx24 at these loads (20 to 30 fF), with
+the same input capacitance and output slew. The buffers are placed by the
+flow's own script, and the runs to the outer and to the inner columns,
+and the trunk, each take a line of their own in the spine, 4 um apart, so
+that they do not compete for M6 tracks.
+
 The top's tree stage times the partition pins, and the root pin of the
 register tree, with M6 and M7 set to 3.9 ohm/um and 0.24 fF/um. These are
 the means of the router's extraction over the trunk and H-tree nets of the
-signed-off top. On the routed trunk of commit 9d1fda7 that extraction
-reads 3.4 to 5.5 ohm/um and 0.20 to 0.30 fF/um net by net, vias and pin
-stubs included. The layers' sheet figures scaled to 0.16 um give 2.4
-ohm/um, and at the minimum width of 0.032 um they are 11.86 ohm/um on M6
-and 12.53 ohm/um on M7. The layers themselves are set, because the
-placement estimate prices clock wires by the clock layers' own figures.
-The register tree is built and timed at the plain M6 and M7 figures, since
-its wires have the minimum width, and its arrivals are moved by the
-trunk's difference up to its root pin. Up to the signed-off layouts the
-stage priced the trunk and H-tree at the plain figures too, so its
-estimate put the partition pins late.
-
-The trunk has three SLVT buffers (BUFx24) at steps of about 170 um and one
-on each level of the H-tree, placed by the flow's own script, and each
-level of the H-tree runs on its own line in the spine, 4 um from the next,
-so that the levels do not compete for M6 tracks.
+top of commit 9d1fda7, which read 3.4 to 5.5 ohm/um and 0.20 to 0.30 fF/um
+net by net, vias and pin stubs included. The layers' sheet figures scaled
+to 0.16 um give 2.4 ohm/um, and at the minimum width of 0.032 um they are
+11.86 ohm/um on M6 and 12.53 ohm/um on M7. The layers themselves are set,
+because the placement estimate prices clock wires by the clock layers' own
+figures. The register tree is built and timed at the plain M6 and M7
+figures, since its wires have the minimum width, and its arrivals are
+moved by the trunk's difference up to its root pin.
 
 The tree builder then builds the top registers' tree below a root buffer
 (BUFx12f) placed 3 um beside the trunk buffer nearest to the registers'
-centre. Placed at their centre, the root's input pin and wire loaded the
-trunk net that feeds the H-tree, whose input slew then exceeded 70 ps.
+centre. Placed at their centre, the root's input pin and wire loaded a
+trunk net, whose far end then read more than 70 ps of slew.
 Each order-buffer SRAM gets a leaf buffer of its own. All top registers,
 in the head and in the spine, are balanced to the partitions' registers by
 delay buffers at the root of their tree, against the partition's own
@@ -816,21 +831,24 @@ The tree stage repairs timing first with the trunk at the plain M6 and M7
 figures, where hold into the partitions binds, then at the built width,
 where setup into the partitions and hold out of them bind, and repairs
 hold once more at the plain figures, so that timing is closed on both
-extractions that read the layout. Sign-off's extraction reads the wide
-trunk at the resistance of the minimum width (13.0 to 15.5 ohm/um), so it
-clocks the partitions later than the router's extraction does. The
-arrivals on the routed top of commit 9d1fda7 are given in the following
-table (slow corner, no derate, Leyburn-GCV run record, broadcast repeater,
-tap regions and clock balance).
+extractions that read the layout. Sign-off's extraction clocks the
+partitions later than the router's extraction does. The arrivals and clock
+slews on the routed top of this tree are given in the following table
+(slow corner, no derate; the router's extraction of the layout flow and
+sign-off's extraction of a partial sign-off run of the electrical checks,
+Leyburn-GCV run record of the column clock tree).
 
 =====================================  ====================  =====================
-Arrival                                Router's extraction   Sign-off's extraction
+Figure                                 Router's extraction   Sign-off's extraction
 =====================================  ====================  =====================
-partition pins                         258.1 to 267.8 ps     313.8 to 324.6 ps
-top registers, middle                  462.2 ps              483.7 ps
-partition registers, middle            458 ps                514 ps
-(pins + 195.2 ps)
+partition pins, arrival                288.0 to 305.0 ps     303.5 to 326.1 ps
+slew at trunk and tree inputs          59.8 ps at most       58.4 ps at most
 =====================================  ====================  =====================
+
+Both slews at most are at clk_trunk_4/A, whose input run has 19 um on M4
+at the minimum width. The make target ``clock-slew-signoff`` reads the
+clock slew at every pin of both levels' trees on sign-off's extraction, at
+each corner and mode, after each top's whole sign-off run.
 
 Flat timing on the router's extraction stands in for the clock balance
 (section 9.2).

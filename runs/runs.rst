@@ -66,4 +66,8 @@ is one, gives its cause and fix.
 45  gcv_bank  8cc62d4, kit, release bars      routed      +11.8      0          +11.2      n/a       0      6,100       2026-12-28-release-bars
 46  gcv_top   8cc62d4, release bars           routed      +5.3       0          +9.5       n/a       0      10,928      2026-12-28-release-bars
 47  gcv_top   8cc62d4, kit, release bars      routed      +5.6       0          +10.2      n/a       0      11,576      2026-12-28-release-bars
+48  gcv_top   H-tree, 5 BUFx16f (trial)       repaired    +6.0       0          +9.6       n/a       0      n/a         2026-12-28-column-clock-tree
+49  gcv_bank  c4674dc, 1.2 build              routed      +12.8      0          +11.1      n/a       0      6,089       2026-12-28-column-clock-tree
+50  gcv_top   c4674dc, 1.2 build, --record    routed      +15.9      0          +9.7       n/a       0      10,675      2026-12-28-column-clock-tree
+51  gcv_bank  c4674dc, kit, 1.2 build         routed      +11.8      0          +11.2      n/a       0      6,100       2026-12-28-column-clock-tree
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================

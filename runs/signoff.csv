@@ -181,19 +181,19 @@ gcv_top,bench_sweep_first_dropped,7
 gcv_top,bench_sweep_first_served,0
 gcv_top,bench_sweep_node_time_ps,22514
 gcv_top,bench_sweep_points,51
-gcv_top,cell_area_um2,10927.8
+gcv_top,cell_area_um2,10675.3
 gcv_top,core_area_um2,208166
 gcv_top,die_area_um2,210576
 gcv_top,excepted_endpoints,370
 gcv_top,exceptions,24
-gcv_top,hold_slack_ns,0.009548
+gcv_top,hold_slack_ns,0.009707
 gcv_top,max_delays_ns,10.7407
 gcv_top,period_ns,0.7407
-gcv_top,power_mw,690.088
-gcv_top,setup_slack_ns,0.005333
+gcv_top,power_mw,689.872
+gcv_top,setup_slack_ns,0.015919
 gcv_top,synth_cells,52477
 gcv_top,timed_endpoints,65708
-gcv_top,wire_length_um,1.34167e+06
+gcv_top,wire_length_um,1.32973e+06
 gcv_top_eco,bench_bank_hits,1289
 gcv_top_eco,bench_bank_joins,1110
 gcv_top_eco,bench_bank_misses,9288
