@@ -180,10 +180,10 @@ repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # Setup repair sets apart a few ends that lie far behind all others
-# (RSZ-9934) and leaves them short. On the top of the column clock tree,
-# the first round's electrical repair rebuilt the broadcast chains from
-# u_repeater to u_tap3 and u_tap4 out of BUFx2 cells, about 200 ps short,
-# and three rounds left them so. The ends more than 5% of the clock's
+# (RSZ-9934) and leaves them short. On the top, the electrical repair of
+# the first round rebuilds the broadcast chains from u_repeater to u_tap3
+# and u_tap4 out of BUFx2 cells, about 200 ps short, and setup repair
+# sets those ends apart in every round. The ends more than 5% of the clock's
 # period short after the repair are taken here: each buffer on the worst
 # path to such an end steps up through the buffer sizes of its own
 # threshold flavour, one size a pass, until the end meets setup or no

@@ -97,9 +97,9 @@ set east     [expr {$center_x - $port_x}]
 # farthest column takes repeaters at equal steps of at most BRANCH_STEP.
 # Every column's run takes repeaters at the same places on its own side,
 # out past a nearer column and back to its tap, so that each pin is the
-# same number of stages from the trunk and the first runs are alike. With
-# repeaters half way to each column, the inner partition pins came 27 ps
-# ahead of the outer ones in the tree's estimate. Columns at the same
+# same number of stages from the trunk and the first runs are alike;
+# repeaters half way to each column would put the inner partition pins
+# about 27 ps ahead of the outer ones. Columns at the same
 # distance share a line, the farthest the highest, and the taps stand on
 # the middle line.
 set column_pins {}

@@ -13,8 +13,9 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts.tcl
 # The trunk and column tree to the partitions' clock pins are built by the
 # project's own script, on M6 and M7, 0.16 um wide with double spacing.
 # Sign-off's extraction reads these wires at the minimum width (about 13.5
-# ohm/um), and a run of 174 um so read gave 110 ps of clock slew, against
-# the constraints' 70 ps, so no run is longer than about 110 um. The 523 um
+# ohm/um), where a run's slew grows with the square of its length: a run of
+# 174 um so read puts about 110 ps at its far end, against the
+# constraints' 70 ps, so no run is longer than about 111 um. The 523 um
 # from the southwest pin to the middle of the spine take five buffers: four
 # steps of 111 um and a last run of 80 um, which carries the four columns'
 # root buffers. Each column's root buffer drives its run along the spine,
