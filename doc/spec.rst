@@ -786,11 +786,9 @@ minimum width.
 
 Sign-off's extraction reads these wires at the resistance and capacitance
 of the minimum width (13.0 to 15.5 ohm/um), and the clock slew limit of
-70 ps holds on that reading too. An H-tree with three trunk buffers at
-steps of about 174 um and first-level runs of 146 um read up to 109.6 ps
-at the H-tree's root inputs on that reading, and 118.5 ps after the kit
-update, though the router's extraction kept it under 70 ps. No run of the
-tree is therefore longer than about 111 um: the trunk has five SLVT
+70 ps holds on that reading too. On it a run's slew grows with the square
+of its length, and a run of 174 um puts about 110 ps at its far end. No
+run of the tree is therefore longer than about 111 um: the trunk has five SLVT
 buffers (BUFx16f), four steps of 111 um and a last run of 80 um, which
 carries the four columns' root buffers, and each column's run has one
 repeater. BUFx16f is faster than BUFx24 at these loads (20 to 30 fF), with
