@@ -179,8 +179,8 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# Setup repair sets apart a few ends that lie far behind all others
-# (RSZ-9934) and leaves them short. On the top, the electrical repair of
+# Setup repair sets apart a few ends that lie far behind all others and
+# leaves them short. On the top, the electrical repair of
 # the first round rebuilds the broadcast chains from u_repeater to u_tap3
 # and u_tap4 out of BUFx2 cells, about 200 ps short, and setup repair
 # sets those ends apart in every round. The ends more than 5% of the clock's

@@ -153,7 +153,7 @@ u_tap4.entry_lba[180] and u_tap3.entry_lba[180], on sign-off's extraction
 short; the round's electrical repair then rebuilt the broadcast chain from
 u_repeater.repeat_lba[180] out of BUFx2 cells, with slews of 100 to 137
 ps, and the setup repair set the two ends apart as lying far behind all
-others (RSZ-9934) in each of the three rounds. A step after the repair now
+others, as its report said, in each of the three rounds. A step after the repair now
 takes the ends more than 5% of the period (37.0 ps) short: each buffer on
 the worst path to such an end steps up through the buffer sizes of its
 flavour until the end meets setup. On the partition it found no such end,
