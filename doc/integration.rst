@@ -304,7 +304,7 @@ total      3%      18.9 mV
 The chip's own drop to the bumps is not part of these shares and must be
 held by the chip grid. The top's power check gave 689.9 mW on the 1.2
 layouts, counting each partition at the 66.0 mW of its own run, and
-the kit update's power check is not yet run on the 1.2 layouts.
+691.4 mW after the kit update (sign-off, 1.2 build).
 
 8  Hand-off views
 =================
@@ -385,23 +385,23 @@ table.
 Figure                                 Signed off          Kit update          Runs
 =====================================  ==================  ==================  ==================================
 sign-off verdict, partition            SIGNOFF PASS        SIGNOFF PASS        whole runs
-sign-off verdict, top                  SIGNOFF PASS        not yet run         whole runs
+sign-off verdict, top                  SIGNOFF PASS        SIGNOFF PASS        whole runs
 banned instances, partition and top    0 and 0             0 and 0             ``make kit-check``
 partition setup, slow, sign-off        +12.8 ps            +11.8 ps            sign-off slack check
 partition hold, sign-off               +11.1 ps            +11.2 ps            as above
-top setup, slow, sign-off              +15.9 ps            not yet run         sign-off slack check
-top hold, sign-off                     +9.7 ps             not yet run         as above
+top setup, slow, sign-off              +15.9 ps            +13.6 ps            sign-off slack check
+top hold, sign-off                     +9.7 ps             +10.3 ps            as above
 flat setup, slow, all 8 partitions     +4.8 ps             +0.3 ps             ``make flat-timing(-kit)``
 flat hold, fast, all 8 partitions      +10.2 ps            +10.4 ps            as above
 latest clk flop, slow                  523.6 ps            542.5 ps            as above
 latest partition clock pin, slow       308.0 ps            321.4 ps            as above
 partition pin to latest flop, slow     215.5 ps            221.1 ps            as above
 clock slew, worst tree pin, slow       64.8 ps             64.9 ps             as above
-clock slew on sign-off's extraction    64.9 ps             not yet run         ``make clock-slew-signoff``
-top IR drop, VDD and VSS               1.27% and 1.38%     not yet run         sign-off IR check
-power, top with partitions             689.9 mW            not yet run         sign-off power check
+clock slew on sign-off's extraction    64.9 ps             65.5 ps             ``make clock-slew-signoff``
+top IR drop, VDD and VSS               1.27% and 1.38%     1.27% and 1.38%     sign-off IR check
+power, top with partitions             689.9 mW            691.4 mW            sign-off power check
 cell area, partition and top           6,089 and           6,100 and           sign-off
-                                       10,675 um2          not yet run
+                                       10,675 um2          10,841 um2
 =====================================  ==================  ==================  ==================================
 
 10  Estimates and unchecked figures

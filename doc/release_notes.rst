@@ -51,7 +51,7 @@ Configuration   Layouts      Verdict
 gcv_bank        signed off   SIGNOFF PASS, 29 checks passed
 gcv_top         signed off   SIGNOFF PASS, 29 checks passed
 gcv_bank_eco    kit update   SIGNOFF PASS, 30 checks passed
-gcv_top_eco     kit update   whole run not yet made
+gcv_top_eco     kit update   SIGNOFF PASS, 30 checks passed
 ==============  ===========  ============================================
 
 The project's own checks, among them flat timing of all eight partitions

@@ -98,7 +98,7 @@ those of the outer columns; with repeaters half way to each column
 ----------------
 
 The top was laid out from the tree stage on with the column tree
-(``THREADS=8 make final-gcv_top abstract-gcv_top``, commit fa235b8). The
+(``THREADS=8 make final-gcv_top abstract-gcv_top`` from the sources of commit fa235b8). The
 router left no violation and the slew stage resized 4 drivers. The clock
 figures are given in the following table (slow corner, no derate; the
 router's extraction of the layout flow, and sign-off's extraction of a
@@ -189,7 +189,7 @@ Configuration   Command                                             Verdict     
 gcv_bank        ``signoff run signoff/gcv_bank.toml``               SIGNOFF PASS     1,718     5
 gcv_top         ``signoff run signoff/gcv_top.toml --record``       SIGNOFF PASS     4,137     8
 gcv_bank_eco    ``signoff run signoff/gcv_bank_eco.toml``           SIGNOFF PASS     2,259     4
-gcv_top_eco     ``signoff run signoff/gcv_top_eco.toml --record``   under way        n/a       12
+gcv_top_eco     ``signoff run signoff/gcv_top_eco.toml --record``   SIGNOFF PASS     2,491     12
 ==============  ==================================================  ===============  ========  =====
 
 The partition's runs gave the figures of release 1.1 (setup +12.8 and
@@ -198,5 +198,43 @@ frozen, antenna, rebuilt, faults and record not applicable (record,
 since the run wrote it): setup +15.9 ps at the slow corner and hold +9.7
 ps at the fast, against +5.3 and +9.5 ps on the 1.1 top; static IR drop
 1.27% on VDD and 1.38% on VSS; power 689.9 mW; cell area 10,675 um2.
-The updated top's whole run, and ``make clock-slew-signoff`` on its
-folder, had not ended when this record was written.
+The updated top's run passed 30 checks, with antenna, rebuilt, faults
+and record not applicable: setup +13.6 ps and hold +10.3 ps (+5.6 and
++10.2 ps on the 1.1 top after the update), static IR drop 1.27% and
+1.38%, power 691.4 mW, cell area 10,841 um2. ``make clock-slew-signoff
+CLOCK_SLEW_TOP_RUN=build/signoff/gcv_top_eco
+CLOCK_SLEW_BANK_RUN=build/signoff/gcv_bank_eco
+CLOCK_SLEW_OUT=build/flow/clock_slew_kit`` then read no pin over 70 ps:
+clk at most 65.5 ps (SS, the register tree's first branch buffer), 59.0
+ps (TT) and 58.2 ps (FF, clk_trunk_4/A), ring_clk at most 57.8, 52.4 and
+50.8 ps. The trunk and column tree inputs read at most 61.9 ps at SS
+(clk_trunk_4/A), against 118.5 ps at the 1.1 tree's root inputs after the
+update.
+
+The whole runs judged the layouts of the 1.2 build, with the sign-off
+configurations and constraints of this release, which no commit of the
+release changed; the commits after c4674dc change documents and comments
+only. The release bars (``--release``) and
+``make signoff`` as one run were not run on the 1.2 layouts.
+
+6 Report excerpts
+-----------------
+
+The verdict lines of the four whole runs, and the slow functional summaries of
+``make clock-slew-signoff`` on both tops' runs, as printed::
+
+   SIGNOFF PASS gcv_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS gcv_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS gcv_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gcv_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+   gcv_top flat with 8 gcv_bank instances, corner slow, mode func, sign-off parasitics
+   PASS   parasitics           0 loaded drivers without parasitics, 1618 unloaded
+   PASS   clock slew clk       worst 64.9 ps at clk_sram_691592/Y, 0 of 83331 pins over, limit 70.0 ps
+   PASS   clock slew ring_clk  worst 53.0 ps at clkbuf_8_4__f_ring_clk/A, 0 of 1381 pins over, limit 70.0 ps
+   RESULT PASS
+   gcv_top flat with 8 gcv_bank instances, corner slow, mode func, sign-off parasitics
+   PASS   parasitics           0 loaded drivers without parasitics, 1618 unloaded
+   PASS   clock slew clk       worst 65.5 ps at clkbuf_4_0_0_clk_registers_net/A, 0 of 83331 pins over, limit 70.0 ps
+   PASS   clock slew ring_clk  worst 57.8 ps at clkbuf_8_4__f_ring_clk/A, 0 of 1381 pins over, limit 70.0 ps
+   RESULT PASS

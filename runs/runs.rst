@@ -70,4 +70,5 @@ is one, gives its cause and fix.
 49  gcv_bank  c4674dc, 1.2 build              routed      +12.8      0          +11.1      n/a       0      6,089       2026-12-28-column-clock-tree
 50  gcv_top   c4674dc, 1.2 build, --record    routed      +15.9      0          +9.7       n/a       0      10,675      2026-12-28-column-clock-tree
 51  gcv_bank  c4674dc, kit, 1.2 build         routed      +11.8      0          +11.2      n/a       0      6,100       2026-12-28-column-clock-tree
+52  gcv_top   c4674dc, kit, --record          routed      +13.6      0          +10.3      n/a       0      10,841      2026-12-28-column-clock-tree
 ==  ========  ==============================  ==========  =========  =========  =========  ========  =====  ==========  ===============================

@@ -246,16 +246,16 @@ gcv_top_eco,bench_sweep_first_dropped,7
 gcv_top_eco,bench_sweep_first_served,0
 gcv_top_eco,bench_sweep_node_time_ps,22514
 gcv_top_eco,bench_sweep_points,51
-gcv_top_eco,cell_area_um2,11575.5
+gcv_top_eco,cell_area_um2,10841.3
 gcv_top_eco,core_area_um2,208166
 gcv_top_eco,die_area_um2,210576
 gcv_top_eco,excepted_endpoints,370
 gcv_top_eco,exceptions,24
-gcv_top_eco,hold_slack_ns,0.010156
+gcv_top_eco,hold_slack_ns,0.010348
 gcv_top_eco,max_delays_ns,10.7407
 gcv_top_eco,period_ns,0.7407
-gcv_top_eco,power_mw,692.585
-gcv_top_eco,setup_slack_ns,0.005608
+gcv_top_eco,power_mw,691.36
+gcv_top_eco,setup_slack_ns,0.013586
 gcv_top_eco,synth_cells,52477
 gcv_top_eco,timed_endpoints,65708
-gcv_top_eco,wire_length_um,1.38023e+06
+gcv_top_eco,wire_length_um,1.34241e+06
