@@ -42,8 +42,9 @@ update (Leyburn-GCV run record of the column clock tree). The partition's
 layouts came out equal byte for byte to those of release 1.1. Each level
 was then judged by a whole run of the sign-off command, which gave the
 verdicts in the following table; the tops' runs renewed their record of
-main figures (``--record``). The release bars and ``make signoff`` as one
-run were not run on the 1.2 layouts; release 1.1 passed both.
+main figures (``--record``). Each level then ran again under the release
+bars: gcv_bank, gcv_top and gcv_bank_eco passed, and gcv_top_eco's run is under way at this commit. ``make signoff`` as one run was not run on the 1.2 layouts;
+release 1.1 passed it under the release bars.
 
 ==============  ===========  ============================================
 Configuration   Layouts      Verdict

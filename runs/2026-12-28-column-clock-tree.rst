@@ -214,10 +214,38 @@ update.
 The whole runs judged the layouts of the 1.2 build, with the sign-off
 configurations and constraints of this release, which no commit of the
 release changed; the commits after c4674dc change documents and comments
-only. The release bars (``--release``) and
-``make signoff`` as one run were not run on the 1.2 layouts.
+only. ``make signoff`` as one run was not run on the 1.2 layouts; the
+runs under the release bars are given in section 6.
 
-6 Report excerpts
+6 Release bars
+--------------
+
+After the whole runs, each level was run again under the release bars
+(``signoff run signoff/NAME.toml --release``), which compare the main
+figures with ``runs/signoff.csv`` as renewed by the whole runs and fail
+on any open item. The runs are given in the following table.
+
+==============  =====  ==============================================  ========
+Configuration   -j     Verdict                                         Time (s)
+==============  =====  ==============================================  ========
+gcv_bank        3      SIGNOFF PASS, 29 passed, record 67 of 67        2,761
+gcv_top         12     SIGNOFF FAIL, first run (below)                 n/a
+gcv_top         12     SIGNOFF PASS, 30 passed, record 67 of 67        2,919
+gcv_bank_eco    4      SIGNOFF PASS, 30 passed                         2,245
+gcv_top_eco     12     under way at this record's commit        n/a
+==============  =====  ==============================================  ========
+
+The first run of gcv_top under the release bars started beside that of
+gcv_bank, whose start empties the partition's report folder. The top's
+power check counts each partition at the figure of the partition's own
+report, and its levels check needs that report to say PASS, so the top's
+run failed two checks: levels (no run of the partition had judged its
+GDS) and record (power 161.9 mW against the recorded 689.87 mW). The
+first runs of gcv_top_eco and gcv_bank_eco, started in the same way, were
+stopped. The second runs of both tops started once the partition's run
+of the same layouts had passed.
+
+7 Report excerpts
 -----------------
 
 The verdict lines of the four whole runs, and the slow functional summaries of
