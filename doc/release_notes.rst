@@ -43,7 +43,7 @@ layouts came out equal byte for byte to those of release 1.1. Each level
 was then judged by a whole run of the sign-off command, which gave the
 verdicts in the following table; the tops' runs renewed their record of
 main figures (``--record``). Each level then ran again under the release
-bars: gcv_bank, gcv_top and gcv_bank_eco passed, and gcv_top_eco's run is under way at this commit. ``make signoff`` as one run was not run on the 1.2 layouts;
+bars: all four passed. ``make signoff`` as one run was not run on the 1.2 layouts;
 release 1.1 passed it under the release bars.
 
 ==============  ===========  ============================================

@@ -231,8 +231,8 @@ Configuration   -j     Verdict                                         Time (s)
 gcv_bank        3      SIGNOFF PASS, 29 passed, record 67 of 67        2,761
 gcv_top         12     SIGNOFF FAIL, first run (below)                 n/a
 gcv_top         12     SIGNOFF PASS, 30 passed, record 67 of 67        2,919
-gcv_bank_eco    4      SIGNOFF PASS, 30 passed                         2,245
-gcv_top_eco     12     under way at this record's commit        n/a
+gcv_bank_eco    4      SIGNOFF PASS, 30 passed, record 67 of 67        2,245
+gcv_top_eco     12     SIGNOFF PASS, 31 passed, record 67 of 67        2,690
 ==============  =====  ==============================================  ========
 
 The first run of gcv_top under the release bars started beside that of
@@ -266,3 +266,11 @@ The verdict lines of the four whole runs, and the slow functional summaries of
    PASS   clock slew clk       worst 65.5 ps at clkbuf_4_0_0_clk_registers_net/A, 0 of 83331 pins over, limit 70.0 ps
    PASS   clock slew ring_clk  worst 57.8 ps at clkbuf_8_4__f_ring_clk/A, 0 of 1381 pins over, limit 70.0 ps
    RESULT PASS
+
+The verdict lines of the runs under the release bars, as printed::
+
+   SIGNOFF PASS gcv_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL gcv_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gcv_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS gcv_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS gcv_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
